@@ -8,10 +8,10 @@ if [ "${1:-}" = "--width" ]; then
   width=$2
   shift 2
 fi
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 package=rtl/rpu_pkg.sv
 if [ -n "$width" ]; then
-  out=build/bench$width
+  out=${BENCH_OUT:-build/bench}$width
   package=$out/rpu_pkg.sv
 fi
 mkdir -p "$out"
