@@ -24,6 +24,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_LAST_GASP = 1
 
+# SCAN
+# Chains are stitched by location once global placement has spread the flops.
+export SCAN_CHAINS := $(shell sed -n 's/.*SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(REPO)/rtl/rpu_pkg.sv)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/common/scan_stitch.tcl
+
 # SUPPLIES
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIBRARY)/common/connect_supplies.tcl
 

@@ -1,0 +1,183 @@
+# SCAN STITCHING
+# Chains are cut from the globally placed scan flops by location. In the tile, chain i takes the i-th
+# band of flops from the west and runs north to south, from scan_in[i] to scan_out[i]. At the top,
+# chain i takes the i-th stripe of the top's flops from the north, then runs through the tiles in lane
+# order, with a lockup latch after tiles 1, 3, 5 and 7 and a tail flop on the core clock before
+# scan_out[i]. Every scan flop has only an inverted output, so the data inverts at each flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+
+proc center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc term_net {term name} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $term connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  term_net [$inst findITerm QN] [$inst getName]_qn
+}
+
+# Sorts items {name x y} by one coordinate and deals them out in consecutive groups of the given sizes.
+proc deal {items key order sizes} {
+  set sorted [lsort -real -$order -index $key $items]
+  set groups {}
+  set start 0
+  foreach size $sizes {
+    lappend groups [lrange $sorted $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $groups
+}
+
+proc even_sizes {count parts} {
+  set sizes {}
+  for {set i 0} {$i < $parts} {incr i} {
+    lappend sizes [expr {($count * ($i + 1)) / $parts - ($count * $i) / $parts}]
+  }
+  return $sizes
+}
+
+# Connects SI of each flop in order to the net before it and returns the last flop's output net.
+proc thread {head flops} {
+  set block [ord::get_db_block]
+  set net $head
+  foreach item $flops {
+    set inst [$block findInst [lindex $item 0]]
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $inst]
+  }
+  return $net
+}
+
+# Frees an output port from its tie cell and returns the port's net.
+proc free_port {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      error "$name is driven by [$inst getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $inst
+  }
+  return $net
+}
+
+proc place_near {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops [list [$inst getName] {*}[center $inst]]
+  }
+}
+
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rpu_tile"} {
+    lappend tiles $inst
+  }
+}
+
+if {[llength $tiles] == 0} {
+  # TILE
+  # Ports are matched to bands in the order of their x position, so that no chain crosses another.
+  set ports {}
+  for {set i 0} {$i < $chains} {incr i} {
+    lappend ports [list $i {*}[center [$block findBTerm "scan_in\[$i\]"]]]
+  }
+  set ports [lsort -real -index 1 $ports]
+  set bands [deal $flops 1 increasing [even_sizes [llength $flops] $chains]]
+  foreach port $ports band $bands {
+    set i [lindex $port 0]
+    set head [term_net [$block findBTerm "scan_in\[$i\]"] "scan_in\[$i\]"]
+    set last [thread $head [lsort -real -decreasing -index 2 $band]]
+    set out [free_port "scan_out\[$i\]"]
+    foreach term [$last getITerms] {
+      $term disconnect
+      $term connect $out
+    }
+    foreach port_term [$last getBTerms] {
+      error "chain $i would join port [$port_term getName] to scan_out\[$i\]"
+    }
+    odb::dbNet_destroy $last
+  }
+} else {
+  # TOP
+  set lanes [llength $tiles]
+  set tiles [lsort -command {apply {{a b} {
+    regexp {g_lane\\?\[([0-9]+)} [$a getName] -> ia
+    regexp {g_lane\\?\[([0-9]+)} [$b getName] -> ib
+    expr {$ia - $ib}
+  }}} $tiles]
+
+  set core_clock [[[$block findInst u_clkgen.u_core_clock_mux.u_cell] findITerm Y] getNet]
+  set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set tail_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
+
+  # Each tile's scan_in[i] is driven by the buffered port; the chain's head is that net.
+  set stripes [deal $flops 2 decreasing [even_sizes [llength $flops] $chains]]
+  for {set i 0} {$i < $chains} {incr i} {
+    set first [[lindex $tiles 0] findITerm "scan_in\[$i\]"]
+    set head [$first getNet]
+    foreach tile $tiles {
+      [$tile findITerm "scan_in\[$i\]"] disconnect
+    }
+    set stripe [lindex $stripes $i]
+    set net [thread $head [lsort -real -increasing -index 1 $stripe]]
+
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set tile [lindex $tiles $lane]
+      [$tile findITerm "scan_in\[$i\]"] connect $net
+      set out [$tile findITerm "scan_out\[$i\]"]
+      set net [term_net $out "scan_chain_${i}_tile_$lane"]
+
+      # Tiles change shift phase after lanes 1, 3, 5 and 7, so the launching side holds its bit with a
+      # latch that is transparent only while its clock is low.
+      if {$lane % 2 == 1} {
+        lassign [center $out] x y
+        set latch [odb::dbInst_create $block $latch_master "scan_lockup_${lane}_$i"]
+        place_near $latch $x [expr {$y - 3000}]
+        [$latch findITerm D] connect $net
+        [$latch findITerm CLK] connect [[$tile findITerm clk] getNet]
+        set net [odb::dbNet_create $block "scan_lockup_${lane}_${i}_q"]
+        [$latch findITerm Q] connect $net
+      }
+    }
+
+    set tail [odb::dbInst_create $block $tail_master "scan_tail_$i"]
+    set port_net [free_port "scan_out\[$i\]"]
+    lassign [center [$block findBTerm "scan_out\[$i\]"]] x y
+    place_near $tail $x [expr {$y + 2000}]
+    [$tail findITerm D] connect $net
+    [$tail findITerm CLK] connect $core_clock
+    [$tail findITerm QN] connect $port_net
+  }
+}
+
+# CHECK
+set open 0
+foreach item $flops {
+  set inst [$block findInst [lindex $item 0]]
+  if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+    incr open
+  }
+}
+if {$open > 0} {
+  error "scan stitching left $open flops outside the chains"
+}
+puts "Scan stitching: [llength $flops] flops in $chains chains"
