@@ -28,9 +28,14 @@ set_timing_derate -late 1.05 -net_delay
 set data_inputs [get_ports {rst_n test_mode scan_en scan_in* cfg_pose* pix_*}]
 set data_outputs [get_ports {res_* scan_out*}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_load 10 $data_outputs
+
+# Timing views are written without drivers, because write_timing_model would add the driver's delay to
+# every arc and the top already times its own driver.
+if {![info exists ::env(VIEW_NAME)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+}
 
 # MODE PINS
 # The top holds scan_en low in functional mode, so the scan inputs of the flops carry no path.

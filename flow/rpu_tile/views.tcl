@@ -17,12 +17,20 @@ foreach vt {L SL} {
 # DESIGN
 read_db $::env(VIEW_DB)
 read_sdc $::env(SDC_FILE)
-# A tile with a built tree gives its real insertion delay, and one without a tree an ideal clock.
-if {[string match "*4_cts*" $::env(VIEW_DB)]} {
-  set_propagated_clock [all_clocks]
-}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed tile is extracted, a tile with a built tree gives its real insertion delay, and one without
+# a tree an ideal clock.
+if {[string match "*6_final*" $::env(VIEW_DB)]} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} elseif {[string match "*4_cts*" $::env(VIEW_DB)]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 file mkdir $::env(VIEWS)
