@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+LIMIT_PCT = 3.0
+POWER_SCALE = 1.25
+DROP = re.compile(r"^(?P<pct>[-+0-9.eE]+) % \(at most [^)]*\), (?P<mv>[-+0-9.eE]+) mV at (?P<where>.+)$")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def report_path(signoff, name):
+    given = Path(name)
+    if given.suffix == ".json":
+        return given
+    return Path(signoff) / name / "report.json"
+
+
+def drops(path):
+    """Each rail's worst drop at the workload's power, as signoff's ir check gives it."""
+    if not path.is_file():
+        raise CannotRun(f"{path} does not exist")
+    try:
+        report = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise CannotRun(f"{path} is not a report: {error}")
+    checks = report.get("checks")
+    if not isinstance(checks, dict):
+        raise CannotRun(f"{path} has no checks")
+    if "ir" in report.get("not_run", []) or "ir" not in checks:
+        raise CannotRun(f"{path}: signoff did not run the check ir")
+
+    rails = {}
+    for item in checks["ir"].get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        text = item.get("text", "")
+        if item.get("status") == "error":
+            raise CannotRun(f"{path}: {name} could not be measured: {text}")
+        match = DROP.match(text)
+        if not match:
+            raise CannotRun(f"{path}: cannot read {name}: {text!r}")
+        rails[name[len("drop/"):]] = (float(match["pct"]), float(match["mv"]), match["where"])
+    if not rails:
+        raise CannotRun(f"{path}: the check ir gives no drop per rail")
+    power = report.get("figures", {}).get("power_mw", {}).get("value")
+    return report.get("top"), power, rails
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description=f"Sum the tile's and the top's static IR drop per rail at {POWER_SCALE} times each "
+                    f"workload's power, against {LIMIT_PCT}% of the supply.")
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the signoff runs")
+    parser.add_argument("--workload", nargs=3, action="append", metavar=("LABEL", "TILE", "TOP"),
+                        help="a workload and the signoff run names (or report.json paths) of its tile and top")
+    arguments = parser.parse_args()
+    workloads = arguments.workload or [["func", "rpu_tile", "rpu"], ["shift", "rpu_tile-shift", "rpu-shift"]]
+
+    # Static drop is linear in the current, and signoff draws the workload's power at a fixed supply,
+    # so the drop at 1.25 times the power is 1.25 times the drop that it reports.
+    print(f"{'workload':10} {'rail':6} {'tile %':>8} {'top %':>8} {'sum %':>8} {'x1.25 %':>8} {'x1.25 mV':>9}")
+    failed = False
+    for label, tile_name, top_name in workloads:
+        try:
+            tile_top, tile_power, tile = drops(report_path(arguments.signoff, tile_name))
+            top_top, top_power, top = drops(report_path(arguments.signoff, top_name))
+            if tile_top == top_top:
+                raise CannotRun(f"{label}: {tile_name} and {top_name} are runs of the same design {tile_top}")
+            if tile.keys() != top.keys():
+                raise CannotRun(f"{label}: the tile's rails {sorted(tile)} differ from the top's {sorted(top)}")
+        except CannotRun as error:
+            print(f"ir_sum: {error}", file=sys.stderr)
+            print("IR SUM FAIL")
+            return 2
+
+        for rail in sorted(tile):
+            tile_pct, tile_mv, tile_where = tile[rail]
+            top_pct, top_mv, top_where = top[rail]
+            total = tile_pct + top_pct
+            scaled = POWER_SCALE * total
+            verdict = "ok"
+            if scaled > LIMIT_PCT:
+                verdict = f"over {LIMIT_PCT}%"
+                failed = True
+            print(f"{label:10} {rail:6} {tile_pct:8.3f} {top_pct:8.3f} {total:8.3f} {scaled:8.3f} "
+                  f"{POWER_SCALE * (tile_mv + top_mv):9.2f}  {verdict}")
+            print(f"{'':17} tile at {tile_where}; top at {top_where}")
+        print(f"{'':17} power at 1.0x: tile {tile_power} mW ({tile_top}), top {top_power} mW ({top_top})")
+
+    if failed:
+        print("IR SUM FAIL")
+        return 1
+    print("IR SUM PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
