@@ -5,7 +5,8 @@ BUILD := build
 THREADS ?= 8
 
 .PHONY: ci lock function function-tile early early-tile early-top targets targets-top \
-        bench tile-check tile-place tile-views top-synth top-place place clean
+        bench tile-check tile-place tile-views top-synth top-place place clean \
+        tile-final tile-views-final top-final signoff signoff-tile signoff-top
 
 # CONTINUOUS INTEGRATION
 ci: lock function tile-place early targets
@@ -66,6 +67,30 @@ top-place:
 	$(MAKE) -C flow/rpu place NUM_CORES=$(THREADS)
 
 place: tile-place top-place
+
+# FULL FLOW AND SIGN-OFF
+# Both levels from synthesis to GDS: the top is built on the routed tile's abstract and on its timing
+# views, written one corner per session from the final database.
+tile-final:
+	$(MAKE) -C flow/rpu_tile finish NUM_CORES=$(THREADS)
+
+tile-views-final: tile-final
+	$(MAKE) -C flow/rpu_tile views VIEW_STAGE=6_final
+
+top-final: tile-views-final
+	$(MAKE) -C flow/rpu finish NUM_CORES=$(THREADS)
+
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: signoff-tile signoff-top
+
+signoff-tile: tile-views-final
+	signoff run signoff/rpu_tile.toml --out $(SIGNOFF_OUT)/rpu_tile
+	signoff run signoff/rpu_tile.toml -D suffix=-shift -D workload=shift -D power_mode=shift --out $(SIGNOFF_OUT)/rpu_tile-shift
+
+signoff-top: top-final signoff-tile
+	signoff run signoff/rpu.toml --out $(SIGNOFF_OUT)/rpu
+	signoff run signoff/rpu.toml -D suffix=-shift -D workload=shift -D power_mode=shift --out $(SIGNOFF_OUT)/rpu-shift
 
 clean:
 	rm -rf $(BUILD)/rpu_tile $(BUILD)/rpu $(BUILD)/signoff

@@ -1,5 +1,14 @@
 include = "signoff/rpu_tile.limits.toml"
 design = "designs/rpu_tile.json"
+name = "rpu_tile$suffix"
+
+# WORKLOADS
+# The default run takes power from the functional workload; the shift variant
+# (-D suffix=-shift -D workload=shift -D power_mode=shift) takes it from the scan shift run.
+[vars]
+suffix = ""
+workload = "workload"
+power_mode = "func"
 
 [files]
 synth = "build/rpu_tile/results/asap7/rpu_tile/base/1_2_yosys.v"
@@ -26,6 +35,10 @@ output_pct = [0.0, 55.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 against = "mean"
+
+[power]
+workload = "test=$workload"
+mode = "$power_mode"
 
 [[mode]]
 name = "func"

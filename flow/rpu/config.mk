@@ -45,10 +45,16 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_DENSITY ?= 0.62
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_LIBRARY)/rpu/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
+
 # ROUTING
 # M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # REPORTS
+# The metric reports time every path from each port and take longer than the stage itself at the top.
+export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_LIBRARY)/rpu/layer_rc.tcl
