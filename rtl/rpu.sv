@@ -229,8 +229,8 @@ module rpu
 
   // CROSSBAR
   logic                        stall;
-  logic [BANKS-1:0]            unclaimed_empty;
-  logic [BANKS-1:0]            roll_busy;
+  logic [BANKS-1:0]            roll_ready;
+  logic                        hold;
   logic [BANKS-1:0]            roll_now;
   logic                        sched_ready;
   logic [BANKS-1:0]            splat_valid;
@@ -255,13 +255,13 @@ module rpu
     .block_info      (block_info),
     .block_pop       (block_pop),
     .stall           (stall),
-    .unclaimed_empty (unclaimed_empty),
-    .roll_busy       (roll_busy[0]),
+    .roll_ready      (roll_ready),
     .sched_ready     (sched_ready),
     .splat_valid     (splat_valid),
     .splat_entry     (splat_entry),
     .splat_word      (splat_word),
     .roll_go         (roll_go),
+    .hold            (hold),
     .boundary        (boundary),
     .region          (region),
     .drop_valid      (drop_valid),
@@ -290,8 +290,8 @@ module rpu
       .roll_go         (roll_go),
       .roll_wide       (region[15]),
       .roll_tall       (region[16]),
-      .unclaimed_empty (unclaimed_empty[bank]),
-      .roll_busy       (roll_busy[bank]),
+      .hold            (hold),
+      .roll_ready      (roll_ready[bank]),
       .roll_now        (roll_now[bank]),
       .holes_valid     (holes_valid[bank]),
       .holes_lower     (holes_lower[8*bank +: 8]),

@@ -12,8 +12,8 @@ module rpu_resolve
   input  logic                  roll_go,        // boundary enters ahead of this cycle's splat
   input  logic                  roll_wide,
   input  logic                  roll_tall,
-  output logic                  unclaimed_empty,
-  output logic                  roll_busy,
+  input  logic                  hold,           // boundary waits in stage I
+  output logic                  roll_ready,
   output logic                  roll_now,
   output logic                  holes_valid,
   output logic [7:0]            holes_lower,
@@ -76,18 +76,6 @@ module rpu_resolve
     return {group, member[group]};
   endfunction
 
-  function automatic logic one_entry(input logic [ENTRIES-1:0] map);
-    logic [GROUPS-1:0] busy;
-    logic [GROUPS-1:0] crowded;
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [7:0] members;
-      members = map[8*g +: 8];
-      busy[g] = |members;
-      crowded[g] = (members & (members - 8'd1)) != '0;
-    end
-    return (busy != '0) && ((busy & (busy - 1'b1)) == '0) && (crowded == '0);
-  endfunction
-
   function automatic logic [WORD_BITS-1:0] order_key(input logic [WORD_BITS-1:0] word);
     return {word[45:30], word[48:46], word[49], word[29:0]};
   endfunction
@@ -105,27 +93,50 @@ module rpu_resolve
     .gated_clk   (bank_clk)
   );
 
-  // INPUT STAGE
-  // The crossbar's splat and boundary marker cross the column, so they are
-  // taken into flops beside the bank before any bank logic sees them.
+  // INPUT STAGES
+  // The crossbar's splat and boundary marker cross the column into the arrival
+  // stage and then wait one more stage in I. The two stages give the crossbar
+  // time to see every bank's registered roll_ready for a boundary in arrival
+  // and to hold it in I. While held, both stages keep their contents and
+  // the sweep uses the read port.
+  logic                  line_clk;
+
+  rpu_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      ((!stall && !hold) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  logic                  arrive_valid;
+  logic                  arrive_roll;
+  logic [ENTRY_BITS-1:0] arrive_entry;
+  logic [WORD_BITS-1:0]  arrive_word;
+
   logic                  in_valid;
   logic                  in_roll;
   logic [ENTRY_BITS-1:0] in_entry;
   logic [WORD_BITS-1:0]  in_word;
 
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge line_clk) begin
     if (!rst_n) begin
+      arrive_valid <= 1'b0;
+      arrive_roll <= 1'b0;
       in_valid <= 1'b0;
       in_roll <= 1'b0;
     end else begin
-      in_valid <= splat_valid;
-      in_roll <= roll_go;
+      arrive_valid <= splat_valid;
+      arrive_roll <= roll_go;
+      in_valid <= arrive_valid;
+      in_roll <= arrive_roll;
     end
   end
 
-  always_ff @(posedge bank_clk) begin
-    in_entry <= splat_entry;
-    in_word <= splat_word;
+  always_ff @(posedge line_clk) begin
+    arrive_entry <= splat_entry;
+    arrive_word <= splat_word;
+    in_entry <= arrive_entry;
+    in_word <= arrive_word;
   end
 
   // PIPELINE STATE
@@ -184,31 +195,35 @@ module rpu_resolve
   // A register keeps the pending entries that no read in flight has claimed.
   // A read claims its entry when it is issued, and the roll loads the new
   // pending entries less those claimed by the reads that travel behind it.
-  // The view for the sweep also leaves out the splat waiting in I. The issued
-  // entry is cleared from the decoded candidates rather than from the chosen
-  // address, which keeps the compare and the choice out of the decode.
+  // The view for the sweep also leaves out the splat waiting in I, unless a
+  // boundary travels with it, since such a splat claims nothing before the roll.
+  // The issued entry is cleared from the decoded candidates rather than from
+  // the chosen address, which keeps the compare and the choice out of the decode.
+  logic                  issue_splat;
   logic                  issue_read;
   logic [ENTRY_BITS-1:0] issue_entry;
   logic [ENTRIES-1:0]    unclaimed;
   logic [ENTRIES-1:0]    issue_select;
   logic [ENTRIES-1:0]    behind_roll;
   logic [ENTRIES-1:0]    waiting;
+  logic [ENTRIES-1:0]    in_select;
   logic [ENTRIES-1:0]    view;
   logic [ENTRIES-1:0]    low_select;
   logic [ENTRIES-1:0]    high_select;
   logic                  take_low;
   logic                  take_high;
 
+  assign issue_splat = in_valid & ~hold;
+
   always_comb begin
-    waiting = '0;
-    if (in_valid) begin
-      waiting[in_entry] = 1'b1;
-    end
+    in_select = '0;
+    in_select[in_entry] = 1'b1;
+    waiting = (in_valid && !in_roll) ? in_select : '0;
     low_select = '0;
     low_select[sweep_low] = 1'b1;
     high_select = '0;
     high_select[sweep_high] = 1'b1;
-    issue_select = waiting | (take_low ? low_select : '0) | (take_high ? high_select : '0);
+    issue_select = (issue_splat ? in_select : '0) | (take_low ? low_select : '0) | (take_high ? high_select : '0);
     behind_roll = issue_select;
     if (a_valid && a_read) begin
       behind_roll[a_entry] = 1'b1;
@@ -235,36 +250,24 @@ module rpu_resolve
 
   // SWEEP CHOICE
   // Candidates are one cycle old, so the entry loaded into A since then is skipped.
-  // A sweep never issues beside a splat in I, so only the emptiness test also
-  // skips the entry in I.
-  // The same registered view tells the crossbar that nothing is left to claim:
-  // either nothing was left, or the one entry left has just entered I or A. In the
-  // cycle after a roll the view is stale and reads as busy.
-  logic rolled;
-  logic single;
-
+  // A sweep takes the read port when I has no splat or is held.
   logic low_free;
   logic high_free;
   logic sweep_take;
   logic [ENTRY_BITS-1:0] sweep_entry;
 
-  assign low_free = sweep_found & ~(a_valid & a_read & (a_entry == sweep_low)) & ~(in_valid & (in_entry == sweep_low));
+  assign low_free = sweep_found & ~(a_valid & a_read & (a_entry == sweep_low));
   assign high_free = sweep_found & ~(a_valid & a_read & (a_entry == sweep_high));
-  assign sweep_take = (low_free | high_free) & ~in_valid & ~stall;
+  assign sweep_take = (low_free | high_free) & ~issue_splat & ~stall;
   assign sweep_entry = low_free ? sweep_low : sweep_high;
   assign take_low = sweep_take & low_free;
   assign take_high = sweep_take & ~low_free;
-  assign unclaimed_empty = ~rolled & (~sweep_found | (single & ~low_free));
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       sweep_found <= 1'b0;
-      single <= 1'b0;
-      rolled <= 1'b0;
     end else begin
       sweep_found <= |view;
-      single <= one_entry(view);
-      rolled <= roll;
     end
   end
 
@@ -283,8 +286,8 @@ module rpu_resolve
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  write_enable;
 
-  assign issue_read = in_valid | sweep_take;
-  assign issue_entry = in_valid ? in_entry : sweep_entry;
+  assign issue_read = issue_splat | sweep_take;
+  assign issue_entry = issue_splat ? in_entry : sweep_entry;
   assign read_enable = issue_read;
   assign write_enable = wrote;
 
@@ -305,14 +308,14 @@ module rpu_resolve
     if (!rst_n) begin
       a_valid <= 1'b0;
     end else begin
-      a_valid <= issue_read | in_roll;
+      a_valid <= issue_read | (in_roll & ~hold);
     end
   end
 
   always_ff @(posedge bank_clk) begin
     a_read <= issue_read;
-    a_splat <= in_valid;
-    a_roll <= in_roll;
+    a_splat <= issue_splat;
+    a_roll <= in_roll & ~hold;
     a_entry <= issue_entry;
     a_word <= in_word;
   end
@@ -432,7 +435,37 @@ module rpu_resolve
     record <= {c_entry, stored};
   end
 
-  assign roll_busy = in_roll | (a_valid & a_roll) | (b_valid & b_roll) | (c_valid & c_roll);
+  // ROLL READY
+  // The flag says that every pending entry left unclaimed will be claimed by a
+  // splat already in the input stages ahead of the next boundary. Once ready,
+  // it stays ready until that boundary rolls, so the crossbar may act on it two
+  // cycles late. A splat in the same stage as a boundary is behind it, and a
+  // roll in A to C reloads the map.
+  logic [ENTRIES-1:0] ahead;
+  logic [ENTRIES-1:0] arrive_select;
+  logic               roll_flight;
+
+  always_comb begin
+    arrive_select = '0;
+    arrive_select[arrive_entry] = 1'b1;
+    ahead = '0;
+    if (in_valid && !in_roll) begin
+      ahead = ahead | in_select;
+    end
+    if (arrive_valid && !arrive_roll && !in_roll) begin
+      ahead = ahead | arrive_select;
+    end
+  end
+
+  assign roll_flight = (a_valid & a_roll) | (b_valid & b_roll) | (c_valid & c_roll);
+
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      roll_ready <= 1'b0;
+    end else begin
+      roll_ready <= ~roll_flight & ((unclaimed & ~ahead) == '0);
+    end
+  end
 
   // The drained flag goes to the scheduler across the column, so it leaves a flop.
   always_ff @(posedge clk) begin

@@ -12,13 +12,13 @@ module rpu_xbar
   input  logic [44:0]                block_info,
   output logic                       block_pop,
   input  logic                       stall,
-  input  logic [LANES-1:0]           unclaimed_empty,
-  input  logic                       roll_busy,
+  input  logic [LANES-1:0]           roll_ready,
   input  logic                       sched_ready,
   output logic [LANES-1:0]           splat_valid,
   output logic [LANES*ENTRY_BITS-1:0] splat_entry,
   output logic [LANES*50-1:0]        splat_word,
   output logic                       roll_go,
+  output logic                       hold,
   output logic                       boundary,
   output logic [17:0]                region,     // {eye_last, tall, wide, eye, ry, rx}
   output logic [LANES-1:0]           drop_valid,
@@ -277,7 +277,7 @@ module rpu_xbar
   logic              splat_open;
   logic              token_wait;
 
-  assign splat_open = ~stall & (~token_wait | (&unclaimed_empty));
+  assign splat_open = ~stall & ~hold;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -306,29 +306,41 @@ module rpu_xbar
   end
 
   // BANK PORTS
-  // The data follow the choice before the open test, so the late bank flags
-  // reach only the valid bits.
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [ENTRY_BITS-1:0] chosen_entry;
-      logic [49:0] chosen_word;
-      chosen_entry = '0;
-      chosen_word = '0;
-      for (int l = 0; l < LANES; l++) begin
-        if (choice[b][l]) begin
-          chosen_entry = chosen_entry | present_entry[l];
-          chosen_word = chosen_word | present_word[l];
-        end
+  // The splats and the boundary leave in registers, which the banks take in
+  // the same cycles as these registers load, so they hold with the banks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      splat_valid <= '0;
+      roll_go <= 1'b0;
+    end else if (splat_open) begin
+      for (int b = 0; b < BANKS; b++) begin
+        splat_valid[b] <= |request[b];
       end
-      splat_valid[b] = splat_open & (|request[b]);
-      splat_entry[ENTRY_BITS*b +: ENTRY_BITS] = chosen_entry;
-      splat_word[50*b +: 50] = chosen_word;
+      roll_go <= token_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (splat_open) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [ENTRY_BITS-1:0] chosen_entry;
+        logic [49:0] chosen_word;
+        chosen_entry = '0;
+        chosen_word = '0;
+        for (int l = 0; l < LANES; l++) begin
+          if (choice[b][l]) begin
+            chosen_entry = chosen_entry | present_entry[l];
+            chosen_word = chosen_word | present_word[l];
+          end
+        end
+        splat_entry[ENTRY_BITS*b +: ENTRY_BITS] <= chosen_entry;
+        splat_word[50*b +: 50] <= chosen_word;
+      end
     end
   end
 
   // CONSUMPTION
   // Weight 0 is discarded and an outside splat is dropped, so neither needs a bank.
-  // The open test comes last, since the bank flags behind it cross the column.
   logic [LANES-1:0] chosen;
   logic [LANES-1:0] granted;
   logic             all_done;
@@ -364,15 +376,34 @@ module rpu_xbar
 
   // BARRIER
   // The boundary is taken into token_wait in the cycle of the block's last
-  // entries and enters every bank ahead of the next block's first splats, once
-  // no bank has an unclaimed pending entry left.
-  assign block_end = all_done & info_valid & ~token_wait & ~roll_busy & sched_ready;
-  assign roll_go = token_wait & (&unclaimed_empty) & ~stall;
+  // entries and leaves with the next block's first splats. The banks pass it
+  // through their arrival stage and stage I in step with the registers below,
+  // and every bank reports in roll_ready whether its pending entries are all
+  // claimed. The report on a boundary in arrival comes back in time to hold it
+  // in I, so a bank that still sweeps holds every bank and the crossbar. A new
+  // boundary waits until the last one has rolled in every bank.
+  logic roll_arrive;
+  logic roll_in;
+  logic roll_a;
+  logic roll_b;
+  logic roll_c;
+  logic roll_done;
+  logic roll_busy;
+
+  assign roll_busy = token_wait | roll_go | roll_arrive | roll_in | roll_a | roll_b | roll_c | roll_done;
+  assign block_end = all_done & info_valid & ~roll_busy & sched_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= '0;
       token_wait <= 1'b0;
+      roll_arrive <= 1'b0;
+      roll_in <= 1'b0;
+      roll_a <= 1'b0;
+      roll_b <= 1'b0;
+      roll_c <= 1'b0;
+      roll_done <= 1'b0;
+      hold <= 1'b0;
     end else begin
       if (block_end) begin
         done <= '0;
@@ -382,9 +413,21 @@ module rpu_xbar
 
       if (block_end) begin
         token_wait <= 1'b1;
-      end else if (roll_go) begin
+      end else if (splat_open) begin
         token_wait <= 1'b0;
       end
+
+      if (splat_open) begin
+        roll_arrive <= roll_go;
+        roll_in <= roll_arrive;
+      end
+      if (!stall) begin
+        roll_a <= roll_in & ~hold;
+        roll_b <= roll_a;
+        roll_c <= roll_b;
+        roll_done <= roll_c;
+      end
+      hold <= (splat_open ? roll_arrive : roll_in) & ~(&roll_ready);
     end
   end
 

@@ -23,8 +23,8 @@ module back_tb;
   logic [44:0]                 block_info;
   logic                        block_pop;
   logic                        stall;
-  logic [BANKS-1:0]            unclaimed_empty;
-  logic [BANKS-1:0]            roll_busy;
+  logic [BANKS-1:0]            roll_ready;
+  logic                        hold;
   logic [BANKS-1:0]            roll_now;
   logic                        sched_ready;
   logic [BANKS-1:0]            splat_valid;
@@ -54,8 +54,8 @@ module back_tb;
 
   rpu_xbar u_xbar (
     .clk, .rst_n, .head_valid, .head_data, .head_last, .head_pop, .block_valid, .block_info,
-    .block_pop, .stall, .unclaimed_empty, .roll_busy (roll_busy[0]), .sched_ready, .splat_valid,
-    .splat_entry, .splat_word, .roll_go, .boundary, .region, .drop_valid, .flag_valid, .cell_x,
+    .block_pop, .stall, .roll_ready, .sched_ready, .splat_valid,
+    .splat_entry, .splat_word, .roll_go, .hold, .boundary, .region, .drop_valid, .flag_valid, .cell_x,
     .cell_y
   );
 
@@ -69,8 +69,8 @@ module back_tb;
       .roll_go,
       .roll_wide       (region[15]),
       .roll_tall       (region[16]),
-      .unclaimed_empty (unclaimed_empty[b]),
-      .roll_busy       (roll_busy[b]),
+      .hold,
+      .roll_ready      (roll_ready[b]),
       .roll_now        (roll_now[b]),
       .holes_valid     (holes_valid[b]),
       .holes_lower     (holes_lower[8*b +: 8]),

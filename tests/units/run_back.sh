@@ -26,7 +26,8 @@ run() {
 }
 
 # W = 16, the configured width
-wide=$root/build/back/unit
+out=${BACK_OUT:-$root/build/back}
+wide=$out/unit
 build "$wide" rtl/rpu_pkg.sv
 run "$wide" +mode=translate +regions=40 +seed=1 +edges=0 +min_rate=997
 run "$wide" +mode=translate +regions=20 +seed=1
@@ -44,7 +45,7 @@ fi
 grep 'ERROR' "$wide/corrupt.log"
 
 # W = 8, from a copy of the package with the other legal width
-narrow=$root/build/back/unit_w8
+narrow=$out/unit_w8
 mkdir -p "$narrow"
 sed 's/SOURCE_TILE_WIDTH = 16;/SOURCE_TILE_WIDTH = 8;/' rtl/rpu_pkg.sv > "$narrow/rpu_pkg.sv"
 grep -q 'SOURCE_TILE_WIDTH = 8;' "$narrow/rpu_pkg.sv"

@@ -141,7 +141,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200000 -en
 close \$handle
 exit
 TCL
-sta -no_init -no_splash -exit -threads 6 "$out/sta.tcl" > "$out/sta.log" 2>&1 || { cat "$out/sta.log"; echo "timing failed"; exit 1; }
+sta -no_init -no_splash -exit -threads 4 "$out/sta.tcl" > "$out/sta.log" 2>&1 || { cat "$out/sta.log"; echo "timing failed"; exit 1; }
 grep -q 'wns' "$out/sta.log" || { cat "$out/sta.log"; echo "no timing report"; exit 1; }
 [ -s "$out/paths.txt" ] || { cat "$out/sta.log"; echo "no paths found"; exit 1; }
 cat "$out/sta.log"
