@@ -101,20 +101,19 @@ if {[llength $tiles] == 0} {
     lappend ports [list $i {*}[center [$block findBTerm "scan_in\[$i\]"]]]
   }
   set ports [lsort -real -index 1 $ports]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set bands [deal $flops 1 increasing [even_sizes [llength $flops] $chains]]
   foreach port $ports band $bands {
     set i [lindex $port 0]
     set head [term_net [$block findBTerm "scan_in\[$i\]"] "scan_in\[$i\]"]
     set last [thread $head [lsort -real -decreasing -index 2 $band]]
+    # The last flop also drives its own loads, so a buffer keeps the port's load off them.
     set out [free_port "scan_out\[$i\]"]
-    foreach term [$last getITerms] {
-      $term disconnect
-      $term connect $out
-    }
-    foreach port_term [$last getBTerms] {
-      error "chain $i would join port [$port_term getName] to scan_out\[$i\]"
-    }
-    odb::dbNet_destroy $last
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$i"]
+    lassign [center [$block findBTerm "scan_out\[$i\]"]] x y
+    place_near $buffer $x [expr {$y + 1000}]
+    [$buffer findITerm A] connect $last
+    [$buffer findITerm Y] connect $out
   }
 } else {
   # TOP
