@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
 }
 set allowed 0
 foreach name $plain_flops {
-  if {[regexp {_sync\.|u_sync|u_axi_divider|u_phase_|u_scan_enable|u_test_mode_sync} $name]} {
+  if {[regexp {_sync\.|u_sync|u_axi_divider|u_phase_|u_scan_enable|u_test_mode_sync|^scan_tail_} $name]} {
     incr allowed
   }
 }
@@ -272,6 +272,92 @@ if {$scan_flops > 0 && $stray == 0} {
   report pass scan_flops "$scan_flops scan flops, $allowed non-scan flops in synchronizers and clock generation"
 } else {
   report fail scan_flops "$scan_flops scan flops, $stray plain flops outside synchronizers and clock generation"
+}
+
+# SCAN CHAINS
+# Each chain is followed from scan_in[i] through scan inputs, repair buffers, tiles and the chain's own
+# latches and tail flop, and must end at scan_out[i] with every scan flop on exactly one chain.
+if {![regexp -line {SCAN_CHAINS = ([0-9]+);} [read [open [file dirname [info script]]/../rtl/rpu_pkg.sv]] -> chains]} {
+  report fail scan_chains "SCAN_CHAINS not found in rtl/rpu_pkg.sv"
+  set chains 0
+}
+
+proc scan_load {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$term getMTerm] getName]
+    set name [$inst getName]
+    if {($pin eq "SI" && [string match SDFH* $master])
+        || [string match scan_* $name]
+        || ($master eq "rpu_tile" && [string match scan_in* $pin])
+        || ([regexp {^(BUF|HB|INV)} $master] && [llength [lsearch -all -inline -not -exact [lmap other [$net getITerms] {$other isInputSignal}] 0]] == 1)} {
+      lappend found $term
+    }
+  }
+  return $found
+}
+
+set chained 0
+set longest 0
+set broken {}
+set latches_per_chain {}
+for {set i 0} {$i < $chains} {incr i} {
+  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+  set flops 0
+  set latches 0
+  set end ""
+  for {set step 0} {$step < 10000 && $net ne "NULL"} {incr step} {
+    set ports [lmap term [$net getBTerms] {$term getName}]
+    if {"scan_out\[$i\]" in $ports} {
+      set end port
+      break
+    }
+    set loads [scan_load $net]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] scan loads on [$net getName]"
+      break
+    }
+    set term [lindex $loads 0]
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "rpu_tile"} {
+      regsub {scan_in} [[$term getMTerm] getName] scan_out out_pin
+      set net [[$inst findITerm $out_pin] getNet]
+      continue
+    }
+    if {[string match SDFH* $master] || [string match DFFHQN* $master]} {
+      incr flops
+    }
+    if {[string match DLL* $master]} {
+      incr latches
+    }
+    set net "NULL"
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal]} {
+        set net [$out getNet]
+      }
+    }
+  }
+  if {$end eq "port"} {
+    incr chained $flops
+    set longest [expr {max($longest, $flops)}]
+    lappend latches_per_chain $latches
+  } else {
+    lappend broken "chain $i: $end"
+  }
+}
+set expected_latches [expr {$level eq "rpu" ? 4 : 0}]
+set latch_counts [lsort -unique $latches_per_chain]
+if {$chains > 0 && [llength $broken] == 0 && $chained == $scan_flops + ($level eq "rpu" ? $chains : 0)
+    && $latch_counts eq $expected_latches} {
+  report pass scan_chains "$chains chains hold all $chained flops of this level, at most $longest a chain, $expected_latches lockup latches each"
+} else {
+  report fail scan_chains "[llength $broken] broken ([lrange $broken 0 2]), $chained of [expr {$scan_flops + ($level eq "rpu" ? $chains : 0)}] flops chained, latches per chain $latch_counts"
 }
 
 puts "TARGETS [expr {$failures ? "FAIL" : "PASS"}] $level: $failures failed"
