@@ -210,8 +210,9 @@ module rpu_resolve
   logic [ENTRIES-1:0]    view;
   logic [ENTRIES-1:0]    low_select;
   logic [ENTRIES-1:0]    high_select;
-  logic                  take_low;
-  logic                  take_high;
+  logic [ENTRIES-1:0]    sweep_select;
+  logic                  low_free;
+  logic                  high_free;
 
   assign issue_splat = in_valid & ~hold;
 
@@ -223,7 +224,8 @@ module rpu_resolve
     low_select[sweep_low] = 1'b1;
     high_select = '0;
     high_select[sweep_high] = 1'b1;
-    issue_select = (issue_splat ? in_select : '0) | (take_low ? low_select : '0) | (take_high ? high_select : '0);
+    sweep_select = low_free ? low_select : (high_free ? high_select : '0);
+    issue_select = issue_splat ? in_select : sweep_select;
     behind_roll = issue_select;
     if (a_valid && a_read) begin
       behind_roll[a_entry] = 1'b1;
@@ -250,18 +252,17 @@ module rpu_resolve
 
   // SWEEP CHOICE
   // Candidates are one cycle old, so the entry loaded into A since then is skipped.
-  // A sweep takes the read port when I has no splat or is held.
-  logic low_free;
-  logic high_free;
-  logic sweep_take;
+  // A sweep takes the read port when I has no splat or is held. The hold from
+  // the crossbar only selects between the splat and the sweep at the end, and
+  // a stall needs no term here because everything that an issue loads is
+  // frozen with the bank.
+  logic sweep_free;
   logic [ENTRY_BITS-1:0] sweep_entry;
 
   assign low_free = sweep_found & ~(a_valid & a_read & (a_entry == sweep_low));
   assign high_free = sweep_found & ~(a_valid & a_read & (a_entry == sweep_high));
-  assign sweep_take = (low_free | high_free) & ~issue_splat & ~stall;
+  assign sweep_free = low_free | high_free;
   assign sweep_entry = low_free ? sweep_low : sweep_high;
-  assign take_low = sweep_take & low_free;
-  assign take_high = sweep_take & ~low_free;
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
@@ -286,7 +287,7 @@ module rpu_resolve
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  write_enable;
 
-  assign issue_read = issue_splat | sweep_take;
+  assign issue_read = issue_splat | sweep_free;
   assign issue_entry = issue_splat ? in_entry : sweep_entry;
   assign read_enable = issue_read;
   assign write_enable = wrote;

@@ -163,12 +163,30 @@ module rpu_sched
 
   assign last_x = 3'((16 << snap_region[15]) >> WIDTH_LOG) + 3'd1;
   assign last_y = 3'((16 << snap_region[16]) >> WIDTH_LOG) + 3'd1;
-  assign ready = state == IDLE;
-  assign eye_push = (state == EYE_END) & (&drained) & out_empty & ~queue_full;
+
+  // The drain flags come from across the column and from the output, so they
+  // are registered before the end-of-eye test. Once every bank is drained at
+  // the end of an eye, no record can follow, so the older flags are safe.
+  logic banks_drained;
+  logic output_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      banks_drained <= 1'b0;
+      output_empty <= 1'b0;
+    end else begin
+      banks_drained <= &drained;
+      output_empty <= out_empty;
+    end
+  end
+
+  assign eye_push = (state == EYE_END) & banks_drained & output_empty & ~queue_full;
+
+  // The crossbar reads ready from its own flop, which follows the state.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       state <= IDLE;
+      ready <= 1'b1;
       reported <= '0;
       scan_x <= '0;
       scan_y <= '0;
@@ -176,6 +194,7 @@ module rpu_sched
       reported <= reported | holes_valid;
       case (state)
         IDLE: begin
+          ready <= ~boundary;
           if (boundary) begin
             state <= COLLECT;
           end
@@ -204,15 +223,18 @@ module rpu_sched
         FINISH: begin
           if (!s1_valid && !s2_valid && !s3_valid) begin
             state <= snap_region[17] ? EYE_END : IDLE;
+            ready <= ~snap_region[17];
           end
         end
         EYE_END: begin
           if (eye_push) begin
             state <= IDLE;
+            ready <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
+          ready <= 1'b1;
         end
       endcase
     end

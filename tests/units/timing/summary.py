@@ -46,3 +46,16 @@ for slack, depth, start, end in paths:
         groups[key] = (slack, depth, start, end)
 for key, (slack, depth, start, end) in sorted(groups.items(), key=lambda item: item[1][0])[:40]:
     print(f"  {slack:7.0f} {depth:3d}  {key[0]} -> {key[1]}  ({start} -> {end})")
+
+# CROSSINGS
+# Paths between units cross the floorplan, so each should start at a flop and pass only a few cells.
+crossings = [p for p in paths if unit(p[2]) != unit(p[3])]
+deep = [p for p in crossings if p[1] > 4]
+print(f"\nendpoints reached from another unit: {len(crossings)}, over more than 4 cells: {len(deep)}")
+kinds = {}
+for slack, depth, start, end in crossings:
+    key = (re.sub(r"\d+$", "", unit(start)), re.sub(r"\d+$", "", unit(end)))
+    if key not in kinds or depth > kinds[key][1]:
+        kinds[key] = (slack, depth, start, end)
+for key, (slack, depth, start, end) in sorted(kinds.items(), key=lambda item: -item[1][1]):
+    print(f"  {slack:7.0f} {depth:3d}  {key[0]} -> {key[1]}  ({start} -> {end})")
