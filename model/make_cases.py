@@ -5,7 +5,7 @@ which writes both legal source tile widths unless one is given. The testbench re
 set of its own width from tests/cases/wW/ with $readmemh, for every run NAME:
 
 - NAME.param.hex: 32-bit words, counts and settings (see ``Case.write``)
-- NAME.blocks.hex: one 256-bit word per block, header and pixel source
+- NAME.blocks.hex: one 256-bit word per block, header, pixel source and fill pauses
 - NAME.poses.hex: one 288-bit pose set per line
 - NAME.regions.hex: one 1152-bit word per expected region
 - NAME.rr.hex: one 64-bit word per expected re-raster entry
@@ -37,7 +37,7 @@ from model.rpu import (  # noqa: E402
     block_shape,
     end_of_eye_entry,
 )
-from model.tile import encode_pose  # noqa: E402
+from model.tile import encode_pose, unpack_result  # noqa: E402
 
 WIDTHS = (16, 8)
 MASK64 = (1 << 64) - 1
@@ -146,6 +146,7 @@ class Case:
         self.model = RpuModel(width)
         self.expected = []  # EyePass or None, one per pass
         self.thresholds = []
+        self.pauses = {}  # block index -> [(beat, cycles)], fill held low before the beat
 
     def pose(self, coeffs):
         if coeffs not in self.poses:
@@ -177,6 +178,29 @@ class Case:
         self.passes.append([eye, int(aborted), first, len(regions)])
         limit = self.threshold if threshold is None else threshold
         self.expected.append(self.model.run(blocks, limit)[0])
+        return number
+
+    def add_scenes(self, eye, entries, pose):
+        """Append an eye pass of blocks that each have their own scene and fill pauses.
+
+        ``entries`` holds (rx, ry, (x, y), scene, pauses) for each block in order.
+        """
+        index = self.pose(pose)
+        number = len(self.passes)
+        first = len(self.blocks)
+        blocks = []
+        for position, (rx, ry, (x, y), scene, pauses) in enumerate(entries):
+            block = Block(
+                x=x, y=y, rx=rx, ry=ry, eye=eye, wide=rx < 67, tall=ry < 67,
+                first=position == 0, last=position == len(entries) - 1,
+                pose=list(pose), pixel=scene.pixel(eye),
+            )
+            if pauses:
+                self.pauses[len(self.blocks)] = list(pauses)
+            blocks.append(block)
+            self.blocks.append((block, scene, index, number))
+        self.passes.append([eye, 0, first, len(entries)])
+        self.expected.append(self.model.run(blocks, self.threshold)[0])
         return number
 
     def write(self):
@@ -212,7 +236,8 @@ class Case:
 
         block_lines = [
             block.header() | index << 48 | number << 56 | scene.word() << 64
-            for block, scene, index, number in self.blocks
+            | pause_word(self.pauses.get(position, [])) << 208
+            for position, (block, scene, index, number) in enumerate(self.blocks)
         ]
         pose_lines = [pack(coeffs) for coeffs in self.poses]
 
@@ -228,6 +253,16 @@ class Case:
         queued = len(rr_lines) - sum(1 for p in self.passes if not p[1])
         print("w%-2d %-12s %3d blocks %3d passes %3d regions %6d records %4d rr entries" % (
             self.width, self.name, len(self.blocks), len(self.passes), len(region_lines), records, queued))
+
+
+def pause_word(pauses):
+    """Fill pauses of a block: beat and cycles, 8 bits each, at most two."""
+    assert len(pauses) <= 2
+    word = 0
+    for number, (beat, cycles) in enumerate(pauses):
+        assert 0 <= beat < 128 and 0 < cycles < 256
+        word |= (beat | cycles << 8) << (16 * number)
+    return word
 
 
 def record_word(bank, slot):
@@ -309,6 +344,14 @@ def scale(width):
     print("scale: repeated hits on one entry at 1, 2, 3 cycles: %d, %d, %d" % (
         distances[1], distances[2], distances[3]))
     assert all(distances.values()), "no hit at some distance"
+
+    # The homography scaled by 7/256 keeps every target to about half a pixel, while w
+    # takes a short shift and a reciprocal with mixed bits, so the low bits of the depth
+    # product reach the output depth.
+    k = 7 / 256
+    scaled = encode_pose([[k, 0, 0], [0, k, 0], [0, 0, k]], [0, 0, 0])
+    shallow = Scene(seed=0x2102, depth=0x0100, noise=0x03FF, conf_base=0x40, conf_mask=0xFF)
+    case.add_pass(1, [(rx, 40) for rx in range(20, 24)], shallow, scaled, in_place)
     return case
 
 
@@ -429,7 +472,83 @@ def depth_edge(width):
             assert len(hits) == 8 * shape.width * shape.height // 8 - 1
     case.passes.append([0, 0, len(case.blocks) - len(blocks), len(blocks)])
     case.expected.append(case.model.run(blocks, case.threshold)[0])
+
+    # PAUSES INSIDE A SUB-BLOCK ROW
+    # The issue pauses between two pixels of a row, at the same beat of every block. A long
+    # pause before each block lets the column drain first, so that no backlog in the ring
+    # absorbs the short one. Block k has its marked pixels in lane k's sub-block, around
+    # pixel p at the middle of a row.
+    row, column = shape.sub_height // 2, width // 2
+    beat = row * width + column
+    lead = (0, 200)
+
+    def lane_pixel(k, dx, dy):
+        return ((k % shape.columns) * width + column + dx,
+                (k // shape.columns) * shape.sub_height + row + dy)
+
+    def marked(k, origin, dx, dy, seed, wall, near):
+        x, y = lane_pixel(k, dx, dy)
+        box = (origin[0] + x, origin[1] + y, origin[0] + x + 1, origin[1] + y + 1)
+        return Scene(seed=seed, depth=wall, noise=0, conf_base=0x80, conf_mask=0x7F, box=box,
+                     near=near)
+
+    # In an empty cycle the tile's w moves on by h20 while the depth is held, so a split
+    # threshold taken then differs from the last pixel's. A tilt about the blocks' centre
+    # gives h20, and in the first group p's depth lies just under the threshold of its
+    # near left neighbour. In the other two a near pixel above and to the left or right
+    # of p tests the thresholds of the upper taps. Without parallax the near pixels land
+    # in place, so that only the thresholds decide these flags.
+    slope = 0.0005
+    centre_x, centre_y = REGION_SIZE * 44, REGION_SIZE * 21
+    tilt_pose = encode_pose([[1 + slope * centre_x, 0, -slope * centre_x ** 2],
+                             [slope * centre_y, 1, -slope * centre_x * centre_y],
+                             [slope, 0, 1 - slope * centre_x]], [0, 0, 0])
+
+    def tilted(rx, ry):
+        u = REGION_SIZE * rx + 15.5 - centre_x
+        v = REGION_SIZE * ry + 15.5 - centre_y
+        x = u / (1 - slope * u)
+        y = v * (1 + slope * x)
+        return round(centre_x + x - 15.5), round(centre_y + y - 15.5)
+
+    marks = [(-1, 0, 0x6FF7, 1, True), (-1, -1, 0x6000, 2, True), (1, -1, 0x6000, 2, False)]
+    entries = []
+    flags = []
+    for group, (dx, dy, wall, cycles, flagged) in enumerate(marks):
+        for k in range(LANES):
+            rx, ry = 42 + k % 4, 18 + 2 * group + k // 4
+            origin = tilted(rx, ry)
+            scene = marked(k, origin, dx, dy, 0x3400 + 0x10 * group + k, wall, 0x8000)
+            entries.append((rx, ry, origin, scene, [lead, (beat, cycles)]))
+            flags.append(flagged)
+    number = case.add_scenes(0, entries, tilt_pose)
+    check_marked(case, number, width, beat, lambda k: lane_pixel(k % LANES, 0, 0), flags)
+
+    # Depth parallax makes w negative for a pixel of depth 0x6000 and 1.0 for the wall at
+    # 0x1000. The pixel above p is such a pixel, which is not projected, so that an entry
+    # or projection bit taken one place off in an empty cycle changes p's flag.
+    parallax_pose = encode_pose([[1, 0, 3], [0, 1, -2], [0, 0, 1.25]], [0, 0, -4.0])
+    entries = []
+    for k in range(LANES):
+        origin = shifted(3, -2)(40 + k, 24)
+        scene = marked(k, origin, 0, -1, 0x3500 + k, 0x1000, 0x6000)
+        entries.append((40 + k, 24, origin, scene, [lead, (beat, 1)]))
+    number = case.add_scenes(1, entries, parallax_pose)
+    check_marked(case, number, width, beat, lambda k: lane_pixel(k, 0, 0), [False] * LANES)
     return case
+
+
+def check_marked(case, number, width, beat, place, flags):
+    """Pixel p of block k's lane is an in-region splat, flagged as listed."""
+    first = case.passes[number][2]
+    for k in range(case.passes[number][3]):
+        block, scene, _, _ = case.blocks[first + k]
+        lane = k % LANES
+        result = unpack_result(block.results(width)[lane][beat])
+        x, y = place(k)
+        assert block.pixel(block.x + x, block.y + y)[1] == scene.depth, "p is not wall"
+        assert result.weight and case.model.target(block, result), "p leaves no record"
+        assert result.flag == int(flags[k]), "p's flag is %d" % result.flag
 
 
 def backpressure(width):

@@ -180,6 +180,7 @@ module rpu_tb;
   int fill_beats = 0;
   int fill_accepted = 0;
   int fill_gap = 0;
+  int fill_paused = 0;
   int fill_last_cycle = 0;
   bit fill_hold = 1'b0;
   int header_count [MAX_BLOCKS];
@@ -263,6 +264,17 @@ module rpu_tb;
 
   function automatic int block_pass(input int b);
     return int'(blocks[b][63:56]);
+  endfunction
+
+  // A block may hold the fill low for a number of cycles before two of its beats, so that
+  // the issue pauses exactly there.
+  function automatic int pause_cycles(input int b, input int beat);
+    int cycles;
+    cycles = 0;
+    for (int i = 0; i < 2; i++) begin
+      if (int'(blocks[b][208 + 16 * i +: 8]) == beat) cycles += int'(blocks[b][216 + 16 * i +: 8]);
+    end
+    return cycles;
   endfunction
 
   function automatic logic [63:0] lane_word(input int b, input int lane, input int beat);
@@ -594,6 +606,7 @@ module rpu_tb;
         end
       end
       fill_accepted++;
+      fill_paused = 0;
       fill_last_cycle = cycle;
       last_activity = cycle;
       fill_beat++;
@@ -638,8 +651,12 @@ module rpu_tb;
         fill_block = fill_queue.pop_front();
         fill_beat = 0;
         fill_beats = block_beats(fill_block);
+        fill_paused = 0;
       end
-      if (fill_block >= 0 && (fill_gap == 0 || random_below(100) >= fill_gap)) begin
+      if (fill_block >= 0 && fill_paused < pause_cycles(fill_block, fill_beat)) begin
+        fill_paused++;
+        fill_valid <= #DRIVE 1'b0;
+      end else if (fill_block >= 0 && (fill_gap == 0 || random_below(100) >= fill_gap)) begin
         fill_valid <= #DRIVE 1'b1;
         fill_data <= #DRIVE beat_data(fill_block, fill_beat);
       end else begin
