@@ -58,3 +58,8 @@ clean_floorplan clean_place:
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# SINGLE STAGES
+# A stage on the database already built, without remaking the stages before it (do-cts, do-route, ...).
+do-%:
+	$(ORFS) do-$*

@@ -20,7 +20,7 @@ foreach entry $::sram_clock_pins {
   if {$leaf eq "NULL"} {
     error "no clock leaf found for $name/$pin"
   }
-  [[$block findInst $name] findITerm $pin] connect $leaf
+  connect_pin [$leaf getName] [get_pins $name/$pin]
 }
 
 source $::env(FLOW_LIBRARY)/common/post_cts.tcl

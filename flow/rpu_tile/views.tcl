@@ -38,3 +38,14 @@ if {$name eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/rpu_tile.lef
 }
 write_timing_model -library_name rpu_tile_$name $::env(VIEWS)/rpu_tile_$name.lib
+
+# The timing model carries no drive limits, and the top's clock tree builder stops without them, so the
+# kit's own defaults are added to its header.
+set view_file $::env(VIEWS)/rpu_tile_$name.lib
+set stream [open $view_file]
+set text [read $stream]
+close $stream
+regsub {\n} $text "\n  default_max_transition : 320;\n  default_max_capacitance : 500;\n  default_fanout_load : 1;\n" text
+set stream [open $view_file w]
+puts -nonewline $stream $text
+close $stream
