@@ -10,6 +10,9 @@ export VERILOG_FILES = $(REPO)/rtl/rpu_pkg.sv \
                        $(sort $(wildcard $(REPO)/rtl/top/*.sv)) \
                        $(REPO)/rtl/rpu.sv
 export SDC_FILE = $(REPO)/constraints/rpu.sdc
+# The kit's half adders (HAxp5) made the crossbar's counters the slowest paths after placement, so the
+# top maps its adders to ordinary gates.
+export ADDER_MAP_FILE =
 export BLOCK_SDC_FILE = $(SDC_FILE)
 
 # HARDENED TILE AND SRAMS
