@@ -165,6 +165,9 @@ foreach clock [all_clocks] {
   }
 }
 set_operating_conditions -analysis_type on_chip_variation
+# The clock muxes are plain gates, so their enables are checked as clock gates.
+sta::set_gated_clk_checks_enabled 1
+sta::set_recovery_removal_checks_enabled 1
 
 # SLACK
 set tag "$mode $corner"
@@ -183,6 +186,14 @@ foreach {check side} {setup max hold min} {
   puts [format "FLAT %-8s %-3s %-6s wns %9.1f ps  tns %11.1f ps  %s" $mode $corner $check $wns $tns $verdict]
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -fields {slew cap} \
     -digits 1 > $reports/${mode}_${corner}_${check}.rpt
+
+  # The worst path through each tile's edge, which only a flat run sees with both sides extracted.
+  sta::redirect_file_begin $reports/${mode}_${corner}_${check}_edges.rpt
+  foreach tile $tiles {
+    puts "TILE $tile"
+    report_checks -path_delay $side -through [get_pins $tile/*] -fields {slew cap} -digits 1
+  }
+  sta::redirect_file_end
 }
 
 if {$failed} {
