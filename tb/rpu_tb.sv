@@ -140,6 +140,9 @@ module rpu_tb;
   int region_received [MAX_REGIONS];
   logic [63:0] region_sum [MAX_REGIONS];
   logic [1023:0] region_seen [MAX_REGIONS];
+  int bank_first [MAX_REGIONS][LANES];
+  int bank_last [MAX_REGIONS][LANES];
+  int bank_records [MAX_REGIONS][LANES];
   int pass_eye [MAX_PASSES];
   bit pass_cut [MAX_PASSES];
   int pass_first [MAX_PASSES];
@@ -383,6 +386,11 @@ module rpu_tb;
       region_received[r] = 0;
       region_sum[r] = '0;
       region_seen[r] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        bank_first[r][k] = -1;
+        bank_last[r][k] = -1;
+        bank_records[r][k] = 0;
+      end
       pass_left[region_pass[r]] += region_expected[r];
     end
     for (int i = 0; i < rr_count; i++) begin
@@ -462,6 +470,9 @@ module rpu_tb;
         continue;
       end
       region_seen[r][bit_index] = 1'b1;
+      if (bank_first[r][k] < 0) bank_first[r][k] = cycle;
+      bank_last[r][k] = cycle;
+      bank_records[r][k] += 1;
       region_received[r] += 1;
       region_sum[r] += mix64({4'd0, 3'(k), slot[56:0]});
       pass_left[p] -= 1;
@@ -1097,6 +1108,8 @@ module rpu_tb;
   endtask
 
   task automatic run_eye_end();
+    int release_cycle;
+    int last_region;
     initial_reset();
     setup_poses();
     set_ready(READY_HIGH, 100, READY_HIGH, 100);
@@ -1111,9 +1124,27 @@ module rpu_tb;
         fail($sformatf("pass %0d ended while its output was stalled", p));
       end
       set_ready(READY_HIGH, 100, READY_HIGH, 100);
+      release_cycle = cycle + 1;
       wait_pass_done(p);
       $display("pass %0d: last output beat at cycle %0d, end-of-eye entry raised at cycle %0d", p,
                pass_last_out_cycle[p], pass_end_valid_cycle[p]);
+      $display("pass %0d: output drained %0d cycles after out_ready rose", p,
+               pass_last_out_cycle[p] - release_cycle);
+
+      // The last region's records leave only in the end-of-eye sweep, which reads one
+      // pending entry of every bank a cycle, so each bank sends them in consecutive cycles.
+      for (int r = 0; r < region_count; r++) begin
+        if (region_pass[r] == p) last_region = r;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        int span;
+        span = bank_last[last_region][k] - bank_first[last_region][k] + 1;
+        if (bank_records[last_region][k] > 0
+            && (bank_first[last_region][k] < release_cycle || span != bank_records[last_region][k])) begin
+          fail($sformatf("pass %0d bank %0d: the sweep sent %0d records of the last region over %0d cycles from cycle %0d",
+                         p, k, bank_records[last_region][k], span, bank_first[last_region][k]));
+        end
+      end
       if (pass_end_valid_cycle[p] <= pass_last_out_cycle[p]) begin
         fail($sformatf("end-of-eye entry of pass %0d raised before its last output beat", p));
       end
