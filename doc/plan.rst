@@ -65,24 +65,24 @@ for both eyes, less than one cycle for each of the 9,248 regions, so a region
 boundary must not cost the crossbar a cycle in steady state. Under a translation it
 costs none.
 
-Some boundaries do cost cycles. The end of an eye waits about 7 cycles for the last
-pixels to leave, and each eye start drains the column (about 35 cycles). A 16-wide
-region after a 32-wide one also costs cycles, because it claims only half of each
-bank's pending entries and the banks have no idle read slot at full rate, so the
+Some boundaries do cost cycles. The end of an eye waits until the last pixels have
+left the banks and the output, and each eye start drains the column (about 35 cycles).
+A 16-wide region after a 32-wide one also costs cycles, because it claims only half of
+each bank's pending entries and the banks have no idle read slot at full rate, so the
 boundary after it waits for a sweep of about 64 cycles. If the edge region closed
-every row of regions, this would cost 68 x 64 cycles an eye, about 8,700 for both eyes,
-more than the margin. The fill master therefore sends each eye's 4,489 full regions
-first, in any order, then the 67 regions of the edge column, the 67 of the edge row and
-the corner last. An eye then pays one such sweep, and both eyes take about 1,166,700
-cycles. The results do not depend on the order of the regions.
+every row of regions, this would cost 68 x 64 cycles an eye, about 8,700 for both
+eyes, more than the margin. The fill master therefore sends each eye's 4,489 full
+regions first, in any order, then the 67 regions of the edge column, the 67 of the
+edge row and the corner last. An eye then pays one such sweep, and both eyes take
+about 1,166,700 cycles. The results do not depend on the order of the regions.
 
 The testbench's workload run measures the order on a pass of 14 full regions, 8 regions
-of the edge column, 8 of the edge row and the corner. It costs 173 cycles beyond one a
-beat (``FIGURE eye_order_extra_cycles``), against 365 when each row of regions is
+of the edge column, 8 of the edge row and the corner. It costs 182 cycles beyond one a
+beat (``FIGURE eye_order_extra_cycles``), against 378 when each row of regions is
 closed by its edge region (``FIGURE row_order_extra_cycles``), and the run fails above
 1,800 cycles. A whole eye has not been simulated, so the whole-eye figure rests on
 boundaries between regions of one shape costing nothing, which the workload window
-shows for full regions only (``eye_order_whole_eye`` in ``tb/pending``).
+shows for full regions only (``eye_order_whole_eye`` in ``signoff/pending``).
 
 Lane tile
 ---------
@@ -201,9 +201,14 @@ Each bank grants one lane a cycle, by round robin from the lane after the one it
 granted last. A granted splat with its flag set marks its own output tile.
 
 A lane that has taken its last entry of a block stops until the boundary. The boundary
-is taken in the cycle in which the last lanes take their last entries, and is held as
-a marker until no bank has an unclaimed pending entry. It then enters every bank in
-the same cycle, ahead of the next block's first splats.
+is taken in the cycle in which the last lanes take their last entries, provided that
+the scheduler is ready and the previous boundary has rolled in every bank. The
+crossbar drives every bank from registers (``splat_valid``, ``splat_entry``,
+``splat_word`` and the boundary marker ``roll_go``). The marker leaves at the next
+edge at which the crossbar is neither stalled nor held, together with the next block's
+first splats, which travel behind it. The crossbar does not wait for the banks' sweeps
+before it sends the marker. The barrier is kept at the banks' inputs instead, as
+described below.
 
 Resolve banks
 ~~~~~~~~~~~~~
@@ -224,27 +229,73 @@ number, is greater than the stored key. The key is a total order, so the result 
 not depend on the order in which splats arrive. One read serves both the depth test and
 the drain, which lets a single-buffered 1R1W bank take one splat per cycle.
 
-A bank has four stages: the wrapper's address register (A), the macro read (B), the
-wrapper's read data register (C), and the write, which the wrapper registers once
-more. A read in stage C can therefore miss the writes of the three requests ahead of
-it, so C takes the data of the newest of those writes that hit its entry. Hits on one
-entry one, two or three cycles apart then resolve as if the bank had no pipeline.
+A splat and the marker cross the column from the crossbar's registers into two input
+stages beside the bank, the arrival stage and stage I, and the bank issues its read
+from I. The read then passes the wrapper's address register (A), the macro read (B)
+and the wrapper's read data register (C), where the depth test, the map update and
+the roll take place. The write is registered once more by the wrapper. The table
+follows a splat that the crossbar grants in cycle g.
+
++-----------+------------------------------------------------------------------+
+| edge      | register holding the splat                                       |
++===========+==================================================================+
+| g + 1     | crossbar port registers                                          |
++-----------+------------------------------------------------------------------+
+| g + 2     | arrival stage                                                    |
++-----------+------------------------------------------------------------------+
+| g + 3     | stage I, read issued                                             |
++-----------+------------------------------------------------------------------+
+| g + 4     | A, wrapper address register                                      |
++-----------+------------------------------------------------------------------+
+| g + 5     | B, macro read                                                    |
++-----------+------------------------------------------------------------------+
+| g + 6     | C, read data register, depth test, maps and roll                 |
++-----------+------------------------------------------------------------------+
+| g + 7     | bank record register (an emitted pixel), wrapper write port      |
++-----------+------------------------------------------------------------------+
+| g + 8     | output register (``out_data``), word written in the macro        |
++-----------+------------------------------------------------------------------+
+
+A read in stage C can miss the writes of the three requests ahead of it, so C takes
+the data of the newest of those writes that hit its entry. Hits on one entry one, two
+or three cycles apart then resolve as if the bank had no pipeline.
 
 At a region boundary the marker rolls the maps in stage C ahead of the request that
 travels with it, so that request already belongs to the next region. The pending map
 takes the current map and the current map is cleared. Holes are counted from the
 first writes of each region, with no SRAM read, and reported one cycle after the roll
 for each half of the bank that falls in one output tile. A sweep reads one unclaimed
-pending entry a cycle in idle read slots, and the next boundary waits until the sweep
-is done. After the last block of an eye every bank sweeps all of its pending pixels.
+pending entry a cycle in idle read slots. After the last block of an eye every bank
+sweeps all of its pending pixels.
 
-While the output skid register is full, every bank holds all of its stages. The bank's
-registers share one clock gate, enabled while the output is not stalled or the bank is
-in reset, so a reset takes effect during a stall too. The bank drives the ``hold``
-input of its SRAM wrapper from the stall. While ``hold`` is high the wrapper's port and
-read data registers keep their values and the macro neither reads nor writes, so read
-data always arrives in stage C. All banks move and roll in the same cycles, so every
-slot of an output beat belongs to one region.
+A boundary must not roll while a bank still holds a pending entry that no request
+ahead of the boundary will read. Each bank therefore reports ``roll_ready`` from a
+flop. It is set when no roll is in A to C and every unclaimed pending entry is the
+entry of a splat in I or in the arrival stage ahead of the marker. A splat in the same
+stage as the marker is behind it. Once set, ``roll_ready`` stays set until the marker
+rolls, so the crossbar may act on it late.
+
+The crossbar follows the marker through the banks' input stages in its own flops.
+When the marker enters I, the crossbar raises its ``hold`` register unless every bank
+reported ready while the marker was in the arrival stage, and it keeps ``hold`` high
+while any bank is not ready. While ``hold`` is high the crossbar grants nothing and
+every bank keeps its arrival stage and stage I, so the marker and the splats behind
+it wait, and each bank's sweep takes the read port. ``hold`` falls at the edge after
+the last bank reports ready, and the marker moves into A at the next edge, in all
+banks together. The next boundary waits until the marker has left C in every bank,
+so two boundaries are at least nine cycles apart, fewer than the 32 beats of the
+shortest block. A boundary therefore still waits until the sweep is done. The
+workload run never raises ``hold``.
+
+While the output skid register is full, the crossbar's port registers and every
+bank's stages hold. The bank's registers share one clock gate, enabled while the
+output is not stalled or the bank is in reset, so a reset takes effect during a stall
+too. The two input stages have a second gate, which is also closed by the crossbar's
+``hold``. The bank drives the ``hold`` input of its SRAM wrapper from the stall. While
+the wrapper's ``hold`` is high its port and read data registers keep their values and
+the macro neither reads nor writes, so read data always arrives in stage C. All banks
+move and roll in the same cycles, so every slot of an output beat belongs to one
+region.
 
 Output
 ~~~~~~
@@ -288,10 +339,13 @@ waits until the scan is done, so the column stops rather than lose an entry.
 
 After the boundary of an eye's last block, the scheduler waits until every bank has
 sent its pending pixels and the output and skid registers are empty, and then queues
-one end-of-eye entry for that eye. The next boundary waits for it. Re-raster entries
-are queued at region boundaries while resolved pixels of the same tiles may still be
-waiting in the banks and at the output, so the renderer writes re-rendered tiles of an
-eye only after its end-of-eye entry.
+one end-of-eye entry for that eye. The banks' drained flags and the output's empty
+flag come from across the column, so the scheduler registers them before this test.
+The next boundary waits for the entry, because the crossbar takes a boundary only
+while the scheduler's ``ready`` is high. ``ready`` is a flop that follows the
+scheduler's state. Re-raster entries are queued at region boundaries while resolved
+pixels of the same tiles may still be waiting in the banks and at the output, so the
+renderer writes re-rendered tiles of an eye only after its end-of-eye entry.
 
 Registers and pose
 ~~~~~~~~~~~~~~~~~~
@@ -353,14 +407,15 @@ many credits as the cycles a credit is out. The table follows a beat issued in c
 
 A credit is out for 27 cycles, which is the number of credits a lane needs to issue
 every cycle. The FIFO holds every beat in flight when the crossbar stops, and its
-depth therefore equals the credit count. ``FIFO_DEPTH`` is 28, one entry above the loop, which lets a
-lane head wait one extra cycle in every 27 without slowing the issue. The crossbar's
-two staged entries per lane return credits one or two cycles earlier when it is not
-stalled, which adds to that margin. A shorter FIFO caps issue at depth / 27 beats a
-cycle. The front's unit bench gives 8,000 pixels per 1,000 cycles at depths 27 and 28
-and 7,744 at depth 26, which fails the 7,976 needed. The lane FIFOs are the largest
-item in the top. Their entries are 8 x 28 x 65 = 14,560 flops, and with pointers and
-counts they hold 15,040 of the top's 28,294 flops (see the measured figures).
+depth therefore equals the credit count. ``FIFO_DEPTH`` is 28, one entry above the
+loop, which lets a lane head wait one extra cycle in every 27 without slowing the
+issue. The crossbar's two staged entries per lane return credits one or two cycles
+earlier when it is not stalled, which adds to that margin. A shorter FIFO caps issue
+at depth / 27 beats a cycle. The front's unit bench gives 8,000 pixels per 1,000
+cycles at depths 27 and 28 and 7,744 at depth 26, which fails the 7,976 needed. The
+lane FIFOs are the largest item in the top. Their entries are 8 x 28 x 65 = 14,560
+flops, and with pointers and counts they hold 15,040 of the top's 28,294 flops (see
+the measured figures).
 
 Clocks
 ------
@@ -756,7 +811,8 @@ The specification's size limit for the top's own logic is 48,000 cells (1.5 time
 the lane FIFOs hold 15,040 of them (8 lanes of 28 x 65 entry bits and 60 pointer,
 count and valid bits). Their depth is the one the credit loop requires, so logic
 changes cannot bring the top under the limit. Either the limit is revised from this
-synthesis, or the lane FIFOs move out of flops. Three further savings were estimated and not made:
+synthesis, or the lane FIFOs move out of flops. Three further savings were estimated
+and not made:
 
 - The crossbar's two lane stages and the register file's shadow and active pose sets
   can load through clock gates, about 1,000 cells each.
