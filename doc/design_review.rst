@@ -96,9 +96,16 @@ are named by their ``test`` argument.
 | C6  | serious  | With the 16-wide edge region at   | the fill master sends the full    | ``workload``, a pass of 14  |
 |     |          | the end of each row, the boundary | regions first, then the edge      | full regions, 8 of the edge |
 |     |          | after it waits about 64 cycles    | column, the edge row and the      | column, 8 of the edge row   |
-|     |          | for a sweep, 8,700 cycles for     | corner, so an eye pays one sweep  | and the corner costs 173    |
+|     |          | for a sweep, 8,700 cycles for     | corner, so an eye pays one sweep  | and the corner costs 182    |
 |     |          | both eyes, which overruns the     |                                   | cycles beyond one a beat    |
-|     |          | 1.17 M cycle budget               |                                   | (365 in row order). A whole |
+|     |          | 1.17 M cycle budget               |                                   | (378 in row order). A whole |
 |     |          |                                   |                                   | eye is not simulated        |
-|     |          |                                   |                                   | (``tb/pending``)            |
+|     |          |                                   |                                   | (``signoff/pending``)       |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+
+Two runs were extended later to close gaps in the bench, not faults of the plan.
+``depth_edge`` also pauses the issue inside sub-block rows beside near and unprojected
+pixels, which catches a line buffer that moves its entries, split thresholds or
+projection bits in an empty cycle. ``scale`` has a pass with the homography scaled by
+7/256, which brings the low bits of the depth product to the output. Both are
+described in :doc:`plan`.

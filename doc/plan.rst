@@ -710,35 +710,51 @@ every block record, the credit counters and the eye start timing.
 - One inverted bit of a fill beat fails the run, as it must.
 
 The back's unit bench (``tests/units/run_back.sh``) drives lane heads and block
-records at W = 16 and W = 8, checks every output record against the greatest key
-written to its entry, checks that no record is sent twice or left behind, and checks
-the re-raster entries against its own counts.
+records, checks every output record against the greatest key written to its entry,
+checks that no record is sent twice or left behind, and checks the re-raster entries
+against its own counts. It is meant to build once for each width, but since
+``rtl/rpu_pkg.sv`` sets W = 8 both of its builds are at W = 8. At commit a5dc88b:
 
 - A translation of full regions passes with zero-cycle boundaries and a pop rate of
-  0.9973 a lane and cycle. With edge regions and an eye change the rate is 0.9205,
+  0.9979 a lane and cycle. With edge regions and an eye change the rate is 0.9168,
   with the edge regions at the end of each row.
 - Hits on four entries at distances 1, 2 and 3 (about 1,100 each) pass with the
   output ready 60% of the time.
-- Random conflicts, drops, weight 0, flags and ready down to 20% pass for three seeds
-  at W = 16 and one at W = 8.
+- Random conflicts, drops, weight 0, flags and ready down to 20% pass for four seeds.
 - A corrupted expected word fails the run, as it must. A reset in mid-traffic is not
   covered by this bench.
 
 The top testbench (``tb/rpu_tb.sv``, built with Verilator) has ten runs:
 ``workload``, ``scale``, ``depth_edge``, ``backpressure``, ``edge_blocks``,
-``eye_swap``, ``resets``, ``axi``, ``shift`` and ``eye_end``. At W = 8 (commit
-4de484e), ``signoff run --only design,bench`` passes all ten, and the workload run
-gives 8,000 pixels per 1,000 cycles. Every run also passes from random starts and from
-all ones, because the front's assertions wait for the first reset. After each of the
-area changes the three unit benches and the top testbench passed.
+``eye_swap``, ``resets``, ``axi``, ``shift`` and ``eye_end``. Two of them also check
+the tile's line buffer and arithmetic at the ports:
 
-Coverage (99.8% of lines, 98.2% of branches) and mutants (30 of 30 and 20 of 20
-caught) were measured at W = 16 before the area changes. After the area changes,
-still at W = 16, ``signoff run signoff/rpu.toml --only coverage,mutants`` passed both.
-Two of its surviving mutants are in changed units, bit 94 of one pose stage's output
-stuck at 0 and the sweep's ``a_entry == sweep_low`` compare in ``rpu_resolve`` stuck at
-1, a compare that the changes did not touch. Neither check has been run at W = 8, and
-no unit has been run at gate level.
+- ``depth_edge`` pauses the fill for one or two cycles before a chosen beat inside a
+  sub-block row, after a pause of 200 cycles that drains the column, so the issue
+  stops beside that pixel. Under a tilt pose (h20 not zero) near pixels lie to the
+  left, upper left and upper right of the paused pixel, and under a depth parallax
+  pose the pixel above it is not projected. A line buffer whose entries, split
+  thresholds or projection bits move in an empty cycle changes the paused pixel's
+  flag, and the run fails at both widths.
+- ``scale`` has a pass with the homography scaled by 7/256, so the low bits of the
+  depth product reach the output depth.
+
+At commit bfe398c ``tests/bench/run.sh`` passes all ten runs at W = 8 and at W = 16.
+The workload run gives 8,000 pixels per 1,000 cycles at both widths, and 182 and 378
+cycles for the two region orders. Every run also passes from random starts and from
+all ones, because the front's assertions wait for the first reset.
+
+``signoff run signoff/rpu.toml --only coverage,mutants`` at W = 8, on the RTL and
+testbench of commit 6675a61 (unchanged at a5dc88b), gave 99.7% of lines and 99.5% of
+branches, and caught 30 of 30 mutants and 18 of 20 control mutants (one more was
+proved equivalent). The two points that coverage misses are in ``rpu_sched`` and
+cannot be reached from the ports: the ``default`` arm of the state case, and the
+saturation of an own tile's hole count, which holds at most 256 pixels. The two
+surviving control mutants are the sweep's ``a_entry == sweep_low`` compare in
+``rpu_resolve`` stuck at 1, and the ``valid`` condition of ``first_row`` in
+``rpu_disocclusion`` stuck at 1. The second cannot be seen at the ports, because the
+issue clears the row and sub-block markers in every empty cycle, and the tile bench
+(``tests/tile``) catches it at W = 16. No unit has been run at gate level.
 
 Measured figures
 ----------------
