@@ -6,7 +6,7 @@ THREADS ?= 8
 
 .PHONY: ci lock function function-tile early early-tile early-top targets targets-top \
         bench tile-check tile-place tile-views top-synth top-place place clean \
-        tile-final tile-views-final top-final signoff signoff-tile signoff-top
+        tile-final tile-views-final top-final signoff signoff-tile signoff-top checks
 
 # CONTINUOUS INTEGRATION
 ci: lock function tile-place early targets
@@ -82,7 +82,20 @@ top-final: tile-views-final
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top checks
+
+# The project's own checks of what the sign-off does not measure.
+checks:
+	tests/reset/run.sh
+	scripts/flat_timing.sh
+	VT_TILE_DB=$(TILE_RESULTS)/6_final.odb VT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+	  openroad -no_init -exit -threads 1 scripts/vt_share.tcl
+	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) \
+	  --workload func rpu_tile rpu --workload shift rpu_tile-shift rpu-shift
+	LEVEL=rpu_tile ODB=$(TILE_RESULTS)/6_final.odb CONFIG=flow/rpu_tile/config.mk \
+	  openroad -exit -no_init scripts/check_targets.tcl
+	LEVEL=rpu ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/rpu/config.mk \
+	  openroad -exit -no_init scripts/check_targets.tcl
 
 signoff-tile: tile-views-final
 	signoff run signoff/rpu_tile.toml --out $(SIGNOFF_OUT)/rpu_tile
