@@ -115,7 +115,7 @@ The input delays are the time the driver takes after the clock edge, and the out
 delays the time the receiver needs before the next edge. The scan budgets are 40% of
 the shift period. Fill lane k's pins sit on the west edge level with tile k, and output
 slot k's pins on the east edge level with tile k. The handshake pins and the re-raster
-port are at the middle of their edges.
+port sit at the north end of the west and east edges, beside the north strip.
 
 Power
 -----

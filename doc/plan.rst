@@ -612,42 +612,106 @@ rows (116.64 x 77.76 um, ``runs/rpu_tile-place-1.rst``).
 
 The top stacks the tiles in one column, tile 0 at the north, with channels of 8.64 um
 (32 rows). The tile pitch is then 73.44 + 8.64 = 82.08 um, 19 times the 4.32 um period
-of the tile's M6 supply straps and of the top's M8 straps, so every tile meets the top
-grid alike. The column is 8 x 73.44 + 7 x 8.64 = 648.00 um tall.
+of the tile's M6 supply straps, and the top's M8 straps repeat every 8.64 um, so every
+tile meets the top grid alike. ``flow/rpu/macros.tcl`` stops if the tile height is not
+a whole number of 4.32 um. The tiles are centred across the core, and the regions
+around them are these:
 
-- The west strip holds the eight history SRAMs (8.36 x 28.0 um), each level with its
-  own tile and mirrored so its pins face east, with the fill and issue logic between
-  it and the tile.
-- The east strip holds the eight resolve banks (8.36 x 33.6 um), each level with a
-  tile with its pins facing west, and beside each bank its resolve pipeline, lane
-  FIFO and crossbar slice.
-- A north strip above tile 0 holds the register file, clock generator and reset
-  synchronizers, near the AXI pins and ``clk``.
-- A south strip below tile 7 holds the scan tail flops and the last lockup latches.
++-------------+-----------------------------+---------------------------------------------+
+| region      | size                        | contents                                    |
++=============+=============================+=============================================+
+| north strip | 17.28 um tall               | register file, clock generator, reset       |
+|             |                             | synchronizers                               |
++-------------+-----------------------------+---------------------------------------------+
+| tile column | 110.16 um wide, pitch       | tiles 0 (north) to 7 (south)                |
+|             | 82.08 um                    |                                             |
++-------------+-----------------------------+---------------------------------------------+
+| channels    | 8.64 um tall                | pose stage of the tile below, lockup        |
+|             |                             | latches, crossbar wiring                    |
++-------------+-----------------------------+---------------------------------------------+
+| south strip | 4.32 um tall                | scan tail flops and the last lockup latches |
++-------------+-----------------------------+---------------------------------------------+
+| west strip  | 22.79 um wide               | history SRAMs at the core edge, fill and    |
+|             |                             | issue logic                                 |
++-------------+-----------------------------+---------------------------------------------+
+| east strip  | 22.79 um wide               | resolve banks at the core edge, resolve     |
+|             |                             | pipelines, lane FIFOs, crossbar slices      |
++-------------+-----------------------------+---------------------------------------------+
+
+Each history SRAM (8.36 x 28.0 um) is centred on its own tile's height and mirrored
+(MY), so its pins face east towards the fill and issue logic. Each resolve bank
+(8.36 x 33.6 um) is centred on its tile's height in R0, pins facing west. Rows are cut
+1.08 um beside and 0.54 um above and below every SRAM and tile, which keeps standard
+cells off their edges.
 
 The SRAMs block M1 to M4 only. The eight lane heads (8 x 65 bits) run north-south to
 every bank slice. The east strip gives about 220 M5 tracks and 165 M7 tracks, fewer
 than the 520 bits after the M5 straps, so part of the lane buses runs on M7 over the
 east side of the tile column. The tiles leave M7 free, which gives about 1,600 tracks
-over the column, and the 288-bit pose broadcast takes M7 over its west side.
+over the column, and the 288-bit pose broadcast takes M7 over its west side. Top
+signals route on M2 to M7, and M8 and M9 carry only the supply.
 
-Fill lane k's 64 pins sit on the west edge level with SRAM k, and output slot k's 64
-pins on the east edge level with bank k. ``fill_valid``, ``fill_ready``, ``out_valid``,
-``out_ready`` and the re-raster port sit at the middle of their edges, so that no
-handshake wire runs more than half the column. The register port is on the north edge,
-and ``scan_out`` on the south edge.
+A lane owns the side edges from the middle of the channel below its tile to the middle
+of the channel above. ``flow/rpu/io.tcl`` places the pins as follows. Side pins are on
+M4, north and south pins on M5.
 
-The top's own cells fill the strips, the gaps between SRAMs and the channels at 54%.
-The outline area is the tiles (64,721 um2), the SRAMs (4,120 um2) and the top's cell
-area divided by 0.54. The first outline, 125.28 x 635.04 um, was sized for the plan's
-estimate of about 40,000 cells and a shorter tile. The top's own logic now synthesizes
-to 75,115 cells with 28,294 flops (see the measured figures). With the flops at
-0.36 um2 as scan flops and the other cells at about 0.1 um2, the cell area is about
-15,000 um2, and the column alone is 648 um tall. The flow's floorplan
-(``flow/rpu/config.mk``) sets a die of 151.74 x 670.68 um. A first placed run on older
-RTL (commit fb3669a, W = 16, interim tile views) put 18,032 um2 of cells on it at 56.3%
-(``runs/rpu-place-1.rst``), so the outline and its utilization have not yet been
-measured on the current RTL. Top signals route to M7, and M8 and M9 carry only power.
++-----------------------------------------------+-------+------------------------------------+
+| pins                                          | edge  | span                               |
++===============================================+=======+====================================+
+| ``fill_data`` lane k                          | west  | lane k's span, 32 bits below and   |
+|                                               |       | 32 above history SRAM k            |
++-----------------------------------------------+-------+------------------------------------+
+| ``fill_valid``, ``fill_ready``                | west  | north of tile 0                    |
++-----------------------------------------------+-------+------------------------------------+
+| ``out_data`` slot k                           | east  | lane k's span, 32 bits below and   |
+|                                               |       | 32 above resolve bank k            |
++-----------------------------------------------+-------+------------------------------------+
+| ``out_valid``, ``out_ready``, ``rr_*``        | east  | north of tile 0                    |
++-----------------------------------------------+-------+------------------------------------+
+| ``s_axi_*``, clocks, resets, test controls,   | north | the whole edge, 2 um from each     |
+| ``scan_in``, ``axi_clk_out``,                 |       | corner                             |
+| ``shift_clk_out``                             |       |                                    |
++-----------------------------------------------+-------+------------------------------------+
+| ``scan_out``                                  | south | the whole edge, 2 um from each     |
+|                                               |       | corner                             |
++-----------------------------------------------+-------+------------------------------------+
+
+The handshake pins and the re-raster port therefore sit at the north end of the side
+edges, beside the north strip, and not level with the middle of the column.
+
+The column fixes the height of the core, 4.32 + 7 x 82.08 + 73.44 + 17.28 = 669.60 um,
+and the width follows from 54% utilization. The outline was derived from the second
+placed run (``runs/rpu-place-2.rst``), which measured 19,131 um2 of standard cells
+at W = 8 with 30,207 scan flops.
+
++---------------------------------------------------------+----------------------+
+| item                                                    | value                |
++=========================================================+======================+
+| standard cells of the second placed run                 | 19,131 um2           |
++---------------------------------------------------------+----------------------+
+| free core at 54%                                        | 35,440 um2           |
++---------------------------------------------------------+----------------------+
+| tiles, 8 x 110.16 x 73.44 um                            | 64,721 um2           |
++---------------------------------------------------------+----------------------+
+| SRAMs, 8 x 8.36 x 28.0 um and 8 x 8.36 x 33.6 um        | 4,120 um2            |
++---------------------------------------------------------+----------------------+
+| core area                                               | 104,281 um2          |
++---------------------------------------------------------+----------------------+
+| core, 2,884 sites by 669.60 um                          | 155.74 x 669.60 um   |
++---------------------------------------------------------+----------------------+
+| die, with 0.54 um around the core                       | 156.82 x 670.68 um   |
++---------------------------------------------------------+----------------------+
+
+The core sits 0.54 um inside the die on every side, so the outermost rails keep their
+vias. The plan expected about 125 x 635 um for a top of 40,000 cells. The flow's
+synthesis gives 105,755 cells for the top's own logic, most of them in the lane FIFOs,
+the resolve maps and the pose registers, so the strips are about 23 um wide instead of
+11.
+
+The latest placed run on this outline has 32,804 scan flops, and
+``scripts/utilization.tcl`` measures 21,413 um2 of standard cells on its database,
+60.4% of the free core. The outline therefore misses its 54% again, by the growth of
+the top since the second run.
 
 Power grid
 ----------
@@ -658,23 +722,59 @@ two levels add. We give 0.4% to the tile and 2.0% to the top, which is 2.8 mV an
 at the typical corner's 0.7 V. The shift workload is held to the same split, which is
 stricter than its own 3%.
 
-A tile draws about 10 mW (estimate) over 8,090 um2, about 1.2 W/mm2. VDD and VSS bumps
-sit in a checkerboard at 50 um pitch over the whole die, tiles included, so each rail
-has one bump per 5,000 um2. A bump then serves about 6 mW, 9 mA at 0.7 V and 11 mA at
-1.25 times the workload. The plan's first tile of 7,166 um2 gave 1.4 W/mm2 and 12.5 mA
-a bump, and the grid is still sized for that. The tile is narrower than the bump
-spacing, so the top's path from the bumps to the tile pins carries most of the drop.
-Scaled from a measured ASAP7 grid at 1.4 W/mm2, the top needs about 2.3% with the M8 and
-M9 mesh of the first plan and the tile about 0.2%, so the top's share is the larger one
-and the tile keeps twice its need.
++--------+----------------------------------------+----------------------------------------+
+| layer  | straps                                 | where                                  |
++========+========================================+========================================+
+| M1, M2 | rails of 0.018 um                      | every row, at both levels              |
++--------+----------------------------------------+----------------------------------------+
+| M5     | pairs of 0.12 um every 5.4 um          | tile                                   |
++--------+----------------------------------------+----------------------------------------+
+| M5     | pairs of 0.12 um every 2.16 um         | top strips and channels, and over each |
+|        |                                        | SRAM in its own grid                   |
++--------+----------------------------------------+----------------------------------------+
+| M6     | 0.288 um, each net every 4.32 um       | tile, where they are its supply pins   |
++--------+----------------------------------------+----------------------------------------+
+| M6     | 0.288 um, each net every 8.64 um       | top strips and channels                |
++--------+----------------------------------------+----------------------------------------+
+| M8     | 1.6 um, each net every 8.64 um         | whole die, horizontal                  |
++--------+----------------------------------------+----------------------------------------+
+| M9     | 1.6 um, VDD and VSS alternating        | whole die, vertical                    |
+|        | 4.32 um apart                          |                                        |
++--------+----------------------------------------+----------------------------------------+
 
-- The tile grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6.
-- The top has rails and M5 and M6 straps in its strips, an M8 (horizontal) and M9
-  (vertical) mesh over the whole outline at a 4.32 um M8 pitch, and via stacks through
-  M7 onto the tiles' M6 pins and its own M6 straps.
-- M8 and M9 are sized for 12.5 mA a bump. The bumps are given to sign-off as sources
-  on M9 over each pad's footprint.
-- Each SRAM is taken at 2 mW (64x64) or 3 mW (128x64), 40 mW for the sixteen.
+``flow/rpu/pdn.tcl`` finds the tile's M6 supply pins and lays each top M8 VDD strap
+right over a tile VDD strap, and the VSS strap 3.936 um above it over a tile VSS
+strap. Stacked vias through M7 join them along the whole tile width, so no M7 strap
+crosses the column, where M7 carries the pose broadcast and the lane buses. pdngen
+gives a macro grid its layers over the whole instance, so the tile grid draws its own
+M8 straps over each tile, on the same tracks as the top's. The SRAMs' M4 supply pins
+are reached by M5 straps over each macro, which meet the M6 straps beside it. The via
+arrays keep the cut pitches that the deck needs (0.34 x 0.08 um from M6 to M8 and
+0.114 um from M8 to M9). The platform gives M8 and M9 no resistance, so
+``flow/rpu/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm a square before the final
+report, as the extraction rules have them.
+
+VDD and VSS bumps stand in a checkerboard at 50 um, one in the middle of each 50 um
+square of the die, which gives 3 columns by 13 rows, 20 VDD and 19 VSS bumps.
+``flow/rpu/bumps.tcl`` writes them for the ``[power]`` table of ``signoff/rpu.toml`` as
+points on the M9 straps of the bump's net under a pad of 16 um, three points on each
+strap and two straps a pad.
+
+The tile is 110.16 x 73.44 um, wider than the bump pitch. All three bump columns lie
+over the tile column, and one or two bump rows cross each tile. A tile takes its
+current from the M8 straps over it, every 8.64 um along its whole width, and inside
+the tile the current runs only down its own stack of M6, M5 and the rails. The lateral
+path from a bump to a point over the tile, up to half the bump pitch in each
+direction, is in the top's M9 and M8 mesh. This is why the top takes the larger share
+of the drop. A tile draws about 10 mW (estimate) over 8,090 um2, and each rail has one
+bump per 5,000 um2, so a bump serves about 6 mW, about 9 mA at 0.7 V.
+
+The grid has been built in the placed runs, and its straps were checked against the
+tile pins. Neither ``check_power_grid`` on a placed top nor an IR analysis has been
+run. The IR figures of both levels, in ``func`` and in shift, will come from the
+sign-off runs (``signoff`` ir at each level, summed per rail by ``scripts/ir_sum.py``),
+which are not yet available. Each SRAM is taken at 2 mW (64x64) or 3 mW (128x64), 40
+mW for the sixteen.
 
 Verification
 ------------
@@ -839,9 +939,8 @@ and not made:
   cycle.
 
 The table collects the figures of the level runs. The SRAM timing and power come from
-a typical-only Liberty view, so figures that rest on them are estimates. The top
-outline (on the current RTL), the scan chains, power and IR drop have not yet been
-measured.
+a typical-only Liberty view, so figures that rest on them are estimates. Power and IR
+drop have not yet been measured.
 
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | figure                                     | value                          | from                                 |
@@ -858,7 +957,8 @@ measured.
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | tile size, utilization                     | 110.16 x 73.44 um, 59.8%       | ``runs/rpu_tile-place-2.rst``        |
 +--------------------------------------------+--------------------------------+--------------------------------------+
-| top outline, utilization                   | not yet measured               | first placed run                     |
+| top outline, utilization                   | 156.82 x 670.68 um, 60.4%      | latest placed run,                   |
+|                                            | (21,413 um2 of cells)          | ``scripts/utilization.tcl``          |
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | pixels per 1,000 cycles                    | 8,000 (RTL, W = 8)             | workload run, ``signoff run          |
 |                                            |                                | --only design,bench``                |
