@@ -73,11 +73,15 @@ every edge from it.
 - Shift runs at 100 MHz from a 400 MHz ``test_clk``. Four shift clocks rise 2.5 ns
   apart, and tile pairs 0 and 1, 2 and 3, 4 and 5, and 6 and 7 each use one, with the
   top flops on the first.
-- There are N chains (``SCAN_CHAINS``, 144 until scan insertion sets it) of at most
-  500 flops. A load takes at most 500 shift cycles, 5 us.
-- Chain i runs from ``scan_in[i]`` on the north edge to ``scan_out[i]`` on the south
-  edge. Its first and last flops are on ``shift_clk0``, and the scan flops invert, so
-  the chain map gives each chain's inversion and phases.
+- There are 144 chains (``SCAN_CHAINS``). Chain i runs from ``scan_in[i]`` on the
+  north edge through a stripe of top flops, then through tiles 0 to 7, and ends in a
+  tail flop that drives ``scan_out[i]`` on the south edge. Its first and last flops
+  are on ``shift_clk0``. A lockup latch after tiles 1, 3, 5 and 7 holds each bit
+  across the change of phase and adds no shift cycle.
+- A load takes as many shift cycles as the longest chain has flops. In the latest
+  placed run that is at most 485 (4.85 us), against the limit of 500.
+- Every scan flop and the tail flop invert the data, and the latches and buffers do
+  not, so the chain map gives each chain's length, inversion and phases.
 - ``scan_en`` is sampled at a rising edge of ``shift_clk0`` and acts on every flop from
   the next shift cycle on, on phase k 10 + 2.5 k ns after the sampling edge.
 - A capture cycle with ``scan_en`` low clocks the top and tiles 0 and 1 first, then

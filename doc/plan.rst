@@ -464,8 +464,8 @@ Each tile's clock and each top clock root passes a test mux selected by ``test_m
 | top AXI root                   | ``axi_clk``         | ``shift_clk0``               |
 +--------------------------------+---------------------+------------------------------+
 
-The clock muxes, clock gates, synchronizers and lockup latches are kit cells behind
-wrappers in ``rtl/lib``:
+The clock muxes, clock gates and synchronizers are kit cells behind wrappers in
+``rtl/lib``:
 
 +------------------------+------------------------------+----------------------------------------+
 | wrapper                | ports                        | kit cells (instance)                   |
@@ -551,32 +551,72 @@ and 8 ps of hold uncertainty.
 Scan
 ----
 
-Every flop is a scan flop (``SDFHx1``, inverting) except the reset synchronizers, the
-``test_mode`` synchronizer, the phase generator, the ``scan_en`` registers and the
-``axi_clk`` divider, 13 flops in all. These are built only from ``rpu_sync`` and
-``rpu_nonscan_flop``, the only users of ``DFFHQNx1``, so every instance of that cell
-stays out of the chains, and scan insertion must map no other flop to that cell.
-There are ``SCAN_CHAINS`` (N) chains of at most 500 flops. N is 144 until scan
-insertion sets it by the rule below. Every chain runs the same way down the column:
+Synthesis maps every flop to a ``DFFHQN`` cell. After the floorplan,
+``flow/common/scan_swap.tcl`` rebuilds each of them as the scan flop of the same drive
+and Vt (``SDFHx1`` and so on, pins CLK, D, SI, SE and QN), except the reset
+synchronizers, the ``test_mode`` synchronizer, the phase generator, the ``scan_en``
+registers and the ``axi_clk`` divider, 13 flops in all under ``u_rst``,
+``u_scan_enable`` and ``u_clkgen``. These stay plain ``DFFHQNx1`` cells outside the
+chains. The scan flop has only an inverted output, so the data inverts at every scan
+flop. SE of every top scan flop takes the first ``scan_en`` copy, and SE of a tile's
+flops takes the tile's ``scan_en`` port.
 
-- ``scan_in[i]`` on the north edge of the top,
-- a segment of top flops on ``shift_clk0``,
-- one segment in each tile, tile 0 to tile 7,
-- one tail flop of the top on ``shift_clk0`` in the south strip,
-- ``scan_out[i]`` on the south edge.
+There are ``SCAN_CHAINS`` = 144 chains (``rtl/rpu_pkg.sv``).
+``flow/common/scan_stitch.tcl`` stitches them by location after global placement.
 
-Every scan port therefore launches or captures on ``shift_clk0``, and is timed
-against ``shift_clk_out``. With F_top top scan flops and F_tile scan flops in a tile, a
-chain holds at most ceil(F_top / N) + 8 ceil(F_tile / N) + 1 flops, and N is the
-smallest value that keeps this at 500 or below.
+- In the tile, the scan flops are dealt west to east into 144 bands of equal size
+  within one flop, and each band runs north to south. The bands are given to the
+  ``scan_in`` ports in the order of the ports' x positions, so no two chains cross.
+  The last flop of a band drives ``scan_out[i]`` through its own buffer (``BUFx2``),
+  which keeps the port's load off the flop's functional fanout.
+- At the top, the top's scan flops are dealt north to south into 144 stripes, each
+  run west to east. Chain i starts at ``scan_in[i]`` on the north edge, runs through
+  stripe i, then through tiles 0 to 7 in lane order, and ends in a tail flop
+  (``scan_tail_<i>``, ``DFFHQNx1`` on the top's core clock) whose QN drives
+  ``scan_out[i]`` on the south edge.
+- A lockup latch (``scan_lockup_<k>_<i>``, ``DLLx1``, transparent while its clock is
+  low) follows tiles 1, 3, 5 and 7. It is clocked by the clock net of the tile before
+  it and placed just below that tile's ``scan_out`` pin, in the channel below it or,
+  for tile 7, in the south strip.
+
++---------------------------+---------------------+--------------------+
+| chain i, in order         | cells               | clock in ``shift`` |
++===========================+=====================+====================+
+| stripe i of the top       | 227 or 228 flops    | ``shift_clk0``     |
++---------------------------+---------------------+--------------------+
+| tiles 0 and 1             | 31 or 32 flops each | ``shift_clk0``     |
++---------------------------+---------------------+--------------------+
+| lockup latch after tile 1 | 1 latch             | ``shift_clk0``     |
++---------------------------+---------------------+--------------------+
+| tiles 2 and 3             | 31 or 32 flops each | ``shift_clk1``     |
++---------------------------+---------------------+--------------------+
+| lockup latch after tile 3 | 1 latch             | ``shift_clk1``     |
++---------------------------+---------------------+--------------------+
+| tiles 4 and 5             | 31 or 32 flops each | ``shift_clk2``     |
++---------------------------+---------------------+--------------------+
+| lockup latch after tile 5 | 1 latch             | ``shift_clk2``     |
++---------------------------+---------------------+--------------------+
+| tiles 6 and 7             | 31 or 32 flops each | ``shift_clk3``     |
++---------------------------+---------------------+--------------------+
+| lockup latch after tile 7 | 1 latch             | ``shift_clk3``     |
++---------------------------+---------------------+--------------------+
+| tail flop                 | 1 flop              | ``shift_clk0``     |
++---------------------------+---------------------+--------------------+
+
+The counts follow from 4,495 scan flops in a tile (``runs/rpu_tile-place-2.rst``)
+and 32,804 top scan flops in the latest placed run of the top, each divided by 144.
+The top's count changes with its RTL and placement. A chain therefore holds at most
+228 + 8 x 32 + 1 = 485 flops and 4 latches, against the limit of 500 flops. With these
+counts 140 chains would give exactly 500, so 144 leaves 15 flops for growth. Every scan
+port launches or captures on ``shift_clk0`` and is timed against ``shift_clk_out``.
 
 A chain meets a later phase at four crossings, from tile 1 to 2, 3 to 4, 5 to 6 and
-from tile 7 to the tail flop. Each crossing has a lockup latch (``DLLx1``, transparent
-while its clock is low) on the launching phase, placed in the channel below the
-launching tile or, for tile 7, in the south strip. The capturing phase rises a quarter
-period after the launching one, while the latch still holds the old bit, so each bit
-moves one flop per shift cycle. The latches add no shift cycle. Hold within one phase,
-across tile seams and from the top segment into tile 0, is closed by the flow at FF.
+from tile 7 to the tail flop. The latch at each crossing is on the launching phase.
+The capturing phase rises a quarter period after the launching one, while the latch
+still holds the old bit, so each bit moves one flop per shift cycle. The latches add
+no shift cycle. Hold within one phase, across tile seams and from the top stripe into
+tile 0, is closed by the flow at FF. The latches and tail flops are kit cells placed
+by the stitch script, so the ``rpu_lockup`` wrapper in ``rtl/lib`` is not used.
 
 ``scan_en`` is registered in a non-scan flop on ``shift_clk0``, and that copy feeds a
 flop on ``shift_clk1``, then one on ``shift_clk2`` and one on ``shift_clk3``. Top flops
@@ -953,7 +993,8 @@ drop have not yet been measured.
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | top cells (own), of which flops            | 75,115 cells, 28,294 flops     | ``tests/units/area/synth_top.sh``    |
 +--------------------------------------------+--------------------------------+--------------------------------------+
-| scan chains N, longest chain               | not yet measured               | scan insertion                       |
+| scan chains N, longest chain               | 144, at most 485 flops and 4   | ``flow/common/scan_stitch.tcl``,     |
+|                                            | latches                        | latest placed run                    |
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | tile size, utilization                     | 110.16 x 73.44 um, 59.8%       | ``runs/rpu_tile-place-2.rst``        |
 +--------------------------------------------+--------------------------------+--------------------------------------+
