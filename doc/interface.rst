@@ -34,8 +34,8 @@ Top ports
 +--------------------+-----+-------+----------------+-------+---------------------------------+
 | ``scan_out``       | out | N     | ``shift_clk0`` | south | chain outputs                   |
 +--------------------+-----+-------+----------------+-------+---------------------------------+
-| ``shift_clk_out``  | out | 1     |                | north | ``shift_clk0``, 10 ns, low      |
-|                    |     |       |                |       | while ``test_mode`` is low      |
+| ``shift_clk_out``  | out | 1     |                | north | ``shift_clk0`` (10 ns) while    |
+|                    |     |       |                |       | ``test_mode`` is high, else low |
 +--------------------+-----+-------+----------------+-------+---------------------------------+
 | ``fill_valid``     | in  | 1     | ``clk``        | west  | a fill beat is offered          |
 +--------------------+-----+-------+----------------+-------+---------------------------------+
@@ -84,8 +84,11 @@ Top ports
 +--------------------+-----+-------+----------------+-------+---------------------------------+
 
 The AXI ports are timed against ``axi_clk_out`` at its pin and the scan ports against
-``shift_clk_out`` at its pin. ``scan_out`` is tied low in the RTL and connected when
-the chains are inserted.
+``shift_clk_out`` at its pin. ``shift_clk_out`` leaves through a clock mux selected by
+``test_mode``. It carries ``shift_clk0`` only in ``shift`` and ``capture``, and is held
+low in ``func``, where ``test_clk`` may be idle and the phase generator is cleared. The
+mux is made of plain gates, so the pin can pulse when ``test_mode`` changes.
+``scan_out`` is tied low in the RTL and connected when the chains are inserted.
 
 Once ``out_valid`` or ``rr_valid`` is high, it stays high and its data stays unchanged
 until the transfer, except that a core reset drops it. ``fill_valid`` may fall between
