@@ -86,7 +86,7 @@ Top ports
 The AXI ports are timed against ``axi_clk_out`` at its pin and the scan ports against
 ``shift_clk_out`` at its pin. ``shift_clk_out`` leaves through a clock mux selected by
 ``test_mode``. It carries ``shift_clk0`` only in ``shift`` and ``capture``, and is held
-low in ``func``, where ``test_clk`` may be idle and the phase generator is cleared. The
+low in ``func``, where ``test_clk`` may be idle and the phase generator unknown. The
 mux is made of plain gates, so the pin can pulse when ``test_mode`` changes.
 ``scan_out`` is tied low in the RTL and connected when the chains are inserted.
 
