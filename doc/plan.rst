@@ -282,10 +282,10 @@ while any bank is not ready. While ``hold`` is high the crossbar grants nothing 
 every bank keeps its arrival stage and stage I, so the marker and the splats behind
 it wait, and each bank's sweep takes the read port. ``hold`` falls at the edge after
 the last bank reports ready, and the marker moves into A at the next edge, in all
-banks together. The next boundary waits until the marker has left C in every bank,
-so two boundaries are at least nine cycles apart, fewer than the 32 beats of the
-shortest block. A boundary therefore still waits until the sweep is done. The
-workload run never raises ``hold``.
+banks together. A boundary therefore still rolls only after every bank's sweep is
+done. The next boundary is taken only after the marker has left C in every bank, so
+two boundaries are at least nine cycles apart, fewer than the 32 beats of the
+shortest block. The workload run never raises ``hold``.
 
 While the output skid register is full, the crossbar's port registers and every
 bank's stages hold. The bank's registers share one clock gate, enabled while the
@@ -652,9 +652,9 @@ rows (116.64 x 77.76 um, ``runs/rpu_tile-place-1.rst``).
 
 The top stacks the tiles in one column, tile 0 at the north, with channels of 8.64 um
 (32 rows). The tile pitch is then 73.44 + 8.64 = 82.08 um, 19 times the 4.32 um period
-of the tile's M6 supply straps, and the top's M8 straps repeat every 8.64 um, so every
-tile meets the top grid alike. ``flow/rpu/macros.tcl`` stops if the tile height is not
-a whole number of 4.32 um. The tiles are centred across the core, and the regions
+of the tile's M6 supply straps, so M8 straps can meet the M6 straps of their own net
+in every tile at the same place. ``flow/rpu/macros.tcl`` stops if the tile height is not a whole number of
+4.32 um. The tiles are centred across the core, and the regions
 around them are these:
 
 +-------------+-----------------------------+---------------------------------------------+
@@ -782,17 +782,28 @@ stricter than its own 3%.
 |        | 4.32 um apart                          |                                        |
 +--------+----------------------------------------+----------------------------------------+
 
-``flow/rpu/pdn.tcl`` finds the tile's M6 supply pins and lays each top M8 VDD strap
-right over a tile VDD strap, and the VSS strap 3.936 um above it over a tile VSS
-strap. Stacked vias through M7 join them along the whole tile width, so no M7 strap
-crosses the column, where M7 carries the pose broadcast and the lane buses. pdngen
-gives a macro grid its layers over the whole instance, so the tile grid draws its own
-M8 straps over each tile, on the same tracks as the top's. The SRAMs' M4 supply pins
-are reached by M5 straps over each macro, which meet the M6 straps beside it. The via
-arrays keep the cut pitches that the deck needs (0.34 x 0.08 um from M6 to M8 and
-0.114 um from M8 to M9). The platform gives M8 and M9 no resistance, so
-``flow/rpu/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm a square before the final
-report, as the extraction rules have them.
+``flow/rpu/pdn.tcl`` takes the strap positions from the tile's M6 supply pins, so
+that each M8 VDD strap lies over a tile VDD strap and the VSS strap 3.936 um above it
+over a tile VSS strap. Stacked vias through M7 join them along the whole tile width,
+so no M7 strap crosses the column, where M7 carries the pose broadcast and the lane
+buses. pdngen gives a macro grid its layers over the whole instance, so the tile grid
+draws its own M8 straps over each tile. The SRAMs' M4 supply pins are reached by M5
+straps over each macro, which meet the M6 straps beside it. The via arrays keep the
+cut pitches that the deck needs (0.34 x 0.08 um from M6 to M8 and 0.114 um from M8 to
+M9). The platform gives M8 and M9 no resistance, so ``flow/rpu/layer_rc.tcl`` sets
+8.4e-3 and 8.9e-3 ohm a square before the final report, as the extraction rules have
+them.
+
+The floorplan database of the latest placed run shows two faults of this grid, which
+are open:
+
+- Each M8 strap lies 0.8 um, half its width, below the tile strap that it is meant to
+  cover. A VDD strap overlaps 0.144 um of the 0.288 um tile VDD strap, so the stacks
+  from M6 to M8 are two cuts tall instead of the full strap width.
+- The tile pitch of 82.08 um is 9.5 M8 periods of 8.64 um. Over tiles 1, 3, 5 and 7
+  the tile grid's M8 straps therefore lie 4.32 um off those of the strips beside
+  them, so those straps do not continue across the tile edges and meet the strips'
+  straps only through M9.
 
 VDD and VSS bumps stand in a checkerboard at 50 um, one in the middle of each 50 um
 square of the die, which gives 3 columns by 13 rows, 20 VDD and 19 VSS bumps.
