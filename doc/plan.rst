@@ -653,8 +653,8 @@ rows (116.64 x 77.76 um, ``runs/rpu_tile-place-1.rst``).
 The top stacks the tiles in one column, tile 0 at the north, with channels of 8.64 um
 (32 rows). The tile pitch is then 73.44 + 8.64 = 82.08 um, 19 times the 4.32 um period
 of the tile's M6 supply straps, so M8 straps can meet the M6 straps of their own net
-in every tile at the same place. ``flow/rpu/macros.tcl`` stops if the tile height is not a whole number of
-4.32 um. The tiles are centred across the core, and the regions
+in every tile at the same place. ``flow/rpu/macros.tcl`` stops if the tile height is
+not a whole number of 4.32 um. The tiles are centred across the core, and the regions
 around them are these:
 
 +-------------+-----------------------------+---------------------------------------------+
