@@ -17,7 +17,7 @@ Outline
 Synthesis gave 91,268 cells, 28,325 of them flops, and 14,567 um2 of standard cells. The tiles and SRAMs
 cover 68,841 um2. The floorplan swapped 28,312 flops for SDFH scan flops (``Scan swap: 28312 flops now
 SDFH, 13 kept as plain flops``), which adds 2,063 um2. The outline of 151.74 x 670.68 um (core 150.66 x
-669.60 um) was sized for about 17,300 um2 of placed cells at 54%, as doc/notes-top-floorplan.md derives.
+669.60 um) was sized for about 17,300 um2 of placed cells at 54%, as doc/plan.rst derives under Floorplan.
 The grid reported ``Mesh straps: VDD at 1.42 um and VSS at 5.356 um above the core edge, every 8.64 um``,
 which is right over one VDD and one VSS M6 strap of every tile.
 

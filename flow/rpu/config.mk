@@ -39,7 +39,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
 # The outline holds the standard cells at 54% of the core left free by the tiles and SRAMs
-# (doc/notes-top-floorplan.md). The core sits two rows and ten sites inside the die, so the outer
+# (doc/plan.rst, Floorplan). The core sits two rows and ten sites inside the die, so the outer
 # rails keep their vias.
 export DIE_AREA = 0 0 156.816 670.68
 export CORE_AREA = 0.54 0.54 156.276 670.14
