@@ -1,11 +1,11 @@
-// Output beat assembly from the eight bank records, with a skid register.
+// Output beat assembly from the eight bank records, with a three-entry skid buffer.
 module rpu_out
   import rpu_pkg::*;
 (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [LANES-1:0]   record_valid,
+  input  logic [LANES-1:0]   record_valid,   // one pulse per record
   input  logic [LANES*57-1:0] record,
   input  logic               roll_now,
   input  logic [16:0]        roll_region,    // {tall, wide, eye, ry, rx}
@@ -15,6 +15,8 @@ module rpu_out
   input  logic               out_ready,
   output logic [511:0]       out_data
 );
+
+  localparam int SKID_ENTRIES = 3;
 
   // DRAIN REGION
   // Records leave a bank from the edge of its roll on, so the region switches
@@ -32,9 +34,10 @@ module rpu_out
   // BEAT
   logic [47:0]  info;
   logic [511:0] beat;
-  logic         take;
+  logic         arrival;
 
   assign info = {31'b0, drain_region};
+  assign arrival = |record_valid;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -42,62 +45,104 @@ module rpu_out
     end
   end
 
-  // SKID
-  logic         out_full;
-  logic         skid_valid;
+  // OCCUPANCY
+  // The output register fills first, so the skid entries hold beats only
+  // behind a full output register. Stall is a flop that every bank and the
+  // crossbar copy once more, so the banks stop two edges after it rises and
+  // up to three beats still arrive, one into each skid entry.
+  logic       out_full;
+  logic       out_free;
+  logic [1:0] skid_count;
+  logic [1:0] skid_read;
+  logic [1:0] skid_write;
+  logic       skid_empty;
+  logic       skid_full;
+  logic       to_skid;
+  logic       from_skid;
+  logic [1:0] skid_count_next;
 
-  assign stall = skid_valid;
-  assign take = ~skid_valid & (|record_valid);
+  assign out_free = ~out_full | out_ready;
+  assign skid_empty = skid_count == 2'd0;
+  assign skid_full = skid_count == 2'(SKID_ENTRIES);
+  assign to_skid = arrival & ~(skid_empty & out_free);
+  assign from_skid = out_free & ~skid_empty;
+  assign skid_count_next = skid_count + {1'b0, to_skid} - {1'b0, from_skid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_full <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (!out_full || out_ready) begin
-      out_full <= skid_valid | take;
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
+      skid_count <= '0;
+      skid_read <= '0;
+      skid_write <= '0;
+      stall <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_full <= ~skid_empty | arrival;
+      end
+      skid_count <= skid_count_next;
+      if (from_skid) begin
+        skid_read <= (skid_read == 2'(SKID_ENTRIES - 1)) ? 2'd0 : skid_read + 2'd1;
+      end
+      if (to_skid) begin
+        skid_write <= (skid_write == 2'(SKID_ENTRIES - 1)) ? 2'd0 : skid_write + 2'd1;
+      end
+      stall <= skid_count_next != 2'd0;
     end
   end
 
-  // Both data registers sit on gated clocks, and keep the complement because
-  // the kit's flops have only an inverted output, so the port needs no inverters.
-  logic         out_load;
-  logic         skid_load;
-  logic         out_clk;
-  logic         skid_clk;
-  logic [511:0] out_data_n;
-  logic [511:0] skid_data_n;
-
-  assign out_load = (!out_full || out_ready) && (skid_valid || take);
-  assign skid_load = out_full && !out_ready && take;
+  // DATA REGISTERS
+  // The clock gates see only local flops and out_ready, never the bank records
+  // from across the column. The output register and the skid entry at the
+  // write pointer therefore load whenever they are free, whether a beat
+  // arrives or not, and only the counts follow the records. All data
+  // registers keep the complement, because the kit's flops have only an
+  // inverted output, so the port needs no inverters.
+  logic                     out_clk;
+  logic [SKID_ENTRIES-1:0]  skid_clk;
+  logic [SKID_ENTRIES-1:0]  skid_load;
+  logic [511:0]             out_data_n;
+  logic [511:0]             skid_data_n [SKID_ENTRIES];
 
   rpu_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_free),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
-  rpu_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  for (genvar i = 0; i < SKID_ENTRIES; i++) begin : g_skid
+    assign skid_load[i] = (skid_write == 2'(i)) & ~(skid_empty & out_free) & ~(skid_full & ~out_free);
 
-  always_ff @(posedge out_clk) begin
-    out_data_n <= skid_valid ? skid_data_n : ~beat;
+    rpu_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[i])
+    );
+
+    logic [511:0] entry_n;
+
+    always_ff @(posedge skid_clk[i]) begin
+      entry_n <= ~beat;
+    end
+
+    assign skid_data_n[i] = entry_n;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_n <= ~beat;
+  always_ff @(posedge out_clk) begin
+    out_data_n <= skid_empty ? ~beat : skid_data_n[skid_read];
   end
 
   assign out_data = ~out_data_n;
 
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && arrival) begin
+      overflow_check: assert (!skid_full || out_free);
+    end
+  end
+
   assign out_valid = out_full & rst_n;
-  assign empty = ~out_full & ~skid_valid;
+  assign empty = ~out_full;
 
 endmodule

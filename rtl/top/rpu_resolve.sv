@@ -5,7 +5,7 @@ module rpu_resolve
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
-  input  logic                  stall,          // output full, every stage holds
+  input  logic                  stall,          // output filling, every stage holds two edges later
   input  logic                  splat_valid,
   input  logic [ENTRY_BITS-1:0] splat_entry,
   input  logic [49:0]           splat_word,     // {flag, weight, depth, color}
@@ -80,6 +80,20 @@ module rpu_resolve
     return {word[45:30], word[48:46], word[49], word[29:0]};
   endfunction
 
+  // STALL COPY
+  // Each bank registers the output's stall next to its own clock gates and
+  // SRAM, so the flop in rpu_out drives only the copies across the column.
+  // The keep stops synthesis from merging the eight equal copies into one.
+  logic stalled;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+    end else begin
+      stalled <= stall;
+    end
+  end
+
   // BANK CLOCK
   // Every bank register except the hole report moves only while the output
   // is not stalled, so they share one gated clock. Reset opens the gate, so a
@@ -88,7 +102,7 @@ module rpu_resolve
 
   rpu_clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (!stall || !rst_n),
+    .enable      (!stalled || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (bank_clk)
   );
@@ -103,7 +117,7 @@ module rpu_resolve
 
   rpu_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      ((!stall && !hold) || !rst_n),
+    .enable      ((!stalled && !hold) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
@@ -295,7 +309,7 @@ module rpu_resolve
   rpu_sram_128x64 u_sram (
     .clk           (clk),
     .test_enable   (scan_en),
-    .hold          (stall),
+    .hold          (stalled),
     .read_enable   (read_enable),
     .read_address  (issue_entry),
     .read_data     (read_data),
@@ -377,7 +391,7 @@ module rpu_resolve
   assign pending_bit = roll ? current[c_entry] : pending[c_entry];
   assign wrote = c_valid & c_splat & (~current_bit | nearer);
   assign emit = c_valid & c_read & pending_bit;
-  assign roll_now = roll & ~stall;
+  assign roll_now = roll & ~stalled;
 
   // WRITE HISTORY
   always_ff @(posedge bank_clk) begin
@@ -424,11 +438,13 @@ module rpu_resolve
   end
 
   // OUTPUT RECORD
-  always_ff @(posedge bank_clk) begin
+  // The valid bit runs on the free clock and pulses once per record, so the
+  // output takes a record without knowing the stall.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= emit;
+      record_valid <= emit & ~stalled;
     end
   end
 

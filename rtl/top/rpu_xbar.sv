@@ -268,6 +268,19 @@ module rpu_xbar
     end
   end
 
+  // STALL COPY
+  // The crossbar registers the output's stall in the same edge as the banks
+  // do, so both hold in the same cycles.
+  logic stalled;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled <= 1'b0;
+    end else begin
+      stalled <= stall;
+    end
+  end
+
   // BANK ARBITRATION
   // Each bank keeps a mask of the lanes above the one it granted last and gives them priority.
   logic [LANES-1:0]  request [BANKS];
@@ -277,7 +290,7 @@ module rpu_xbar
   logic              splat_open;
   logic              token_wait;
 
-  assign splat_open = ~stall & ~hold;
+  assign splat_open = ~stalled & ~hold;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -421,7 +434,7 @@ module rpu_xbar
         roll_arrive <= roll_go;
         roll_in <= roll_arrive;
       end
-      if (!stall) begin
+      if (!stalled) begin
         roll_a <= roll_in & ~hold;
         roll_b <= roll_a;
         roll_c <= roll_b;

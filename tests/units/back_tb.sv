@@ -406,8 +406,14 @@ module back_tb;
   int recent_entry [4];
   bit recent_valid [4];
 
+  logic stall_seen;
+
   always @(posedge clk) begin
-    if (rst_n && !stall) begin
+    stall_seen <= rst_n & stall;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !stall_seen) begin
       for (int d = 1; d <= 3; d++) begin
         if (splat_valid[0] && recent_valid[d] && recent_entry[d] == int'(splat_entry[ENTRY_BITS-1:0])) begin
           distance_hits[d]++;

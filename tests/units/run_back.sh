@@ -8,7 +8,7 @@ build() {
   dir=$1
   package=$2
   mkdir -p "$dir"
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique \
     --Mdir "$dir" -o back_tb --top-module back_tb \
     "$package" rtl/top/rpu_xbar.sv rtl/top/rpu_resolve.sv rtl/top/rpu_out.sv rtl/top/rpu_sched.sv \
