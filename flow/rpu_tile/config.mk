@@ -13,8 +13,10 @@ export BLOCK_SDC_FILE = $(SDC_FILE)
 export TILE_ROWS ?= 272
 TILE_HEIGHT := $(shell echo "$(TILE_ROWS) * 0.27" | bc)
 TILE_WIDTH := $(shell echo "$(TILE_ROWS) * 7.5 * 0.054" | bc)
+# The core leaves one row free at the north and south edges: a rail on the die's edge gets no via to the
+# straps, and the whole bottom row's VSS was left unconnected that way.
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
-export CORE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
+export CORE_AREA = 0 0.27 $(TILE_WIDTH) $(shell echo "$(TILE_HEIGHT) - 0.27" | bc)
 export FOOTPRINT_TCL = $(FLOW_LIBRARY)/rpu_tile/io.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/rpu_tile/floorplan.tcl
 export SCAN_ENABLE_NET = scan_en
