@@ -35,6 +35,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS) $(TILE_FAST_LIB)
+export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
@@ -63,6 +64,10 @@ export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
 # M8 and M9 carry only the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The tile took 57 minutes of detailed routing on six threads, most of it in the first passes, so the
+# top stops after ten passes and any violations left stand in the run's record.
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # REPORTS
 # The metric reports time every path from each port and take longer than the stage itself at the top.
