@@ -282,6 +282,50 @@ if {![regexp -line {SCAN_CHAINS = ([0-9]+);} [read [open [file dirname [info scr
   set chains 0
 }
 
+proc scan_pin {term} {
+  set inst [$term getInst]
+  set master [[$inst getMaster] getName]
+  set pin [[$term getMTerm] getName]
+  expr {($pin eq "SI" && [string match SDFH* $master])
+        || [string match scan_* [$inst getName]]
+        || ($master eq "rpu_tile" && [string match scan_in* $pin])}
+}
+
+proc output_of {inst} {
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal]} {
+      return [$out getNet]
+    }
+  }
+  return NULL
+}
+
+# Repair buffers count as part of a chain when their tree leads to a scan input; placement also leaves
+# buffer trees towards loads that the stitching moved, and those lead nowhere.
+proc reaches_scan {net depth} {
+  if {$net eq "NULL" || $depth > 30} {
+    return 0
+  }
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      return 1
+    }
+  }
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[scan_pin $term]} {
+      return 1
+    }
+    set inst [$term getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [reaches_scan [output_of $inst] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc scan_load {net} {
   set found {}
   foreach term [$net getITerms] {
@@ -289,13 +333,9 @@ proc scan_load {net} {
       continue
     }
     set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$term getMTerm] getName]
-    set name [$inst getName]
-    if {($pin eq "SI" && [string match SDFH* $master])
-        || [string match scan_* $name]
-        || ($master eq "rpu_tile" && [string match scan_in* $pin])
-        || ([regexp {^(BUF|HB|INV)} $master] && [llength [lsearch -all -inline -not -exact [lmap other [$net getITerms] {$other isInputSignal}] 0]] == 1)} {
+    if {[scan_pin $term]} {
+      lappend found $term
+    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [reaches_scan [output_of $inst] 0]} {
       lappend found $term
     }
   }
