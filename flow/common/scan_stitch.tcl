@@ -73,6 +73,27 @@ proc free_port {name} {
   return $net
 }
 
+# Removes the buffers that placement had built towards a load now moved, working back from a net that
+# drives nothing.
+proc prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        return
+      }
+      set driver [$term getInst]
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc place_near {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -133,11 +154,19 @@ if {[llength $tiles] == 0} {
   for {set i 0} {$i < $chains} {incr i} {
     set first [[lindex $tiles 0] findITerm "scan_in\[$i\]"]
     set head [$first getNet]
+    set old_nets {}
     foreach tile $tiles {
-      [$tile findITerm "scan_in\[$i\]"] disconnect
+      set term [$tile findITerm "scan_in\[$i\]"]
+      lappend old_nets [$term getNet]
+      $term disconnect
     }
     set stripe [lindex $stripes $i]
     set net [thread $head [lsort -real -increasing -index 1 $stripe]]
+    foreach old_net [lsort -unique $old_nets] {
+      if {$old_net ne $head} {
+        prune $old_net
+      }
+    }
 
     for {set lane 0} {$lane < $lanes} {incr lane} {
       set tile [lindex $tiles $lane]
