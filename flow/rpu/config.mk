@@ -57,6 +57,9 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY ?= 0.62
 
 # CLOCK TREE
+# Repair after the tree works on the worst 5% of failing endpoints: on 7,000 failing endpoints a full pass
+# stayed at the same worst slack for over ten minutes.
+export TNS_END_PERCENT = 5
 export PRE_CTS_TCL = $(FLOW_LIBRARY)/rpu/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
 
@@ -65,6 +68,8 @@ export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Repair after global routing is left out, so the route starts from the tree stage's result.
+export SKIP_INCREMENTAL_REPAIR = 1
 # The tile took 57 minutes of detailed routing on six threads, most of it in the first passes, so the
 # top stops after ten passes and any violations left stand in the run's record.
 export DETAILED_ROUTE_END_ITERATION = 10
