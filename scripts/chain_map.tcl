@@ -461,6 +461,7 @@ if {$top_file eq ""} {
 # polarity at element outputs only, so scan_out must carry the last element's polarity.
 set lengths {}
 set lockup_counts {}
+set top_lengths {}
 foreach index $chains {
   set flops 0
   set lockups 0
@@ -497,6 +498,17 @@ foreach index $chains {
   }
   lappend lengths $flops
   lappend lockup_counts $lockups
+  set top_flops 0
+  foreach element $chain_elements($index) {
+    if {[lindex $element 1] eq "flop" && [string first / [lindex $element 0]] < 0} {
+      incr top_flops
+    }
+  }
+  lappend top_lengths $top_flops
+}
+set segment_lengths {}
+foreach index $tile_indices {
+  lappend segment_lengths [llength $tile_segment($index)]
 }
 
 # CHAIN MAP
@@ -533,12 +545,30 @@ puts $summary [format "%-30s %s" chains [llength $chains]]
 puts $summary [format "%-30s %s" "flops per chain, min" [lindex $sorted 0]]
 puts $summary [format "%-30s %s" "flops per chain, max" [lindex $sorted end]]
 puts $summary [format "%-30s %s" "lockup latches per chain" [join $lockup_values " to "]]
-puts $summary [format "%-30s %s" "tile scan flops" $tile_flops]
+proc span {values} {
+  set sorted [lsort -integer $values]
+  expr {[lindex $sorted 0] == [lindex $sorted end] ? [lindex $sorted 0] : "[lindex $sorted 0] to [lindex $sorted end]"}
+}
+puts $summary [format "%-30s %s" "scan flops per tile" $tile_flops]
+puts $summary [format "%-30s %s" "flops per tile segment" [span $segment_lengths]]
 if {$top_file ne ""} {
-  puts $summary [format "%-30s %s" "tile instances" [llength [array names instance_phase]]]
+  puts $summary [format "%-30s %s" "top flops per chain" [span $top_lengths]]
+  set phases {}
+  foreach name [lsort -dictionary [array names instance_phase]] {
+    lappend phases "$name $instance_phase($name)"
+  }
+  puts $summary [format "%-30s %s" "tile instances" [llength $phases]]
 }
 puts $summary [format "%-30s %s" "rule errors" [llength $errors]]
 puts $summary "============================== ================"
+if {$top_file ne ""} {
+  puts $summary ""
+  puts $summary "The tiles shift on these phases:"
+  puts $summary ""
+  foreach phase $phases {
+    puts $summary "- ``[lindex $phase 0]`` on ``[lindex $phase 1]``"
+  }
+}
 close $summary
 
 # RESULT
