@@ -187,10 +187,11 @@ if {[llength $tiles] == 0} {
       }
     }
 
+    # The tail flop sits beside the last latch, since in functional mode the latch passes its bit in the
+    # low half of the cycle and the tail takes it at the next edge.
     set tail [odb::dbInst_create $block $tail_master "scan_tail_$i"]
     set port_net [free_port "scan_out\[$i\]"]
-    lassign [center [$block findBTerm "scan_out\[$i\]"]] x y
-    place_near $tail $x [expr {$y + 2000}]
+    place_near $tail [expr {$x + 1000}] [expr {$y - 3000}]
     [$tail findITerm D] connect $net
     [$tail findITerm CLK] connect $core_clock
     [$tail findITerm QN] connect $port_net
