@@ -9,3 +9,4 @@ rpu-place-2,rpu,place,-0.511,-822.316,,,,19131,ddf2547
 rpu-place-3,rpu,place,-0.429,-832.748,,,,,cca7f48
 rpu_tile-route-1,rpu_tile,route,0.000,0.000,0.000,0,0,5192,b9c5357
 rpu-place-4,rpu,place,-0.635,-419.836,,,,,working tree
+rpu-place-5,rpu,place,-0.294,-260.614,,,,21480,405dbf5
