@@ -60,9 +60,10 @@ export PLACE_DENSITY ?= 0.62
 # Repair after the tree works on the worst 5% of failing endpoints: on 7,000 failing endpoints a full pass
 # stayed at the same worst slack for over ten minutes.
 export TNS_END_PERCENT = 5
-# The misses after the tree start at the core reset and the output gates' enables, which wait for the
-# RTL's reset distribution, so this run repairs hold alone there.
-export CTS_HOLD_ONLY = 1
+# The setup misses after the tree start at the core reset, and hold fails at 27,612 endpoints by up to
+# 833 ps (u_regs.shadow[485]/SI), which a buffer-by-buffer repair did not move in 3,500 passes. Both wait
+# for the reset distribution and a balanced AXI clock tree, so the tree stage repairs nothing for now.
+export CTS_REPAIR = none
 export PRE_CTS_TCL = $(FLOW_LIBRARY)/rpu/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
 
