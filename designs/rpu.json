@@ -14,6 +14,7 @@
     "rtl/ctrl/rpu_clkgen.sv",
     "rtl/ctrl/rpu_pose_stage.sv",
     "rtl/ctrl/rpu_regs.sv",
+    "rtl/ctrl/rpu_reset_stage.sv",
     "rtl/ctrl/rpu_rst.sv",
     "rtl/ctrl/rpu_scan_enable.sv",
     "rtl/tile/rpu_carry_save.sv",

@@ -75,6 +75,11 @@ module rpu
   );
 
   // RESETS
+  // Every unit on the core clock clears from its own registered copy of the
+  // synchronized reset, placed beside it by the placer, so no flop drives the
+  // reset pins of the whole column. All copies lag by one cycle, so the units
+  // still enter and leave reset in the same cycle. The clock divider alone
+  // takes the synchronizer output.
   rpu_rst u_rst (
     .core_clk     (core_clk),
     .axi_clk      (axi_clk),
@@ -98,12 +103,19 @@ module rpu
   assign scan_out = '0;
 
   // REGISTER FILE
+  logic                 regs_reset_n;
   logic                 eye_start;
   logic                 eye_start_eye;
   logic                 current_eye;
   logic                 column_busy;
   logic [POSE_BITS-1:0] pose_active;
   logic [8:0]           hole_threshold;
+
+  rpu_reset_stage u_regs_reset (
+    .clk        (core_clk),
+    .reset_n_in (core_reset_n),
+    .reset_n    (regs_reset_n)
+  );
 
   rpu_regs u_regs (
     .axi_clk        (axi_clk),
@@ -126,7 +138,7 @@ module rpu
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (regs_reset_n),
     .eye_start      (eye_start),
     .eye_start_eye  (eye_start_eye),
     .current_eye    (current_eye),
@@ -157,13 +169,14 @@ module rpu
   logic                              block_valid;
   logic [44:0]                       block_info;
   logic                              block_pop;
+  logic                              front_fill_ready;
 
   rpu_front u_front (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
     .scan_en       (scan_enable[0]),
     .fill_valid    (fill_valid),
-    .fill_ready    (fill_ready),
+    .fill_ready    (front_fill_ready),
     .fill_data     (fill_data),
     .pix_valid     (pix_valid),
     .pix_color     (pix_color),
@@ -195,6 +208,13 @@ module rpu
   // LANE TILES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [POSE_BITS-1:0] tile_pose;
+    logic                 tile_reset_n;
+
+    rpu_reset_stage u_tile_reset (
+      .clk        (core_clk),
+      .reset_n_in (core_reset_n),
+      .reset_n    (tile_reset_n)
+    );
 
     rpu_pose_stage u_pose_stage (
       .clk      (core_clk),
@@ -204,7 +224,7 @@ module rpu
 
     rpu_tile u_tile (
       .clk           (tile_clk[lane]),
-      .rst_n         (core_reset_n),
+      .rst_n         (tile_reset_n),
       .test_mode     (test_mode),
       .scan_en       (scan_enable[lane / 2]),
       .scan_in       (scan_in),
@@ -228,6 +248,7 @@ module rpu
   end
 
   // CROSSBAR
+  logic                        xbar_reset_n;
   logic                        stall;
   logic [BANKS-1:0]            roll_ready;
   logic                        hold;
@@ -244,9 +265,15 @@ module rpu
   logic [LANES*3-1:0]          cell_x;
   logic [LANES*3-1:0]          cell_y;
 
+  rpu_reset_stage u_xbar_reset (
+    .clk        (core_clk),
+    .reset_n_in (core_reset_n),
+    .reset_n    (xbar_reset_n)
+  );
+
   rpu_xbar u_xbar (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (xbar_reset_n),
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_last       (head_last),
@@ -279,9 +306,17 @@ module rpu
   logic [BANKS*57-1:0]  record;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic bank_reset_n;
+
+    rpu_reset_stage u_bank_reset (
+      .clk        (core_clk),
+      .reset_n_in (core_reset_n),
+      .reset_n    (bank_reset_n)
+    );
+
     rpu_resolve u_resolve (
       .clk             (core_clk),
-      .rst_n           (core_reset_n),
+      .rst_n           (bank_reset_n),
       .scan_en         (scan_enable[0]),
       .stall           (stall),
       .splat_valid     (splat_valid[bank]),
@@ -303,11 +338,19 @@ module rpu
   end
 
   // OUTPUT
+  logic out_reset_n;
   logic out_empty;
+  logic out_full;
+
+  rpu_reset_stage u_out_reset (
+    .clk        (core_clk),
+    .reset_n_in (core_reset_n),
+    .reset_n    (out_reset_n)
+  );
 
   rpu_out u_out (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (out_reset_n),
     .scan_en      (scan_enable[0]),
     .record_valid (record_valid),
     .record       (record),
@@ -315,15 +358,24 @@ module rpu
     .roll_region  (region[16:0]),
     .stall        (stall),
     .empty        (out_empty),
-    .out_valid    (out_valid),
+    .out_valid    (out_full),
     .out_ready    (out_ready),
     .out_data     (out_data)
   );
 
   // RE-RASTER SCHEDULER
+  logic sched_reset_n;
+  logic rr_full;
+
+  rpu_reset_stage u_sched_reset (
+    .clk        (core_clk),
+    .reset_n_in (core_reset_n),
+    .reset_n    (sched_reset_n)
+  );
+
   rpu_sched u_sched (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (sched_reset_n),
     .hole_threshold (hole_threshold),
     .boundary       (boundary),
     .region         (region),
@@ -337,9 +389,18 @@ module rpu
     .drained        (drained),
     .out_empty      (out_empty),
     .ready          (sched_ready),
-    .rr_valid       (rr_valid),
+    .rr_valid       (rr_full),
     .rr_ready       (rr_ready),
     .rr_data        (rr_data)
   );
+
+  // PORT HANDSHAKE GATES
+  // Each unit gates its handshake output with its own reset copy, which enters
+  // reset one edge after the synchronizer. The synchronizer output gates the
+  // ports as well, so the outputs fall at the edge where the synchronized reset
+  // asserts and rise only after the units have left reset.
+  assign fill_ready = front_fill_ready & core_reset_n;
+  assign out_valid = out_full & core_reset_n;
+  assign rr_valid = rr_full & core_reset_n;
 
 endmodule

@@ -57,10 +57,43 @@ module rpu_front
   logic                         block_push;
   logic [44:0]                  block_push_info;
 
+  // RESET COPIES
+  // Each group of the front clears from its own registered copy of the reset.
+  // The copies all lag the input by one cycle, so the groups leave reset
+  // together and fill_ready stays gated by the copy that clears the fill.
+  logic fill_reset_n;
+  logic issue_reset_n;
+  logic side_delay_reset_n;
+  logic block_fifo_reset_n;
+
+  rpu_reset_stage u_fill_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .reset_n    (fill_reset_n)
+  );
+
+  rpu_reset_stage u_issue_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .reset_n    (issue_reset_n)
+  );
+
+  rpu_reset_stage u_side_delay_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .reset_n    (side_delay_reset_n)
+  );
+
+  rpu_reset_stage u_block_fifo_reset (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .reset_n    (block_fifo_reset_n)
+  );
+
   // FILL
   rpu_fill u_fill (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (fill_reset_n),
     .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
@@ -91,7 +124,7 @@ module rpu_front
   // ISSUE
   rpu_issue u_issue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (issue_reset_n),
     .ring_ready    (ring_ready),
     .ring_read     (ring_read),
     .read_enable   (read_enable),
@@ -124,7 +157,7 @@ module rpu_front
   // SIDE DELAY
   rpu_side_delay u_side_delay (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (side_delay_reset_n),
     .scan_en         (scan_en),
     .beat_valid      (pix_valid),
     .beat_first      (pix_sub_first),
@@ -139,9 +172,17 @@ module rpu_front
 
   // LANE RESULT QUEUES
   for (genvar k = 0; k < LANES; k++) begin : g_result
+    logic fifo_reset_n;
+
+    rpu_reset_stage u_fifo_reset (
+      .clk        (clk),
+      .reset_n_in (rst_n),
+      .reset_n    (fifo_reset_n)
+    );
+
     rpu_result_fifo u_result_fifo (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (fifo_reset_n),
       .scan_en     (scan_en),
       .write_valid (res_valid[k]),
       .write_data  (res_data[k]),
@@ -159,7 +200,7 @@ module rpu_front
     .DEPTH (4)
   ) u_block_fifo (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (block_fifo_reset_n),
     .scan_en    (scan_en),
     .push       (block_push),
     .push_data  (block_push_info),

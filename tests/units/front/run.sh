@@ -14,6 +14,7 @@ sources=(
   rtl/lib/rpu_sram_64x64.sv
   sim/cells/ICGx1_ASAP7_75t_L.sv
   sim/fakeregfile_64x64.v
+  rtl/ctrl/rpu_reset_stage.sv
   rtl/top/rpu_block_fifo.sv
   rtl/top/rpu_result_fifo.sv
   rtl/top/rpu_fill.sv
@@ -24,7 +25,7 @@ sources=(
   tests/units/front/front_tb.sv
 )
 
-verilator --lint-only -Wall --top-module rpu_front "${sources[@]:0:13}"
+verilator --lint-only -Wall --top-module rpu_front "${sources[@]:0:14}"
 
 build() {
   local dir=$1

@@ -33,6 +33,7 @@ sources=(
   rtl/rpu_pkg.sv
   rtl/lib/rpu_clock_gate.sv
   rtl/lib/rpu_sram_64x64.sv
+  rtl/ctrl/rpu_reset_stage.sv
   rtl/top/rpu_block_fifo.sv
   rtl/top/rpu_result_fifo.sv
   rtl/top/rpu_fill.sv
