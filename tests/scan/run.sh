@@ -77,8 +77,8 @@ models=("$out/stubs.v" "$repo/sim/cells/ICGx1_ASAP7_75t_L.sv" "$repo/sim/fakereg
 
 # SHIFT CONE
 # By default scan flops take the shift model and the netlists keep only the cone of scan_out and
-# shift_clk_out. --full simulates the whole netlists on the Liberty models, which takes about half an
-# hour to build.
+# shift_clk_out. --full simulates the whole netlists on the Liberty models, which builds in about
+# 17 minutes on two threads.
 if [ $full -eq 1 ]; then
   models=("$out/liberty_cells.v" "${models[@]}")
   netlists=("$out/rpu_tile.v" "$out/rpu.v")
