@@ -36,6 +36,24 @@ if {[string match "*6_final*" $::env(VIEW_DB)]} {
 file mkdir $::env(VIEWS)
 if {$name eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/rpu_tile.lef
+
+  # The blockage covers every layer up to M6 and reaches past the edge, so the top's router found no
+  # access point for some M5 pins on the north edge (DRT-0073). The M5 blockage leaves the strip of
+  # the north and south pins open.
+  set lef_file $::env(RESULTS)/rpu_tile.lef
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+  set start [string first "\n  OBS" $text]
+  set blockage [string range $text $start end]
+  if {$start < 0 || ![regsub {(LAYER M5 ;\s+RECT\s+\S+\s+)\S+(\s+\S+\s+)\S+} $blockage "\\1 0.26\\2 [format %.3f [expr {$height - 0.26}]]" blockage]} {
+    error "no M5 blockage in $lef_file"
+  }
+  set text [string range $text 0 [expr {$start - 1}]]$blockage
+  set stream [open $lef_file w]
+  puts -nonewline $stream $text
+  close $stream
 }
 write_timing_model -library_name rpu_tile_$name $::env(VIEWS)/rpu_tile_$name.lib
 
