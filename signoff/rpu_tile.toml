@@ -65,3 +65,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["pix_row_last", "pix_sub_last", "test_mode"]
+reason = "the tile finds row and sub-block ends from its own column count, and has no clock gate or mux for test_mode to steer; the ports stay so that every tile copy keeps the planned pin set"
