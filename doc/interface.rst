@@ -303,9 +303,9 @@ of :doc:`tile`. Writing 1 to a SWAP bit requests a swap of that eye, and writing
 leaves it, as does writing 1 to a request that is already pending. SWAP is written
 only when ``s_axi_wstrb[0]`` is set. STATUS [1:0] equal SWAP. STATUS [2] is set while
 beats are in the tiles or credits are out, and [3] gives the eye of the pass being
-issued. STATUS [4] is set while the core is in reset. Because ``axi_clk`` stops during
-a core reset, a read can see it set only at the first ``axi_clk`` edge after the reset
-ends.
+issued. STATUS [4] is set while the core side of the register file is in reset.
+Because ``axi_clk`` stops during a core reset, a read can see it set only at the first
+``axi_clk`` edge after the reset ends.
 
 A swap of eye e takes place on ``clk`` at the start of the next pass of eye e, after
 the column has drained and before its first beat enters a tile. Shadow set e is then
@@ -385,8 +385,11 @@ Ports in reset
 
 Each reset is synchronized on its own clock in two flops. The handshake outputs behind
 it are low from the edge at which the synchronized reset is asserted until the first
-edge after it is released, so no transfer completes at an edge where the logic behind
-the port resets.
+edge after the logic behind them has left reset, so no transfer completes at an edge
+where that logic resets. On ``clk`` every unit clears from its own registered copy of
+the synchronized reset, one edge later, so ``fill_ready``, ``out_valid`` and
+``rr_valid`` stay low until the first edge after the copies are released. The AXI
+outputs follow the synchronized ``axi_rst_n`` without a copy.
 
 +---------------+-----------------------------------------------+----------------------+
 | reset         | outputs held low                              | minimum length       |
@@ -414,7 +417,8 @@ by a register. The formats are specified in :doc:`tile`.
 | ``clk``                            | in  | 1     |         | north | ``clk`` or ``shift_clk``     |
 |                                    |     |       |         |       | (k div 2) by ``test_mode``   |
 +------------------------------------+-----+-------+---------+-------+------------------------------+
-| ``rst_n``                          | in  | 1     | ``clk`` | north | synchronized core reset      |
+| ``rst_n``                          | in  | 1     | ``clk`` | north | registered copy of the       |
+|                                    |     |       |         |       | synchronized core reset      |
 +------------------------------------+-----+-------+---------+-------+------------------------------+
 | ``test_mode``, ``scan_en``         | in  | 1     | ``clk`` | north | scan controls                |
 +------------------------------------+-----+-------+---------+-------+------------------------------+

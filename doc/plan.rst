@@ -287,27 +287,39 @@ done. The next boundary is taken only after the marker has left C in every bank,
 two boundaries are at least nine cycles apart, fewer than the 32 beats of the
 shortest block. The workload run never raises ``hold``.
 
-While the output skid register is full, the crossbar's port registers and every
-bank's stages hold. The bank's registers share one clock gate, enabled while the
-output is not stalled or the bank is in reset, so a reset takes effect during a stall
-too. The two input stages have a second gate, which is also closed by the crossbar's
-``hold``. The bank drives the ``hold`` input of its SRAM wrapper from the stall. While
-the wrapper's ``hold`` is high its port and read data registers keep their values and
-the macro neither reads nor writes, so read data always arrives in stage C. All banks
-move and roll in the same cycles, so every slot of an output beat belongs to one
-region.
+The output's ``stall`` is a flop in ``rpu_out``. Every bank and the crossbar register
+it once more beside their own clock gates, so the crossbar's port registers and every
+bank's stages hold from the second edge after ``stall`` rises. The bank's registers
+share one clock gate, enabled while the bank's stall copy is low or the bank is in
+reset, so a reset takes effect during a stall too. The two input stages have a second
+gate, which is also closed by the crossbar's ``hold``. The bank drives the ``hold``
+input of its SRAM wrapper from its stall copy. While the wrapper's ``hold`` is high its
+port and read data registers keep their values and the macro neither reads nor writes,
+so read data always arrives in stage C. The bank's ``record_valid`` runs on the free
+clock and is cleared in stalled cycles, so it pulses once for each record. All banks
+and the crossbar copy the stall at the same edge, so they move and roll in the same
+cycles, and every slot of an output beat belongs to one region.
 
 Output
 ~~~~~~
 
-``rpu_out`` gathers one slot from each bank into a 512-bit beat, with a skid register
-so that ``out_ready`` is not in a combinational path to an output. The output and
-skid registers load through two clock gates, and the output register's gate takes
-``out_ready`` through two gates. Every slot of a beat holds a pixel of the same region,
-the region changes at the edge of the roll, and ``out_valid`` is high when any slot is
-valid. An empty slot has bits 56 to 0 at zero. Every pixel that a splat wrote leaves
-exactly once, and a pixel that no splat reached does not leave. Every pixel of an eye
-leaves before any pixel of the next eye.
+``rpu_out`` gathers one slot from each bank into a 512-bit beat. It has an output
+register and three skid entries, so that ``out_ready`` is not in a combinational path
+to an output. The output register fills first, and the skid entries hold beats only
+behind a full output register. ``stall`` is set when any skid entry will hold a beat
+after the edge. The banks hold from the second edge after it rises, so up to three
+beats arrive behind a full output register, one into each skid entry.
+
+The output register and each skid entry load through their own clock gate. The gate
+enables depend only on local flops and ``out_ready``, never on the bank records from
+across the column. The output register and the skid entry at the write pointer
+therefore load whenever they are free, and only the counts follow ``record_valid``.
+
+Every slot of a beat holds a pixel of the same region, the region changes at the edge
+of the roll, and ``out_valid`` is high when any slot is valid. An empty slot has bits
+56 to 0 at zero. Every pixel that a splat wrote leaves exactly once, and a pixel that
+no splat reached does not leave. Every pixel of an eye leaves before any pixel of the
+next eye.
 
 Re-raster scheduler
 ~~~~~~~~~~~~~~~~~~~
@@ -373,6 +385,17 @@ Resets
 root clock, each in two non-scan flops, for assertion as well as release. Their
 outputs are active-low synchronous resets timed as data. The effect of each reset is
 given below.
+
+Every unit on the core clock clears from its own registered copy of the synchronized
+core reset (``rpu_reset_stage``), a kept flop that placement puts beside the logic it
+clears. There is one copy for each resolve bank, the crossbar, ``rpu_out``,
+``rpu_sched``, the core side of ``rpu_regs`` and each tile, and in the front one for
+the fill, the issue, the side delay, the block FIFO and each lane FIFO. The
+synchronizer output drives only the copies, the ``axi_clk`` divider and the port
+gates, so no flop drives the reset pins of the whole column. All copies lag by one
+edge, so the units still enter and leave reset in the same cycle. The synchronized AXI
+reset drives the AXI side of ``rpu_regs`` without a copy, because a copy would delay
+the gating of the AXI handshake.
 
 Credit loop and FIFO depth
 --------------------------
@@ -503,9 +526,13 @@ Resets
 
 Every flop that needs a reset resets synchronously from a synchronized reset, because
 the ASAP7 scan flop has no asynchronous reset. Valid bits, state machines, counters
-and handshake outputs reset, and data registers do not. The synchronized resets also
-hold ``fill_ready``, ``out_valid``, ``rr_valid`` and the AXI ready and valid outputs
-low, so no transfer completes at an edge where the logic behind it resets.
+and handshake outputs reset, and data registers do not. ``fill_ready``, ``out_valid``
+and ``rr_valid`` are gated by both the core synchronizer output and their unit's copy,
+and the AXI ready and valid outputs by the synchronized AXI reset, so no transfer
+completes at an edge where the logic behind it resets. The synchronizer output makes
+the core ports fall at the edge where the synchronized reset asserts, one edge before
+the copies, and the copy keeps them low until its unit has left reset. The top bench's
+``resets`` run failed while the ports were gated by the copies alone.
 
 +----------------+-----------------------------------------+-------------------------------------+
 | reset          | clears when asserted alone              | keeps                               |
@@ -525,12 +552,13 @@ A pending swap survives ``rst_n`` alone and takes place at the next eye start of
 eye. A swap cancelled by ``axi_rst_n`` never takes place.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. The synchronizer needs two edges
-to pass the assertion, one more edge clears every flop that resets, and a pulse that
-begins just after an edge loses one cycle. The rest is margin. ``axi_rst_n`` must be
-low for at least 8 ``axi_clk`` cycles (16 ``clk`` cycles) for the same reasons on the
-AXI clock. Those cycles count only while ``axi_clk`` runs, so when both resets are
-asserted together, ``axi_rst_n`` must stay low for 8 ``axi_clk`` cycles after
-``axi_clk`` restarts (about 20 ``clk`` cycles after ``rst_n`` rises).
+to pass the assertion, the unit's copy one more, one more edge clears every flop that
+resets, and a pulse that begins just after an edge loses one cycle. The rest is
+margin. ``axi_rst_n`` must be low for at least 8 ``axi_clk`` cycles (16 ``clk``
+cycles) for the same reasons on the AXI clock, where the reset has no copy. Those
+cycles count only while ``axi_clk`` runs, so when both resets are asserted together,
+``axi_rst_n`` must stay low for 8 ``axi_clk`` cycles after ``axi_clk`` restarts (about
+20 ``clk`` cycles after ``rst_n`` rises).
 
 Modes
 -----
@@ -874,6 +902,9 @@ against its own counts. It is meant to build once for each width, but since
 - Random conflicts, drops, weight 0, flags and ready down to 20% pass for four seeds.
 - A corrupted expected word fails the run, as it must. A reset in mid-traffic is not
   covered by this bench.
+
+Since commit 405dbf5 the bench runs with assertions, and the output's overflow check
+fails on a stall threshold one entry late.
 
 The top testbench (``tb/rpu_tb.sv``, built with Verilator) has ten runs:
 ``workload``, ``scale``, ``depth_edge``, ``backpressure``, ``edge_blocks``,
