@@ -12,4 +12,5 @@ head pose and resolves the splats into output pixels. It is one block in ASAP7 a
    tile
    interface
    integration
+   scan_chains
    design_review
