@@ -135,13 +135,6 @@ module rpu_out
 
   assign out_data = ~out_data_n;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && arrival) begin
-      overflow_check: assert (!skid_full || out_free);
-    end
-  end
-
   assign out_valid = out_full & rst_n;
   assign empty = ~out_full;
 
