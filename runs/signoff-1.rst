@@ -1,0 +1,49 @@
+Sign-off of the routed tile, first run
+======================================
+
+``signoff run signoff/rpu_tile.toml`` on the routed tile of runs/rpu_tile-route-2.rst (commit 079839a
+for the layout, 8ec260c for the configuration), all modes at SS, TT and FF::
+
+   SIGNOFF FAIL rpu_tile (not signed off): 21 passed; failed: gatesim, rtl, structure, ir, electrical, record
+
+Timing passed in every mode and corner (``slack``, 45 of 45 items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS (ps)
+     - hold FF (ps)
+   * - func
+     - +1.0
+     - +4.4
+   * - shift
+     - +4,207
+     - +4.4
+   * - capture
+     - +4,090
+     - +4.4
+
+Clock latency 173 ps, skew 20 ps, port skew 11 ps. Equivalence, bench, coverage, mutants, crossings,
+placement, grid, routing, DRC, LVS (traced metal, no device deck in the kit), SDC and power passed.
+Power at the workload is 15.7 mW (clock 6.0 mW, leakage 0.07 mW at TT).
+
+What failed and what follows:
+
+- ``gatesim``: every run failed from the all-ones start on an assertion in ``rpu_out``, which fired
+  before reset had acted. The check moved into the back unit bench (commit after 8ec260c); a second
+  run was started.
+- ``structure``: three unread inputs (``pix_row_last``, ``pix_sub_last``, ``test_mode``) now stand under
+  ``[[allow]]`` with their reason.
+- ``electrical``: slew over 0.32 ns at 23 pins (SS) to 33 (FF) in every mode, worst 0.347 ns at SS on
+  ``clone7883/A``, a net that timing repair split. An ECO on the routed database is the fix; it was not
+  run.
+- ``ir``: ``drop/VDD: 0.60657 % (at most 0.4)``, ``drop/VSS: 0.67171 % (at most 0.4)``, fed over the
+  51 M6 pin shapes of each rail. The tile's grid has M5 straps at 5.4 um and M6 at 4.32 um; denser M5
+  straps are the likely fix and were not tried.
+- ``rtl``: 504 of 4,502 registers' next states differ from the RTL, with 119 RTL registers and 82
+  netlist registers without a partner, all in the delay lines (``u_markers_17``, ``u_conf_17``) and
+  ``u_disocclusion.failing_stage``. Synthesis shares and renames equal stages of those shift registers;
+  equivalence between the synthesized and the final netlist passed. The registers have not yet been
+  matched or listed under ``[[retimed]]``.
+- ``record``: the run was not made with ``--record``; the second run is.
