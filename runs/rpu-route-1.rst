@@ -28,8 +28,15 @@ Global routing then stopped in pin access::
 The tile's abstract blocks M1 to M6 over the whole tile and 23 nm past its edge, over its own M5 edge
 pins. The abstract now leaves a 0.26 um strip open on M5 along the north and south edges
 (``flow/rpu_tile/views.tcl``). For this run the database was rebuilt from its DEF with the opened
-abstract, and pin access then passed (19 minutes on eight threads). Routing was started on that
-database with ten detailed-routing passes at most; its result is not part of this record.
+abstract, and pin access then passed (19 minutes on eight threads). Global routing on that database
+then stopped after 28 minutes::
+
+   [INFO GRT-0021] Max routing layer: Pad
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (42, 55) usage=5100 limit=4500
+
+The layer range that global routing reports (up to Pad, where the flow sets M7) shows that the
+rebuilt database did not carry the flow's routing layer settings as the stock database does; the cause
+of the overflow at that gcell was not found in this session. The top has no routed database yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,3 +51,5 @@ database with ten detailed-routing passes at most; its result is not part of thi
      - stopped at -833 ps, 27,612 endpoints
    * - pin access
      - DRT-0073 on two tile pins; passes with the opened abstract
+   * - global routing
+     - GRT-0228 at gcell (42, 55), stopped
