@@ -12,3 +12,4 @@ rpu-place-4,rpu,place,-0.635,-419.836,,,,,working tree
 rpu-place-5,rpu,place,-0.294,-260.614,,,,21480,405dbf5
 rpu_tile-route-2,rpu_tile,finish,-0.009,-0.084,0.000,0,0,5197,079839a
 rpu-route-1,rpu,cts,-0.434,,-0.833,,,,405dbf5
+rpu-place-6,rpu,place,-0.274,-40.806,,,,21383,1cdcf7a
