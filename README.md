@@ -8,39 +8,45 @@ output tiles with holes, dropped or flagged splats are queued to the renderer. I
 ASAP7 for 1.125 GHz (889 ps at SS) as two levels: the hardened lane tile `rpu_tile`, placed
 eight times, and the top `rpu` with the tiles, 16 SRAMs and its own logic.
 
-![Placed lane tile](doc/images/rpu_tile_placed.png)
+![Routed lane tile](doc/images/rpu_tile_routed.png)
 
-The placed top is in [doc/images/rpu_placed.png](doc/images/rpu_placed.png).
+The routed lane tile is shown above; the placed top is in [doc/images/rpu_placed.png](doc/images/rpu_placed.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), with the tile in
 [doc/tile.rst](doc/tile.rst), ports and registers in [doc/interface.rst](doc/interface.rst),
-integration notes in [doc/integration.rst](doc/integration.rst) and the review table in
-[doc/design_review.rst](doc/design_review.rst).
+integration notes in [doc/integration.rst](doc/integration.rst), the review table in
+[doc/design_review.rst](doc/design_review.rst) and the scan chains in
+[doc/scan_chains.rst](doc/scan_chains.rst).
 
-**Status: not signed off.** Both levels have been synthesized and placed. The tile meets
-timing at placement; the top's latest placed run misses setup by up to 429 ps, now at the resolve
-banks' SRAM pins, and its own logic is above the specification's size limit. No
-clock tree of the top, routing, GDS, scan stitching, power or IR run exists yet.
+**Status: not signed off.** The tile is routed with its GDS (runs/rpu_tile-route-2.rst) and has had a
+whole sign-off run (runs/signoff-1.rst). The top is placed on its designed floorplan with scan stitched,
+and its clock tree is built, but its placed setup still misses by 274 ps at commit 1cdcf7a (paths
+inside the crossbar, spread along the column; runs/rpu-place-6.rst) and its hold by up to 833 ps after
+the tree. Its global routing stopped with an edge overflow (GRT-0228, runs/rpu-route-1.rst), so
+the top has no GDS and no sign-off run yet. Its own logic is above the specification's
+size limit.
 
 ## Targets and measured results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| throughput | at least 7,976 pixels per 1,000 cycles | 8,000 | bench `test=workload`, RTL, W = 8, commit 4de484e |
+| throughput | at least 7,976 pixels per 1,000 cycles | 8,000 | bench `test=workload`, RTL, W = 8 and 16, commit 1cdcf7a |
 | tile latency | fixed, at most 20 cycles | 20 | `python3 tests/tile/run.py`, 14 of 14 streams bit-exact |
-| both eyes, specified region order | 1.17 M cycles | 1,166,400 + 173 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
-| tile setup at SS, placed | 889 ps, 27 ps uncertainty, 5% OCV | worst slack +0.6 ps | runs/rpu_tile-place-2.rst |
-| tile hold at SS, after clock tree | closed | +29 ps (W = 16 run) | runs/rpu_tile-place-1.rst |
-| top setup at SS, placed | 889 ps | -429 ps, TNS -833 ns (estimate: flow report, ideal clocks, typical-only SRAM view) | runs/rpu-place-3.rst, commit cca7f48 |
-| FF corner, shift and capture timing | closed in every mode | not run | |
-| tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um, 59.8% | runs/rpu_tile-place-2.rst |
-| top utilization | 54% | 59.7% on 151.74 x 670.68 um; the outline is now 156.82 x 670.68 um for 54%, not yet placed | runs/rpu-place-2.rst |
-| SLVT share | at most 35% of cells | 2.8% in the tile (W = 16 run); top not counted | runs/rpu_tile-place-1.rst |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power | not run | |
-| scan chains | at most 500 flops, lockup latch at each phase crossing | not stitched yet | |
+| both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
+| tile setup and hold, every mode, SS and FF | 889 ps, 27 ps uncertainty, 5% OCV | sign-off `slack` passes, 45 of 45 items | runs/signoff-1.rst, commit 8ec260c |
+| tile routing | no violations | 0 DRC violations after detailed routing; sign-off LVS passes | runs/rpu_tile-route-2.rst |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -274 ps, TNS -41 ns (estimate: flow report, ideal clocks, typical-only SRAM view) | runs/rpu-place-6.rst, commit 1cdcf7a |
+| top hold, after the clock tree | closed | 27,612 endpoints fail, worst -833 ps (flow mode, scan_en free) | runs/rpu-route-1.rst |
+| FF corner, shift and capture timing at the top | closed in every mode | not run | |
+| tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
+| top utilization | 54% | 60.3% on 156.82 x 670.68 um | runs/rpu-place-6.rst |
+| SLVT share | at most 35% of cells | tile 2.9%, top 9.2%, whole design 4.7% (placed top, tile after its tree) | `scripts/vt_share.tcl` |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.61% VDD, 0.67% VSS at 15.7 mW; shift workload and top not run | runs/signoff-1.rst |
+| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 476 to 485 flops, 4 lockup latches each; flush passes | doc/scan_chains.rst, `tests/scan/run.sh` on the placed top and the tile after its tree |
+| reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
-| top own size | limit 48,000 synthesized | 105,755 in the flow's synthesis; 75,115 by Yosys with ABC, tiles and SRAMs as black boxes | flow/rpu synthesis at cca7f48; tests/units/area/synth_top.sh |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.8% lines, 98.2% branches, 30 of 30 and 20 of 20 (W = 16) | `signoff run --only coverage,mutants` |
+| top own size | limit 48,000 synthesized | about 111,000 in the flow's synthesis | flow/rpu synthesis, signoff/pending |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.5% branches, 30 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit bfe398c |
 
 Figures that rest on the SRAMs' typical-only Liberty view or on the tile views written from a
 placed (not routed) tile are estimates.
@@ -61,19 +67,34 @@ OpenROAD and Yosys (with `read_slang`), Verilator 5, Python 3 and the ASAP7 plat
 | `make bench` | the top testbench on Verilator (`tests/bench/run.sh`) |
 | `make tile-check` | the tile against its bit-exact model |
 | `make targets` | floorplan and scan targets on the placed tile (`scripts/check_targets.tcl`) |
+| `make tile-final`, `make tile-views-final` | the tile to GDS; its abstract and its timing views from the routed tile, one corner per session |
+| `make top-final` | the top to GDS on the routed tile's views |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level and of its shift-workload variant, then the project's own checks (`make checks`) |
+| `tests/scan/run.sh` | the scan flush through every chain with the four staggered shift clocks (`--break` shows it failing) |
+| `openroad -no_init -exit scripts/chain_map.tcl` | the chain map doc/scan_chains.csv from both databases (inputs in `tests/scan/README.rst`) |
 
 CI runs `.ci/run`, which calls `make -j3 ci`. The unit benches of the top's units are in
-`tests/units/` with their own run scripts.
+`tests/units/` with their own run scripts. The project's own checks cover what the sign-off does
+not measure: the scan flush, the four-state reset check (`tests/reset/run.sh`), flat timing across
+both levels (`scripts/flat_timing.sh`), the SLVT share (`scripts/vt_share.tcl`), the IR sum of both
+levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targets.
 
 ## Open items
 
-- The top's setup misses (crossbar, resolve banks, scheduler) need more pipeline stages in the
-  RTL and SRAM port registers placed at the macros' pins; see runs/rpu-place-1.rst to
-  runs/rpu-place-3.rst.
-- The top's own logic is 105,755 cells in the flow's synthesis against the limit of 48,000; the lane FIFOs alone hold
-  15,040 flops (signoff/pending).
+- Top timing: the placed top misses setup by 274 ps at 1cdcf7a (TNS -41 ns), inside the crossbar,
+  whose registers are spread along the column; the core reset's fan-out that led run 5 (-294 ps) is
+  gone (runs/rpu-place-5.rst, runs/rpu-place-6.rst). The top's hold after the tree fails at
+  27,612 endpoints (up to 833 ps), which points at the AXI clock tree not being balanced against the
+  core tree; the tree stage repairs nothing at the top until that is fixed (flow/rpu/config.mk).
+- The top's routing, GDS and sign-off, the chain map and scan flush on routed netlists, flat timing,
+  the IR sum and the shift-clock skew report at FF have not run on a routed top.
+- The top's own logic is about 111,000 cells in the flow's synthesis against the limit of 48,000; the
+  lane FIFOs alone hold 15,040 flops (signoff/pending). Its utilization is 60.6% against 54%.
+- The tile's sign-off fails on slew at 23 to 33 pins (worst 0.35 ns at SS against 0.32 ns) in every mode;
+  an ECO on the routed tile is the next step (signoff/pending).
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
   30,530 at W = 16 by the first synthesis); W = 8 was chosen as the nearer.
-- Scan chains, lockup latches, the chain map and the scan flush simulation are not built yet.
-- Clock trees, routing, GDS, power, IR drop and the full sign-off of both levels are not run.
-- signoff/pending lists what the bench does not measure (a whole eye, a line-buffer bubble case).
+- One mutant survives in the top bench (`rpu_disocclusion.sv:42`); the tile bench catches it, but the
+  top's mutant score cannot count a bench of another top.
+- signoff/pending lists what the bench does not measure (a whole eye).
+- RTL freeze is not declared: the top's placed timing still calls for RTL changes.
