@@ -40,9 +40,9 @@ size limit.
 | FF corner, shift and capture timing at the top | closed in every mode | not run | |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% | 60.3% on 156.82 x 670.68 um | runs/rpu-place-6.rst |
-| SLVT share | at most 35% of cells | tile 2.9%, top 9.2%, whole design 4.7% (placed top, tile after its tree) | `scripts/vt_share.tcl` |
+| SLVT share | at most 35% of cells | tile 2.9% (routed), top 9.2% (placed run 6), whole design 4.6% of 441,139 cells | `scripts/vt_share.tcl` |
 | static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.61% VDD, 0.67% VSS at 15.7 mW; shift workload and top not run | runs/signoff-1.rst |
-| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 476 to 485 flops, 4 lockup latches each; flush passes | doc/scan_chains.rst, `tests/scan/run.sh` on the placed top and the tile after its tree |
+| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, routed tile and placed top of run 6 |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
 | top own size | limit 48,000 synthesized | about 111,000 in the flow's synthesis | flow/rpu synthesis, signoff/pending |
