@@ -47,3 +47,22 @@ What failed and what follows:
   equivalence between the synthesized and the final netlist passed. The registers have not yet been
   matched or listed under ``[[retimed]]``.
 - ``record``: the run was not made with ``--record``; the second run is.
+
+Second run
+----------
+
+After the fixes above, ``signoff run signoff/rpu_tile.toml --record`` on the same layout (row in
+runs/signoff.csv)::
+
+   SIGNOFF FAIL rpu_tile (not signed off): 22 passed; failed: gatesim, rtl, ir, electrical
+
+``structure`` passes with the listed inputs. ``gatesim`` passes 19 of 20 items; the shift run fails
+on the final netlist from every start on ``rpu_side_delay``'s alignment assertion, because the tile
+netlist shifts its own flops through the chains while the top's RTL does not scan. ``rtl``, ``ir`` and
+``electrical`` fail with the figures of the first run. Two mutants survive in the draw of this run
+(``rpu_tile_output.sv:54``, ``rpu_carry_save.sv:51``), within the check's bar.
+
+The scan flush (``tests/scan/run.sh``) on this tile's final netlist inside the top of
+runs/rpu-place-6.rst::
+
+   SCAN FLUSH PASS: 144 chains, 80208 bits compared over 1050 shift cycles, longest latency 493
