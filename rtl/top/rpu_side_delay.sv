@@ -70,11 +70,15 @@ module rpu_side_delay
   end
 
   // CHECKS
-  // The checks wait for the first reset, since the synchronized reset itself starts unknown.
+  // The checks wait for the first reset, since the synchronized reset itself starts unknown. A scan
+  // shift moves the tile's flops through the chains but not this line, so after any cycle with
+  // scan_en high the checks wait for the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end

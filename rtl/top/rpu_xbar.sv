@@ -51,13 +51,29 @@ module rpu_xbar
   assign info_valid = info_count != 2'd0;
   assign block_pop = block_valid & (info_count != 2'd2);
 
+  logic [1:0]       info_count_next;
+  logic [LANES-1:0] info_full;
+
+  assign info_count_next = info_count + {1'b0, block_pop} - {1'b0, block_end};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       info_count <= '0;
       info_read <= 1'b0;
     end else begin
-      info_count <= info_count + {1'b0, block_pop} - {1'b0, block_end};
+      info_count <= info_count_next;
       info_read <= info_read ^ block_end;
+    end
+  end
+
+  // Each lane reads whether both slots are full from its own copy of the
+  // test, so the shared count does not drive the load of every lane's stage
+  // along the column. The keep stops synthesis from merging the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_full <= '0;
+    end else begin
+      info_full <= {LANES{info_count_next == 2'd2}};
     end
   end
 
@@ -218,7 +234,7 @@ module rpu_xbar
       present_cell_x[l] = slot_cell_x[l][queue_read[l]];
       present_cell_y[l] = slot_cell_y[l][queue_read[l]];
       queue_write[l] = queue_read[l] ^ (queue_count[l] != 2'd0);
-      load[l] = stage_valid[l] & (queue_count[l] != 2'd2) & (~is_next[l] | (info_count == 2'd2));
+      load[l] = stage_valid[l] & (queue_count[l] != 2'd2) & (~is_next[l] | info_full[l]);
     end
   end
 
@@ -292,6 +308,21 @@ module rpu_xbar
 
   assign splat_open = ~stalled & ~hold;
 
+  // Each bank's grant and port registers take their own copy of splat_open,
+  // loaded from the same next state, so the two shared flops do not drive
+  // every bank's port along the column. The keep stops synthesis from
+  // merging the copies.
+  logic             hold_next;
+  logic [BANKS-1:0] bank_open;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_open <= '1;
+    end else begin
+      bank_open <= {BANKS{~stall & ~hold_next}};
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [LANES-1:0] masked;
@@ -304,7 +335,7 @@ module rpu_xbar
       end else begin
         choice[b] = request[b] & (~request[b] + 1'b1);
       end
-      grant[b] = splat_open ? choice[b] : '0;
+      grant[b] = bank_open[b] ? choice[b] : '0;
     end
   end
 
@@ -325,17 +356,21 @@ module rpu_xbar
     if (!rst_n) begin
       splat_valid <= '0;
       roll_go <= 1'b0;
-    end else if (splat_open) begin
+    end else begin
       for (int b = 0; b < BANKS; b++) begin
-        splat_valid[b] <= |request[b];
+        if (bank_open[b]) begin
+          splat_valid[b] <= |request[b];
+        end
       end
-      roll_go <= token_wait;
+      if (splat_open) begin
+        roll_go <= token_wait;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (splat_open) begin
-      for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_open[b]) begin
         logic [ENTRY_BITS-1:0] chosen_entry;
         logic [49:0] chosen_word;
         chosen_entry = '0;
@@ -405,6 +440,7 @@ module rpu_xbar
 
   assign roll_busy = token_wait | roll_go | roll_arrive | roll_in | roll_a | roll_b | roll_c | roll_done;
   assign block_end = all_done & info_valid & ~roll_busy & sched_ready;
+  assign hold_next = (splat_open ? roll_arrive : roll_in) & ~(&roll_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,7 +476,7 @@ module rpu_xbar
         roll_c <= roll_b;
         roll_done <= roll_c;
       end
-      hold <= (splat_open ? roll_arrive : roll_in) & ~(&roll_ready);
+      hold <= hold_next;
     end
   end
 
