@@ -94,6 +94,31 @@ proc prune {net} {
   }
 }
 
+# Whether a flop is clocked from the AXI clock mux, through clock gates, buffers and inverters.
+proc on_axi_clock {inst axi_net} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    if {$net eq $axi_net} {
+      return 1
+    }
+    set next NULL
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} {
+        continue
+      }
+      set driver [$term getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 proc place_near {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -146,6 +171,8 @@ if {[llength $tiles] == 0} {
   }}} $tiles]
 
   set core_clock [[[$block findInst u_clkgen.u_core_clock_mux.u_cell] findITerm Y] getNet]
+  set axi_net [[[$block findInst u_clkgen.u_axi_clock_mux.u_cell] findITerm Y] getNet]
+  set axi_count 0
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
   set tail_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
 
@@ -160,8 +187,20 @@ if {[llength $tiles] == 0} {
       lappend old_nets [$term getNet]
       $term disconnect
     }
-    set stripe [lindex $stripes $i]
-    set net [thread $head [lsort -real -increasing -index 1 $stripe]]
+    # Flops on the AXI clock lead their stripe. Their clock comes later than the core clock, so a core
+    # flop before an AXI flop would need hold buffers on its scan path in functional timing, where the
+    # scan path is never used; an AXI flop before a core flop launches late, which hold does not mind.
+    set axi_part {}
+    set core_part {}
+    foreach item [lsort -real -increasing -index 1 [lindex $stripes $i]] {
+      if {[on_axi_clock [$block findInst [lindex $item 0]] $axi_net]} {
+        lappend axi_part $item
+      } else {
+        lappend core_part $item
+      }
+    }
+    incr axi_count [llength $axi_part]
+    set net [thread $head [concat $axi_part $core_part]]
     foreach old_net [lsort -unique $old_nets] {
       if {$old_net ne $head} {
         prune $old_net
@@ -196,6 +235,10 @@ if {[llength $tiles] == 0} {
     [$tail findITerm CLK] connect $core_clock
     [$tail findITerm QN] connect $port_net
   }
+  if {$axi_count == 0} {
+    error "no scan flop found on the AXI clock"
+  }
+  puts "Scan stitching: $axi_count flops on the AXI clock lead their stripes"
 }
 
 # CHECK
