@@ -42,8 +42,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # The outline holds the standard cells at 54% of the core left free by the tiles and SRAMs
 # (doc/plan.rst, Floorplan). The core sits two rows and ten sites inside the die, so the outer
 # rails keep their vias.
-export DIE_AREA = 0 0 156.816 670.68
-export CORE_AREA = 0.54 0.54 156.276 670.14
+# The width is 3,002 sites: 21,413 um2 of placed cells (sixth placed run) at 54% of the free core.
+export DIE_AREA = 0 0 163.188 670.68
+export CORE_AREA = 0.54 0.54 162.648 670.14
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/rpu/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
