@@ -1,11 +1,15 @@
 include ../common/flow.mk
 
 # PLACED TIMING
-# Slack at the slow corner in one sign-off mode (func, shift or capture), from the placed database.
+# Slack in one sign-off mode (func, shift or capture) at one corner (slow or fast), from the placed
+# database or, with STAGE, a later one.
 MODE ?= func
+STAGE ?= 3_place
+CORNER_NAME ?= slow
 
 timing:
-	SIGNOFF_MODE=$(MODE) $(ORFS) run RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/placed_timing.tcl RUN_LOG_NAME_STEM=3_timing_$(MODE)
+	SIGNOFF_MODE=$(MODE) TIMING_STAGE=$(STAGE) TIMING_CORNER=$(CORNER_NAME) $(ORFS) run \
+	  RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/placed_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_timing_$(MODE)_$(CORNER_NAME)
 
 # LAYOUT PICTURE
 # The placed top, one colour per unit, tiles light and SRAMs dark, drawn as SVG and converted to PNG.
