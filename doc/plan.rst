@@ -210,6 +210,13 @@ first splats, which travel behind it. The crossbar does not wait for the banks' 
 before it sends the marker. The barrier is kept at the banks' inputs instead, as
 described below.
 
+The crossbar's lanes and banks lie along the whole 670 um column, so no single flop of
+the crossbar drives loads in every lane or every bank. Each lane reads whether both
+block slots are full from its own copy of that test (``info_full``), and each bank's
+grant and port registers take their own copy of the open state (``bank_open``). Every
+copy loads from the same next state as the shared flop it stands for, so they agree in
+every cycle after reset.
+
 Resolve banks
 ~~~~~~~~~~~~~
 
@@ -699,10 +706,10 @@ around them are these:
 +-------------+-----------------------------+---------------------------------------------+
 | south strip | 4.32 um tall                | scan tail flops and the last lockup latches |
 +-------------+-----------------------------+---------------------------------------------+
-| west strip  | 22.79 um wide               | history SRAMs at the core edge, fill and    |
+| west strip  | 25.97 um wide               | history SRAMs at the core edge, fill and    |
 |             |                             | issue logic                                 |
 +-------------+-----------------------------+---------------------------------------------+
-| east strip  | 22.79 um wide               | resolve banks at the core edge, resolve     |
+| east strip  | 25.97 um wide               | resolve banks at the core edge, resolve     |
 |             |                             | pipelines, lane FIFOs, crossbar slices      |
 +-------------+-----------------------------+---------------------------------------------+
 
@@ -748,38 +755,35 @@ The handshake pins and the re-raster port therefore sit at the north end of the 
 edges, beside the north strip, and not level with the middle of the column.
 
 The column fixes the height of the core, 4.32 + 7 x 82.08 + 73.44 + 17.28 = 669.60 um,
-and the width follows from 54% utilization. The outline was derived from the second
-placed run (``runs/rpu-place-2.rst``), which measured 19,131 um2 of standard cells
-at W = 8 with 30,207 scan flops.
+and the width follows from 54% utilization. The outline is derived from the sixth
+placed run (``runs/rpu-place-6.rst``), on whose database ``scripts/utilization.tcl``
+measured 21,413 um2 of standard cells at W = 8 with 32,804 scan flops.
 
 +---------------------------------------------------------+----------------------+
 | item                                                    | value                |
 +=========================================================+======================+
-| standard cells of the second placed run                 | 19,131 um2           |
+| standard cells of the sixth placed run                  | 21,413 um2           |
 +---------------------------------------------------------+----------------------+
-| free core at 54%                                        | 35,440 um2           |
+| free core at 54%                                        | 39,654 um2           |
 +---------------------------------------------------------+----------------------+
 | tiles, 8 x 110.16 x 73.44 um                            | 64,721 um2           |
 +---------------------------------------------------------+----------------------+
 | SRAMs, 8 x 8.36 x 28.0 um and 8 x 8.36 x 33.6 um        | 4,120 um2            |
 +---------------------------------------------------------+----------------------+
-| core area                                               | 104,281 um2          |
+| core area                                               | 108,495 um2          |
 +---------------------------------------------------------+----------------------+
-| core, 2,884 sites by 669.60 um                          | 155.74 x 669.60 um   |
+| core, 3,002 sites by 669.60 um (an even count, so the   | 162.11 x 669.60 um   |
+| tiles sit centred on the site grid)                     |                      |
 +---------------------------------------------------------+----------------------+
-| die, with 0.54 um around the core                       | 156.82 x 670.68 um   |
+| die, with 0.54 um around the core                       | 163.19 x 670.68 um   |
 +---------------------------------------------------------+----------------------+
 
 The core sits 0.54 um inside the die on every side, so the outermost rails keep their
 vias. The plan expected about 125 x 635 um for a top of 40,000 cells. The flow's
-synthesis gives 105,755 cells for the top's own logic, most of them in the lane FIFOs,
-the resolve maps and the pose registers, so the strips are about 23 um wide instead of
-11.
-
-The latest placed run on this outline has 32,804 scan flops, and
-``scripts/utilization.tcl`` measures 21,413 um2 of standard cells on its database,
-60.4% of the free core. The outline therefore misses its 54% again, by the growth of
-the top since the second run.
+synthesis gives about 106,000 cells for the top's own logic, most of them in the lane
+FIFOs, the resolve maps and the pose registers, so the strips are about 26 um wide
+instead of 11. The earlier outline of 156.82 x 670.68 um, derived from the second
+placed run (19,131 um2), held 60.4% in the sixth run, as the top had grown since.
 
 Power grid
 ----------
