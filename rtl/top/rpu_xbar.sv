@@ -513,4 +513,21 @@ module rpu_xbar
     end
   end
 
+  // CHECKS
+  // The copies agree with the shared state they stand for in every cycle after the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      info_copy_check: assert (info_full == {LANES{info_count == 2'd2}});
+      open_copy_check: assert (bank_open == {BANKS{splat_open}});
+    end
+  end
+
 endmodule
