@@ -56,8 +56,8 @@ load_ff = 10
 workload = "test=$workload"
 mode = "$power_mode"
 # The bumps' feed points on the M9 straps, from the supply grid of the floorplan; 20 VDD and 19 VSS bumps at 50.0 um, written by flow/rpu/bumps.tcl
-sources.VDD = [["M9", 32.780, 30.340], ["M9", 32.780, 35.340], ["M9", 32.780, 40.340], ["M9", 24.140, 30.340], ["M9", 24.140, 35.340], ["M9", 24.140, 40.340], ["M9", 127.820, 30.340], ["M9", 127.820, 35.340], ["M9", 127.820, 40.340], ["M9", 84.620, 80.340], ["M9", 84.620, 85.340], ["M9", 84.620, 90.340], ["M9", 75.980, 80.340], ["M9", 75.980, 85.340], ["M9", 75.980, 90.340], ["M9", 32.780, 130.340], ["M9", 32.780, 135.340], ["M9", 32.780, 140.340], ["M9", 24.140, 130.340], ["M9", 24.140, 135.340], ["M9", 24.140, 140.340], ["M9", 127.820, 130.340], ["M9", 127.820, 135.340], ["M9", 127.820, 140.340], ["M9", 84.620, 180.340], ["M9", 84.620, 185.340], ["M9", 84.620, 190.340], ["M9", 75.980, 180.340], ["M9", 75.980, 185.340], ["M9", 75.980, 190.340], ["M9", 32.780, 230.340], ["M9", 32.780, 235.340], ["M9", 32.780, 240.340], ["M9", 24.140, 230.340], ["M9", 24.140, 235.340], ["M9", 24.140, 240.340], ["M9", 127.820, 230.340], ["M9", 127.820, 235.340], ["M9", 127.820, 240.340], ["M9", 84.620, 280.340], ["M9", 84.620, 285.340], ["M9", 84.620, 290.340], ["M9", 75.980, 280.340], ["M9", 75.980, 285.340], ["M9", 75.980, 290.340], ["M9", 32.780, 330.340], ["M9", 32.780, 335.340], ["M9", 32.780, 340.340], ["M9", 24.140, 330.340], ["M9", 24.140, 335.340], ["M9", 24.140, 340.340], ["M9", 127.820, 330.340], ["M9", 127.820, 335.340], ["M9", 127.820, 340.340], ["M9", 84.620, 380.340], ["M9", 84.620, 385.340], ["M9", 84.620, 390.340], ["M9", 75.980, 380.340], ["M9", 75.980, 385.340], ["M9", 75.980, 390.340], ["M9", 32.780, 430.340], ["M9", 32.780, 435.340], ["M9", 32.780, 440.340], ["M9", 24.140, 430.340], ["M9", 24.140, 435.340], ["M9", 24.140, 440.340], ["M9", 127.820, 430.340], ["M9", 127.820, 435.340], ["M9", 127.820, 440.340], ["M9", 84.620, 480.340], ["M9", 84.620, 485.340], ["M9", 84.620, 490.340], ["M9", 75.980, 480.340], ["M9", 75.980, 485.340], ["M9", 75.980, 490.340], ["M9", 32.780, 530.340], ["M9", 32.780, 535.340], ["M9", 32.780, 540.340], ["M9", 24.140, 530.340], ["M9", 24.140, 535.340], ["M9", 24.140, 540.340], ["M9", 127.820, 530.340], ["M9", 127.820, 535.340], ["M9", 127.820, 540.340], ["M9", 84.620, 580.340], ["M9", 84.620, 585.340], ["M9", 84.620, 590.340], ["M9", 75.980, 580.340], ["M9", 75.980, 585.340], ["M9", 75.980, 590.340], ["M9", 32.780, 630.340], ["M9", 32.780, 635.340], ["M9", 32.780, 640.340], ["M9", 24.140, 630.340], ["M9", 24.140, 635.340], ["M9", 24.140, 640.340], ["M9", 127.820, 630.340], ["M9", 127.820, 635.340], ["M9", 127.820, 640.340]]
-sources.VSS = [["M9", 80.300, 30.340], ["M9", 80.300, 35.340], ["M9", 80.300, 40.340], ["M9", 71.660, 30.340], ["M9", 71.660, 35.340], ["M9", 71.660, 40.340], ["M9", 28.460, 80.340], ["M9", 28.460, 85.340], ["M9", 28.460, 90.340], ["M9", 132.140, 80.340], ["M9", 132.140, 85.340], ["M9", 132.140, 90.340], ["M9", 123.500, 80.340], ["M9", 123.500, 85.340], ["M9", 123.500, 90.340], ["M9", 80.300, 130.340], ["M9", 80.300, 135.340], ["M9", 80.300, 140.340], ["M9", 71.660, 130.340], ["M9", 71.660, 135.340], ["M9", 71.660, 140.340], ["M9", 28.460, 180.340], ["M9", 28.460, 185.340], ["M9", 28.460, 190.340], ["M9", 132.140, 180.340], ["M9", 132.140, 185.340], ["M9", 132.140, 190.340], ["M9", 123.500, 180.340], ["M9", 123.500, 185.340], ["M9", 123.500, 190.340], ["M9", 80.300, 230.340], ["M9", 80.300, 235.340], ["M9", 80.300, 240.340], ["M9", 71.660, 230.340], ["M9", 71.660, 235.340], ["M9", 71.660, 240.340], ["M9", 28.460, 280.340], ["M9", 28.460, 285.340], ["M9", 28.460, 290.340], ["M9", 132.140, 280.340], ["M9", 132.140, 285.340], ["M9", 132.140, 290.340], ["M9", 123.500, 280.340], ["M9", 123.500, 285.340], ["M9", 123.500, 290.340], ["M9", 80.300, 330.340], ["M9", 80.300, 335.340], ["M9", 80.300, 340.340], ["M9", 71.660, 330.340], ["M9", 71.660, 335.340], ["M9", 71.660, 340.340], ["M9", 28.460, 380.340], ["M9", 28.460, 385.340], ["M9", 28.460, 390.340], ["M9", 132.140, 380.340], ["M9", 132.140, 385.340], ["M9", 132.140, 390.340], ["M9", 123.500, 380.340], ["M9", 123.500, 385.340], ["M9", 123.500, 390.340], ["M9", 80.300, 430.340], ["M9", 80.300, 435.340], ["M9", 80.300, 440.340], ["M9", 71.660, 430.340], ["M9", 71.660, 435.340], ["M9", 71.660, 440.340], ["M9", 28.460, 480.340], ["M9", 28.460, 485.340], ["M9", 28.460, 490.340], ["M9", 132.140, 480.340], ["M9", 132.140, 485.340], ["M9", 132.140, 490.340], ["M9", 123.500, 480.340], ["M9", 123.500, 485.340], ["M9", 123.500, 490.340], ["M9", 80.300, 530.340], ["M9", 80.300, 535.340], ["M9", 80.300, 540.340], ["M9", 71.660, 530.340], ["M9", 71.660, 535.340], ["M9", 71.660, 540.340], ["M9", 28.460, 580.340], ["M9", 28.460, 585.340], ["M9", 28.460, 590.340], ["M9", 132.140, 580.340], ["M9", 132.140, 585.340], ["M9", 132.140, 590.340], ["M9", 123.500, 580.340], ["M9", 123.500, 585.340], ["M9", 123.500, 590.340], ["M9", 80.300, 630.340], ["M9", 80.300, 635.340], ["M9", 80.300, 640.340], ["M9", 71.660, 630.340], ["M9", 71.660, 635.340], ["M9", 71.660, 640.340]]
+sources.VDD = [["M9", 32.780, 30.340], ["M9", 32.780, 35.340], ["M9", 32.780, 40.340], ["M9", 24.140, 30.340], ["M9", 24.140, 35.340], ["M9", 24.140, 40.340], ["M9", 136.460, 30.340], ["M9", 136.460, 35.340], ["M9", 136.460, 40.340], ["M9", 127.820, 30.340], ["M9", 127.820, 35.340], ["M9", 127.820, 40.340], ["M9", 84.620, 80.340], ["M9", 84.620, 85.340], ["M9", 84.620, 90.340], ["M9", 75.980, 80.340], ["M9", 75.980, 85.340], ["M9", 75.980, 90.340], ["M9", 32.780, 130.340], ["M9", 32.780, 135.340], ["M9", 32.780, 140.340], ["M9", 24.140, 130.340], ["M9", 24.140, 135.340], ["M9", 24.140, 140.340], ["M9", 136.460, 130.340], ["M9", 136.460, 135.340], ["M9", 136.460, 140.340], ["M9", 127.820, 130.340], ["M9", 127.820, 135.340], ["M9", 127.820, 140.340], ["M9", 84.620, 180.340], ["M9", 84.620, 185.340], ["M9", 84.620, 190.340], ["M9", 75.980, 180.340], ["M9", 75.980, 185.340], ["M9", 75.980, 190.340], ["M9", 32.780, 230.340], ["M9", 32.780, 235.340], ["M9", 32.780, 240.340], ["M9", 24.140, 230.340], ["M9", 24.140, 235.340], ["M9", 24.140, 240.340], ["M9", 136.460, 230.340], ["M9", 136.460, 235.340], ["M9", 136.460, 240.340], ["M9", 127.820, 230.340], ["M9", 127.820, 235.340], ["M9", 127.820, 240.340], ["M9", 84.620, 280.340], ["M9", 84.620, 285.340], ["M9", 84.620, 290.340], ["M9", 75.980, 280.340], ["M9", 75.980, 285.340], ["M9", 75.980, 290.340], ["M9", 32.780, 330.340], ["M9", 32.780, 335.340], ["M9", 32.780, 340.340], ["M9", 24.140, 330.340], ["M9", 24.140, 335.340], ["M9", 24.140, 340.340], ["M9", 136.460, 330.340], ["M9", 136.460, 335.340], ["M9", 136.460, 340.340], ["M9", 127.820, 330.340], ["M9", 127.820, 335.340], ["M9", 127.820, 340.340], ["M9", 84.620, 380.340], ["M9", 84.620, 385.340], ["M9", 84.620, 390.340], ["M9", 75.980, 380.340], ["M9", 75.980, 385.340], ["M9", 75.980, 390.340], ["M9", 32.780, 430.340], ["M9", 32.780, 435.340], ["M9", 32.780, 440.340], ["M9", 24.140, 430.340], ["M9", 24.140, 435.340], ["M9", 24.140, 440.340], ["M9", 136.460, 430.340], ["M9", 136.460, 435.340], ["M9", 136.460, 440.340], ["M9", 127.820, 430.340], ["M9", 127.820, 435.340], ["M9", 127.820, 440.340], ["M9", 84.620, 480.340], ["M9", 84.620, 485.340], ["M9", 84.620, 490.340], ["M9", 75.980, 480.340], ["M9", 75.980, 485.340], ["M9", 75.980, 490.340], ["M9", 32.780, 530.340], ["M9", 32.780, 535.340], ["M9", 32.780, 540.340], ["M9", 24.140, 530.340], ["M9", 24.140, 535.340], ["M9", 24.140, 540.340], ["M9", 136.460, 530.340], ["M9", 136.460, 535.340], ["M9", 136.460, 540.340], ["M9", 127.820, 530.340], ["M9", 127.820, 535.340], ["M9", 127.820, 540.340], ["M9", 84.620, 580.340], ["M9", 84.620, 585.340], ["M9", 84.620, 590.340], ["M9", 75.980, 580.340], ["M9", 75.980, 585.340], ["M9", 75.980, 590.340], ["M9", 32.780, 630.340], ["M9", 32.780, 635.340], ["M9", 32.780, 640.340], ["M9", 24.140, 630.340], ["M9", 24.140, 635.340], ["M9", 24.140, 640.340], ["M9", 136.460, 630.340], ["M9", 136.460, 635.340], ["M9", 136.460, 640.340], ["M9", 127.820, 630.340], ["M9", 127.820, 635.340], ["M9", 127.820, 640.340]]
+sources.VSS = [["M9", 88.940, 30.340], ["M9", 88.940, 35.340], ["M9", 88.940, 40.340], ["M9", 80.300, 30.340], ["M9", 80.300, 35.340], ["M9", 80.300, 40.340], ["M9", 37.100, 80.340], ["M9", 37.100, 85.340], ["M9", 37.100, 90.340], ["M9", 28.460, 80.340], ["M9", 28.460, 85.340], ["M9", 28.460, 90.340], ["M9", 132.140, 80.340], ["M9", 132.140, 85.340], ["M9", 132.140, 90.340], ["M9", 88.940, 130.340], ["M9", 88.940, 135.340], ["M9", 88.940, 140.340], ["M9", 80.300, 130.340], ["M9", 80.300, 135.340], ["M9", 80.300, 140.340], ["M9", 37.100, 180.340], ["M9", 37.100, 185.340], ["M9", 37.100, 190.340], ["M9", 28.460, 180.340], ["M9", 28.460, 185.340], ["M9", 28.460, 190.340], ["M9", 132.140, 180.340], ["M9", 132.140, 185.340], ["M9", 132.140, 190.340], ["M9", 88.940, 230.340], ["M9", 88.940, 235.340], ["M9", 88.940, 240.340], ["M9", 80.300, 230.340], ["M9", 80.300, 235.340], ["M9", 80.300, 240.340], ["M9", 37.100, 280.340], ["M9", 37.100, 285.340], ["M9", 37.100, 290.340], ["M9", 28.460, 280.340], ["M9", 28.460, 285.340], ["M9", 28.460, 290.340], ["M9", 132.140, 280.340], ["M9", 132.140, 285.340], ["M9", 132.140, 290.340], ["M9", 88.940, 330.340], ["M9", 88.940, 335.340], ["M9", 88.940, 340.340], ["M9", 80.300, 330.340], ["M9", 80.300, 335.340], ["M9", 80.300, 340.340], ["M9", 37.100, 380.340], ["M9", 37.100, 385.340], ["M9", 37.100, 390.340], ["M9", 28.460, 380.340], ["M9", 28.460, 385.340], ["M9", 28.460, 390.340], ["M9", 132.140, 380.340], ["M9", 132.140, 385.340], ["M9", 132.140, 390.340], ["M9", 88.940, 430.340], ["M9", 88.940, 435.340], ["M9", 88.940, 440.340], ["M9", 80.300, 430.340], ["M9", 80.300, 435.340], ["M9", 80.300, 440.340], ["M9", 37.100, 480.340], ["M9", 37.100, 485.340], ["M9", 37.100, 490.340], ["M9", 28.460, 480.340], ["M9", 28.460, 485.340], ["M9", 28.460, 490.340], ["M9", 132.140, 480.340], ["M9", 132.140, 485.340], ["M9", 132.140, 490.340], ["M9", 88.940, 530.340], ["M9", 88.940, 535.340], ["M9", 88.940, 540.340], ["M9", 80.300, 530.340], ["M9", 80.300, 535.340], ["M9", 80.300, 540.340], ["M9", 37.100, 580.340], ["M9", 37.100, 585.340], ["M9", 37.100, 590.340], ["M9", 28.460, 580.340], ["M9", 28.460, 585.340], ["M9", 28.460, 590.340], ["M9", 132.140, 580.340], ["M9", 132.140, 585.340], ["M9", 132.140, 590.340], ["M9", 88.940, 630.340], ["M9", 88.940, 635.340], ["M9", 88.940, 640.340], ["M9", 80.300, 630.340], ["M9", 80.300, 635.340], ["M9", 80.300, 640.340]]
 
 [[mode]]
 name = "func"
