@@ -40,7 +40,7 @@ module rpu_xbar
   logic [1:0]  shape_now;     // {tall, wide}
   logic [1:0]  shape_after;
   logic [18:0] info_ended;
-  logic        info_valid;
+  logic        info_live;     // copy of info_count != 0 for the boundary test
   logic        unused_info;
   logic        block_end;
 
@@ -48,7 +48,6 @@ module rpu_xbar
   assign shape_after = info_slot[~info_read][16:15];
   assign info_ended = info_slot[~info_read];
   assign unused_info = ^{block_info[44:19], info_ended[17]};
-  assign info_valid = info_count != 2'd0;
   assign block_pop = block_valid & (info_count != 2'd2);
 
   logic [1:0]       info_count_next;
@@ -67,13 +66,16 @@ module rpu_xbar
   end
 
   // Each lane reads whether both slots are full from its own copy of the
-  // test, so the shared count does not drive the load of every lane's stage
-  // along the column. The keep stops synthesis from merging the copies.
+  // test, and the boundary test reads whether any slot is full from another,
+  // so the shared count, which sits by the block queue, is not in the loop
+  // through every lane. The keep stops synthesis from merging the copies.
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       info_full <= '0;
+      info_live <= 1'b0;
     end else begin
       info_full <= {LANES{info_count_next == 2'd2}};
+      info_live <= info_count_next != 2'd0;
     end
   end
 
@@ -439,7 +441,7 @@ module rpu_xbar
   logic roll_busy;
 
   assign roll_busy = token_wait | roll_go | roll_arrive | roll_in | roll_a | roll_b | roll_c | roll_done;
-  assign block_end = all_done & info_valid & ~roll_busy & sched_ready;
+  assign block_end = all_done & info_live & ~roll_busy & sched_ready;
   assign hold_next = (splat_open ? roll_arrive : roll_in) & ~(&roll_ready);
 
   always_ff @(posedge clk) begin
@@ -526,6 +528,7 @@ module rpu_xbar
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       info_copy_check: assert (info_full == {LANES{info_count == 2'd2}});
+      live_copy_check: assert (info_live == (info_count != 2'd0));
       open_copy_check: assert (bank_open == {BANKS{splat_open}});
     end
   end
