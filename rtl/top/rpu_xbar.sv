@@ -210,6 +210,7 @@ module rpu_xbar
   logic [LANES-1:0]      taken;
   logic [1:0]            queue_count [LANES];
   logic [LANES-1:0]      queue_read;
+  logic [1:0]            data_read [LANES];   // copies of queue_read for the data select
   logic [LANES-1:0]      queue_write;
   logic [1:0]            slot_next [LANES];
   logic [1:0]            slot_last [LANES];
@@ -231,16 +232,29 @@ module rpu_xbar
       present_drop[l] = slot_drop[l][queue_read[l]];
       present_flag[l] = slot_flag[l][queue_read[l]];
       present_bank[l] = slot_bank[l][queue_read[l]];
-      present_entry[l] = slot_entry[l][queue_read[l]];
-      present_word[l] = slot_word[l][queue_read[l]];
-      present_cell_x[l] = slot_cell_x[l][queue_read[l]];
-      present_cell_y[l] = slot_cell_y[l][queue_read[l]];
+      present_entry[l] = slot_entry[l][data_read[l][0]];
+      present_word[l] = {slot_word[l][data_read[l][1]][49:25], slot_word[l][data_read[l][0]][24:0]};
+      present_cell_x[l] = slot_cell_x[l][data_read[l][0]];
+      present_cell_y[l] = slot_cell_y[l][data_read[l][1]];
       queue_write[l] = queue_read[l] ^ (queue_count[l] != 2'd0);
       load[l] = stage_valid[l] & (queue_count[l] != 2'd2) & (~is_next[l] | info_full[l]);
     end
   end
 
   assign live = present_valid & ~present_next;
+
+  // Two copies of each lane's read pointer select the data, half the word
+  // each, so the pointer that the arbiter needs drives only the control bits.
+  // The keep stops synthesis from merging the copies.
+  (* keep *) always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        data_read[l] <= '0;
+      end else begin
+        data_read[l] <= {2{queue_read[l] ^ taken[l]}};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -529,6 +543,9 @@ module rpu_xbar
     if (rst_n && reset_seen) begin
       info_copy_check: assert (info_full == {LANES{info_count == 2'd2}});
       live_copy_check: assert (info_live == (info_count != 2'd0));
+      for (int l = 0; l < LANES; l++) begin
+        read_copy_check: assert (data_read[l] == {2{queue_read[l]}});
+      end
       open_copy_check: assert (bank_open == {BANKS{splat_open}});
     end
   end
