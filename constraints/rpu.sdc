@@ -84,9 +84,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_load 10 $data_outputs
 set_load 10 $clock_outputs
 
-# Slew. The sign-off limit is 0.32 ns; repair works to 0.28 ns so that extraction after routing keeps
-# the longest nets under the limit.
-set_max_transition 280 [current_design]
+# SLEW
+# The flow repairs to 0.28 ns, so that the longest nets stay under the 0.32 ns limit after extraction.
+# Sign-off judges the limit itself.
+if {$mode eq "flow"} {
+  set_max_transition 280 [current_design]
+}
 
 # RESETS
 # rst_n and axi_rst_n are asynchronous to every clock and enter two-flop synchronizers, so they are

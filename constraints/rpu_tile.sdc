@@ -30,9 +30,12 @@ set data_outputs [get_ports {res_* scan_out*}]
 
 set_load 10 $data_outputs
 
-# Slew. The sign-off limit is 0.32 ns; repair works to 0.28 ns so that extraction after routing keeps
-# the longest nets under the limit.
-set_max_transition 280 [current_design]
+# SLEW
+# The flow repairs to 0.28 ns, so that the longest nets stay under the 0.32 ns limit after extraction.
+# Sign-off judges the limit itself.
+if {$mode eq "flow"} {
+  set_max_transition 280 [current_design]
+}
 
 # Timing views are written without drivers, because write_timing_model would add the driver's delay to
 # every arc and the top already times its own driver.
