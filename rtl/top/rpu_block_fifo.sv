@@ -63,10 +63,14 @@ module rpu_block_fifo #(
 
   // CHECKS
   // The checks wait for the first reset, since the synchronized reset itself starts unknown.
+  // After any cycle with scan_en high they wait for the next reset, because pushes and pops can
+  // follow tile results that a scan shift has changed.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end

@@ -124,10 +124,14 @@ module rpu_fill
 
   // CHECKS
   // The checks wait for the first reset, since the synchronized reset itself starts unknown.
+  // Ring reads follow the credits from the tile results, which a scan shift changes, so after any
+  // cycle with scan_en high the checks wait for the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end

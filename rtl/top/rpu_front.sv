@@ -125,6 +125,7 @@ module rpu_front
   rpu_issue u_issue (
     .clk           (clk),
     .rst_n         (issue_reset_n),
+    .scan_en       (scan_en),
     .ring_ready    (ring_ready),
     .ring_read     (ring_read),
     .read_enable   (read_enable),

@@ -4,6 +4,7 @@ module rpu_issue
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   input  logic                                 ring_ready,
   output logic                                 ring_read,
@@ -329,10 +330,14 @@ module rpu_issue
 
   // CHECKS
   // The checks wait for the first reset, since the synchronized reset itself starts unknown.
+  // Credits return on tile results, which a scan shift changes without this logic, so after any
+  // cycle with scan_en high the checks wait for the next reset.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end

@@ -114,10 +114,14 @@ module rpu_result_fifo
   // Credits bound the entries in flight, so a write into a full queue means
   // a broken credit loop.
   // The checks wait for the first reset, since the synchronized reset itself starts unknown.
+  // After any cycle with scan_en high they wait for the next reset, because a scan shift writes
+  // shifted tile results into the queue.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
