@@ -13,3 +13,7 @@ rpu-place-5,rpu,place,-0.294,-260.614,,,,21480,405dbf5
 rpu_tile-route-2,rpu_tile,finish,-0.009,-0.084,0.000,0,0,5197,079839a
 rpu-route-1,rpu,cts,-0.434,,-0.833,,,,405dbf5
 rpu-place-6,rpu,place,-0.274,-40.806,,,,21383,1cdcf7a
+rpu_tile-route-3,rpu_tile,finish,-0.012,-0.317,0.000,0,0,5189,ca219c3
+rpu-place-7,rpu,place,-0.119,-3.312,,,,,cc3af68
+rpu-place-8,rpu,place,-0.069,-1.236,,,,,3f236e1
+rpu-place-9,rpu,place,-0.050,-0.573,,,,21416,e4dc171

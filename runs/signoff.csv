@@ -7,15 +7,15 @@ rpu_tile,bench_shift_end_ns,4325
 rpu_tile,bench_shift_start_ns,325
 rpu_tile,bench_window_end_ns,5682
 rpu_tile,bench_window_start_ns,485
-rpu_tile,cell_area_um2,5165.14
+rpu_tile,cell_area_um2,5189.02
 rpu_tile,core_area_um2,8030.66
 rpu_tile,die_area_um2,8090.15
 rpu_tile,excepted_endpoints,0
 rpu_tile,exceptions,2
-rpu_tile,hold_slack_ns,0.004401
+rpu_tile,hold_slack_ns,0.005475
 rpu_tile,period_ns,0.889
-rpu_tile,power_mw,15.6915
-rpu_tile,setup_slack_ns,0.000996
+rpu_tile,power_mw,15.7282
+rpu_tile,setup_slack_ns,0.013465
 rpu_tile,synth_cells,38249
 rpu_tile,timed_endpoints,32092
-rpu_tile,wire_length_um,155642
+rpu_tile,wire_length_um,155152
