@@ -1044,13 +1044,27 @@ drop have not yet been measured.
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | tile size, utilization                     | 110.16 x 73.44 um, 59.8%       | ``runs/rpu_tile-place-2.rst``        |
 +--------------------------------------------+--------------------------------+--------------------------------------+
-| top outline, utilization                   | 156.82 x 670.68 um, 60.4%      | latest placed run,                   |
-|                                            | (21,413 um2 of cells)          | ``scripts/utilization.tcl``          |
+| top outline, utilization                   | 163.19 x 670.68 um, 53.9%      | ninth placed run,                    |
+|                                            | (21,416 um2 of cells)          | ``scripts/check_targets.tcl``        |
 +--------------------------------------------+--------------------------------+--------------------------------------+
 | pixels per 1,000 cycles                    | 8,000 (RTL, W = 8)             | workload run, ``signoff run          |
 |                                            |                                | --only design,bench``                |
 +--------------------------------------------+--------------------------------+--------------------------------------+
-| tile and top power, workload and shift     | not yet measured               | power runs                           |
+| tile power, workload                       | 15.7 mW (TT)                   | ``runs/rpu_tile-route-3.rst``        |
 +--------------------------------------------+--------------------------------+--------------------------------------+
-| IR drop, tile and top, ``func`` and shift  | not yet measured               | IR runs                              |
+| tile IR drop, ``func`` workload            | 0.58% VDD, 0.69% VSS           | ``runs/rpu_tile-route-3.rst``        |
 +--------------------------------------------+--------------------------------+--------------------------------------+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6a9b9b6. The last changes before the freeze gave the crossbar registered
+copies of its shared flops for each lane and bank, which took the placed top from -274 to -50 ps, and
+made the top's checks wait for a reset after a scan shift. Any later change to the RTL needs a reason
+from a report, a review or a failing test, and its commit names it.
+
+The routed tile (``runs/rpu_tile-route-3.rst``) holds 5,189 um2 of standard cells, 64.6% of its
+8,031 um2 core, against 59.8% when placed. At 60% the core would be 8,648 um2, which is 113.9 x 75.9 um
+at 1.5 to 1, or 116.64 x 77.76 um (288 rows) on the 4.32 um strap period. The ninth placed top holds
+21,416 um2, 53.9% of the free core of its 163.19 x 670.68 um outline. The top's figure after routing
+is in ``runs/rpu-route-2.rst``.

@@ -18,13 +18,15 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 [doc/design_review.rst](doc/design_review.rst) and the scan chains in
 [doc/scan_chains.rst](doc/scan_chains.rst).
 
-**Status: not signed off.** The tile is routed with its GDS (runs/rpu_tile-route-2.rst) and has had a
-whole sign-off run (runs/signoff-1.rst). The top is placed on its designed floorplan with scan stitched,
-and its clock tree is built, but its placed setup still misses by 274 ps at commit 1cdcf7a (paths
-inside the crossbar, spread along the column; runs/rpu-place-6.rst) and its hold by up to 833 ps after
-the tree. Its global routing stopped with an edge overflow (GRT-0228, runs/rpu-route-1.rst), so
-the top has no GDS and no sign-off run yet. Its own logic is above the specification's
-size limit.
+**Status: not signed off.** The tile is routed with its GDS (runs/rpu_tile-route-3.rst) and has had
+a whole sign-off run, with register matching and IR drop open. The top is placed on its designed
+floorplan with scan stitched and every target check passing, 50 ps (5.7%) short of the period at
+commit e4dc171 (runs/rpu-place-7.rst). Its clock tree leaves hold open by up to 275 ps in functional
+mode and 859 ps in shift mode (runs/rpu-cts-2.rst). Its routing, GDS and sign-off run are in
+runs/rpu-route-2.rst. Its own logic is above the specification's size limit.
+
+**RTL freeze** is declared at commit 6a9b9b6. Later RTL changes need a reason from a report, a review
+or a failing test.
 
 ## Targets and measured results
 
@@ -33,15 +35,15 @@ size limit.
 | throughput | at least 7,976 pixels per 1,000 cycles | 8,000 | bench `test=workload`, RTL, W = 8 and 16, commit 1cdcf7a |
 | tile latency | fixed, at most 20 cycles | 20 | `python3 tests/tile/run.py`, 14 of 14 streams bit-exact |
 | both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
-| tile setup and hold, every mode, SS and FF | 889 ps, 27 ps uncertainty, 5% OCV | sign-off `slack` passes, 45 of 45 items | runs/signoff-1.rst, commit 8ec260c |
-| tile routing | no violations | 0 DRC violations after detailed routing; sign-off LVS passes | runs/rpu_tile-route-2.rst |
-| top setup at SS, placed | 889 ps (within about 5% after placement) | -274 ps, TNS -41 ns (estimate: flow report, ideal clocks, typical-only SRAM view) | runs/rpu-place-6.rst, commit 1cdcf7a |
-| top hold, after the clock tree | closed | 27,612 endpoints fail, worst -833 ps (flow mode, scan_en free) | runs/rpu-route-1.rst |
+| tile setup and hold, every mode, SS and FF | 889 ps, 27 ps uncertainty, 5% OCV | sign-off `slack` passes; setup +13.5 ps (SS), hold +5.5 ps (FF) | runs/rpu_tile-route-3.rst, layout commit ca219c3 |
+| tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -50 ps (5.7%), TNS -0.57 ns (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-7.rst, commit e4dc171 |
+| top hold, after the clock tree | closed | func FF -275 ps (TNS -635 ns), shift FF -859 ps; not repaired by the flow | runs/rpu-cts-2.rst, commit cc3af68 |
 | FF corner, shift and capture timing at the top | closed in every mode | not run | |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
-| top utilization | 54% | 60.3% on 156.82 x 670.68 um | runs/rpu-place-6.rst |
+| top utilization | 54% | 53.9% on 163.19 x 670.68 um (placed) | runs/rpu-place-7.rst |
 | SLVT share | at most 35% of cells | tile 2.9% (routed), top 9.2% (placed run 6), whole design 4.6% of 441,139 cells | `scripts/vt_share.tcl` |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.61% VDD, 0.67% VSS at 15.7 mW; shift workload and top not run | runs/signoff-1.rst |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.58% VDD, 0.69% VSS at 15.7 mW; top not run | runs/rpu_tile-route-3.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, routed tile and placed top of run 6 |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
@@ -81,20 +83,17 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 
 ## Open items
 
-- Top timing: the placed top misses setup by 274 ps at 1cdcf7a (TNS -41 ns), inside the crossbar,
-  whose registers are spread along the column; the core reset's fan-out that led run 5 (-294 ps) is
-  gone (runs/rpu-place-5.rst, runs/rpu-place-6.rst). The top's hold after the tree fails at
-  27,612 endpoints (up to 833 ps), which points at the AXI clock tree not being balanced against the
-  core tree; the tree stage repairs nothing at the top until that is fixed (flow/rpu/config.mk).
-- The top's routing, GDS and sign-off, the chain map and scan flush on routed netlists, flat timing,
-  the IR sum and the shift-clock skew report at FF have not run on a routed top.
+- Top timing: the placed top misses setup by 50 ps at e4dc171 (TNS -0.57 ns), in the crossbar's
+  boundary test, which gathers every lane in one cycle, and in the scan paths of lane 7
+  (runs/rpu-place-7.rst).
+- Top clock tree: the core tree is 788 to 1,158 ps deep at SS with its clock-gate branches unbalanced,
+  the AXI registers are clocked about 415 ps after the core ones, and the shift inputs are timed from
+  ``shift_clk_out`` at the root, so hold fails by up to 275 ps (func) and 859 ps (shift). The flow does
+  not repair hold at the top (runs/rpu-cts-2.rst).
 - The top's own logic is about 111,000 cells in the flow's synthesis against the limit of 48,000; the
-  lane FIFOs alone hold 15,040 flops (signoff/pending). Its utilization is 60.6% against 54%.
-- The tile's sign-off fails on slew at 23 to 33 pins (worst 0.35 ns at SS against 0.32 ns) in every mode;
-  an ECO on the routed tile is the next step (signoff/pending).
+  lane FIFOs alone hold 15,040 flops (signoff/pending).
+- The tile's register matching fails where synthesis shares delay lines, and its IR drop (0.58% and
+  0.69%) is over its 0.4% share (signoff/pending).
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
   30,530 at W = 16 by the first synthesis); W = 8 was chosen as the nearer.
-- One mutant survives in the top bench (`rpu_disocclusion.sv:42`); the tile bench catches it, but the
-  top's mutant score cannot count a bench of another top.
-- signoff/pending lists what the bench does not measure (a whole eye).
-- RTL freeze is not declared: the top's placed timing still calls for RTL changes.
+- signoff/pending lists what the bench does not measure (a whole eye) and an equivalent mutant.
