@@ -26,5 +26,4 @@ estimate_parasitics -placement
 # internal latency.
 foreach clock {shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
   report_clock_latency -include_internal_latency -clock [get_clocks $clock]
-  report_clock_skew -clock [get_clocks $clock]
 }
