@@ -71,3 +71,14 @@ reason = "scan chains are stitched by the flow after synthesis"
 what = "unread_input"
 names = ["pix_row_last", "pix_sub_last", "test_mode"]
 reason = "the tile finds row and sub-block ends from its own column count, and has no clock gate or mux for test_mode to steer; the ports stay so that every tile copy keeps the planned pin set"
+
+# RENAMED DELAY STAGES
+# Synthesis keeps each 17-stage delay as one vector and names its bits in words of twice the stage
+# width, so some netlist names match a different RTL stage and the pairing by name goes wrong.
+[[retimed]]
+registers = ["u_conf_17.stage"]
+reason = "synthesis names the confidence delay in 16-bit words, so netlist stage[i][j] holds RTL stage[2i + j/8][j%8], and the netlist names stage[1] to stage[8] belong to other RTL stages"
+
+[[retimed]]
+registers = ["u_markers_17.stage"]
+reason = "synthesis names the marker delay in 4-bit words, so netlist stage[i][j] holds RTL stage[2i + j/2][j%2], and its first five stages also stand for the homography's stage_row_first and stage_sub_first, which carry the same markers"
