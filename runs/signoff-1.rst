@@ -66,3 +66,35 @@ The scan flush (``tests/scan/run.sh``) on this tile's final netlist inside the t
 runs/rpu-place-6.rst::
 
    SCAN FLUSH PASS: 144 chains, 80208 bits compared over 1050 shift cycles, longest latency 493
+
+Third run, third routed tile
+----------------------------
+
+See runs/rpu_tile-route-3.rst for the default run on the third routed tile. The shift-workload variant
+(``signoff run signoff/rpu_tile.toml -D suffix=-shift -D workload=shift -D power_mode=shift --record``,
+row in runs/signoff.csv) takes power and IR from the shift run of the bench::
+
+   SIGNOFF FAIL rpu_tile-shift (not signed off): 24 passed; failed: ir; open: rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - functional workload
+     - shift workload
+   * - power (mW)
+     - 15.7
+     - 3.36
+   * - static drop VDD / VSS
+     - 0.584% / 0.689%
+     - 0.066% / 0.075%
+
+``gatesim`` (20 of 20) and ``electrical`` (19 of 19, limit 0.32 ns) pass in this run. ``ir`` meets 0.4%
+at the shift power, and fails only because the pending row for the functional workload's drop has
+nothing to match in this variant. Both runs share one pending list.
+
+``rtl`` then passed in a separate ``--only rtl`` run (6 of 6 items, 4,604 of 4,605 registers proved,
+one compare point on 20,000 random cycles) after two ``[[retimed]]`` entries in signoff/rpu_tile.toml.
+Synthesis keeps the confidence and marker delay lines as vectors named in 16-bit and 4-bit words, so
+their netlist stage names belong to other RTL stages. The homography's own marker stages are merged
+into the marker delay.
