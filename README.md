@@ -19,7 +19,7 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 [doc/scan_chains.rst](doc/scan_chains.rst).
 
 **Status: not signed off.** The tile is routed with its GDS (runs/rpu_tile-route-3.rst) and has had
-a whole sign-off run, with register matching and IR drop open. The top is placed on its designed
+whole sign-off runs at both workloads, with only the functional workload's IR drop open. The top is placed on its designed
 floorplan with scan stitched and every target check passing, 50 ps (5.7%) short of the period at
 commit e4dc171 (runs/rpu-place-7.rst). Its clock tree leaves hold open by up to 275 ps in functional
 mode and 859 ps in shift mode (runs/rpu-cts-2.rst). Its routing, GDS and sign-off run are in
@@ -43,7 +43,7 @@ or a failing test.
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% | 53.9% on 163.19 x 670.68 um (placed) | runs/rpu-place-7.rst |
 | SLVT share | at most 35% of cells | tile 2.9% (routed), top 9.2% (placed run 6), whole design 4.6% of 441,139 cells | `scripts/vt_share.tcl` |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.58% VDD, 0.69% VSS at 15.7 mW; top not run | runs/rpu_tile-route-3.rst |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.58% VDD, 0.69% VSS at 15.7 mW; shift workload: 0.066%, 0.075% at 3.36 mW; top not run | runs/rpu_tile-route-3.rst, runs/signoff-1.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, routed tile and placed top of run 6 |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
@@ -92,8 +92,8 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
   not repair hold at the top (runs/rpu-cts-2.rst).
 - The top's own logic is about 111,000 cells in the flow's synthesis against the limit of 48,000; the
   lane FIFOs alone hold 15,040 flops (signoff/pending).
-- The tile's register matching fails where synthesis shares delay lines, and its IR drop (0.58% and
-  0.69%) is over its 0.4% share (signoff/pending).
+- The tile's IR drop at the functional workload (0.58% and 0.69%) is over its 0.4% share
+  (signoff/pending); at the shift workload it is 0.07%.
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
   30,530 at W = 16 by the first synthesis); W = 8 was chosen as the nearer.
 - signoff/pending lists what the bench does not measure (a whole eye) and an equivalent mutant.
