@@ -10,6 +10,10 @@ repair after the tree (``CTS_REPAIR = none``) or after global routing
   are those of runs/rpu-cts-2.rst and runs/rpu-cts-3.rst.
 - Pin access on the tile's opened abstract passed without DRT-0073, which stopped the first attempt.
 - Global routing found overflow after its first pass and was still in its extra iterations to remove
-  it (iteration 24 of 30) 45 minutes after the start of routing.
+  it (iteration 27 of 30) three and a half hours after the tree was written. The session ended with
+  the run, so the top has no global route result, no detailed route and no GDS. The overflow's place
+  and cause were not read.
 
-The result of global routing, detailed routing and the GDS is added below when the run ends.
+The top's sign-off run, flat timing across both levels, the top's IR sum and the chain map and scan
+flush on a routed top wait for a routed database. Global routing at this utilization needs its
+congestion map read before another attempt.

@@ -22,8 +22,8 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 whole sign-off runs at both workloads, with only the functional workload's IR drop open. The top is placed on its designed
 floorplan with scan stitched and every target check passing, 50 ps (5.7%) short of the period at
 commit e4dc171 (runs/rpu-place-7.rst). Its clock tree leaves hold open by up to 275 ps in functional
-mode and 859 ps in shift mode (runs/rpu-cts-2.rst). Its routing, GDS and sign-off run are in
-runs/rpu-route-2.rst. Its own logic is above the specification's size limit.
+mode and 859 ps in shift mode (runs/rpu-cts-2.rst). Its global routing was still
+removing overflow when the session ended, so it has no GDS or sign-off run yet (runs/rpu-route-2.rst). Its own logic is above the specification's size limit.
 
 **RTL freeze** is declared at commit 6a9b9b6. Later RTL changes need a reason from a report, a review
 or a failing test.
