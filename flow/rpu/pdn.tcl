@@ -5,8 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TILE SUPPLY PINS
-# The M8 straps lie right over the tiles' M6 supply straps, so a via stack through M7 joins them
-# without M7 straps over the column, where M7 carries the pose broadcast.
+# The M8 straps lie right over the tiles' M6 supply straps. Narrow M7 straps under the M9 straps join
+# M6 to M8 where they cross. A via stack straight from M6 to M8 would leave an M7 bar along the whole
+# length of every strap pair, which blocked every vertical M7 track over the tiles and the strips
+# (second routing run: 32,000 global-route overflows, 90% of them over the tiles).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strap_pitch 8.64
@@ -62,22 +64,34 @@ foreach net {VDD VSS} centre [list $vdd_core $vss_core] {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $m6_width -pitch $strap_pitch -offset [expr {$centre - $m6_width / 2}]
   add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $strap_pitch -offset [expr {$centre - $mesh_width / 2}]
 }
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] -pitch $strap_pitch -offset 2.0
+set m9_offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] -pitch $strap_pitch -offset $m9_offset
+# M7 straps, one a net under the middle of each M9 strap: 2 x 0.288 um of every 8.64 um, so about 8%
+# of the M7 tracks.
+set m7_width 0.288
+set m7_offset [expr {$m9_offset + ($mesh_width - $m7_width) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] -pitch $strap_pitch -offset $m7_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep the V6 and V8 arrays to the deck's spacing, which pdngen's defaults break.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILE GRID
-# A macro grid claims its layers over the whole tile, so it carries its own M8 straps there.
+# A macro grid claims its layers over the whole tile, so it carries its own M7 and M8 straps there. Its
+# offsets count from the tile's edges; the M7 straps stay in line with those of the core grid.
 define_pdn_grid -macro -cells rpu_tile -name tile -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
 foreach net {VDD VSS} centre [list $vdd_local $vss_local] {
   add_pdn_stripe -grid tile -layer M8 -nets $net -width $mesh_width -pitch $strap_pitch -offset [expr {$centre - $mesh_width / 2}]
 }
-add_pdn_connect -grid tile -layers {M6 M8} -cut_pitch {0.34 0.08}
+set tile_left [expr {([[$tile getBBox] xMin] - [[$block getCoreArea] xMin]) / double($dbu)}]
+set tile_m7_offset [expr {fmod($m7_offset - $tile_left + 10 * $strap_pitch, $strap_pitch)}]
+add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] -pitch $strap_pitch -offset $tile_m7_offset
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid tile -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
