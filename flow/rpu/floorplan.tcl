@@ -29,3 +29,18 @@ set ::env(SCAN_ENABLE_NET) [$enable_net getName]
 # Synchronizers, the shift phase generator, the AXI divider and the enable staging stay plain flops.
 set ::env(NONSCAN_INSTANCES) {u_rst.* u_scan_enable.* u_clkgen.*}
 source $::env(FLOW_LIBRARY)/common/scan_swap.tcl
+
+# CLOCK DEFINITION CELLS
+# The generated clocks are defined on these gates' outputs. Placement repair once cloned the first
+# shift phase's gate, and the clone fed the core clock mux, which left the core tree without the
+# shift clock in the test modes. The gates are kept as they are.
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clkgen\.u_(shift_gate[0-3]|axi_gate)\.u_cell$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr clock_gates
+  }
+}
+if {$clock_gates != 5} {
+  error "expected 5 clock definition gates, found $clock_gates"
+}
