@@ -14,9 +14,13 @@ create_clock -name clk -period 889 [get_ports clk]
 # The divider flop toggles on clk, and the clock is defined on the buffer after it.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
   [get_pins u_clkgen.u_axi_gate.u_cell/Y]
-# The forwarded copy times the AXI ports at the axi_clk_out pin.
-create_generated_clock -name axi_clk_out -source [get_pins u_clkgen.u_axi_gate.u_cell/Y] \
-  -combinational [get_ports axi_clk_out]
+# The forwarded copy times the AXI ports at the axi_clk_out pin. It leaves the AXI tree at a leaf,
+# behind the AXI clock mux, which passes the shift phase in both test modes, where the copy does not
+# exist.
+if {$mode ni $test_modes} {
+  create_generated_clock -name axi_clk_out -source [get_pins u_clkgen.u_axi_gate.u_cell/Y] \
+    -combinational [get_ports axi_clk_out]
+}
 
 # TEST CLOCK AND SHIFT PHASES
 # The Johnson counter on test_clk steps through 00, 01, 11, 10, so each phase is test_clk divided
@@ -54,6 +58,14 @@ if {$mode in $test_modes} {
 if {$mode eq "flow"} {
   set_clock_groups -physically_exclusive -group {clk axi_clk axi_clk_out} \
     -group {shift_clk0 shift_clk1 shift_clk2 shift_clk3 shift_clk_out}
+}
+
+# TEST INPUTS OF THE AXI AND FORWARDED CLOCK MUXES
+# These take the shift phase from the core tree. With test_mode free, the core tree also carries clk
+# into them, which no mode passes, and the flow would time clk into the register file on that path.
+if {$mode eq "flow"} {
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk] \
+    [get_pins {u_clkgen.u_axi_clock_mux.u_cell/B1 u_clkgen.u_shift_out_mux.u_cell/B1}]
 }
 
 # SCAN ENABLE

@@ -73,6 +73,12 @@ export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/rpu/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/rpu/post_global_route.tcl
+# Congestion that remains after the overflow iterations is left to the detailed router, whose
+# violations stand in the run's record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+
 # Repair after global routing is left out, so the route starts from the tree stage's result.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The tile took 57 minutes of detailed routing on six threads, most of it in the first passes, so the

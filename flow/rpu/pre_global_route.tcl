@@ -1,0 +1,18 @@
+# ROUTING LAYERS
+# Signals route on M2 to M7. With M7 as the router's top layer, the global router takes M7 over the
+# tiles as unusable, since the tiles block M6 below it, and then has no vertical layer over 59% of
+# the core (second and third routing runs). The router gets M8 as well, so that M7 stays open over
+# the tiles, and an obstruction over the whole die on M8 keeps every signal off it. The post-route
+# hook removes the obstruction and restores the range before the database is written.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set ::m8_obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] \
+  [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set_routing_layers -clock M2-M8
+set_routing_layers -signal M2-M8
+
+# ADJUSTMENTS
+# The lower layers keep the platform's 25% for pin access and vias. The upper layers run long and
+# straight over the tiles and the SRAMs, where 15% is enough.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.15
