@@ -78,6 +78,8 @@ tile-views-final: tile-final
 	$(MAKE) -C flow/rpu_tile views VIEW_STAGE=6_final
 
 top-final: tile-views-final
+	$(MAKE) -C flow/rpu cts NUM_CORES=$(THREADS)
+	$(MAKE) -C flow/rpu cts_repair NUM_CORES=$(THREADS)
 	$(MAKE) -C flow/rpu finish NUM_CORES=$(THREADS)
 
 SIGNOFF_OUT := $(BUILD)/signoff

@@ -17,3 +17,5 @@ rpu_tile-route-3,rpu_tile,finish,-0.012,-0.317,0.000,0,0,5189,ca219c3
 rpu-place-7,rpu,place,-0.119,-3.312,,,,,cc3af68
 rpu-place-8,rpu,place,-0.069,-1.236,,,,,3f236e1
 rpu-place-9,rpu,place,-0.050,-0.573,,,,21416,e4dc171
+rpu-route-3,rpu,groute stopped,,,,over 20000 gcells at iteration 5,,,ba8a5f4
+rpu-cts-4,rpu,cts,-1.133,-95.946,-0.202,,,,16ada33

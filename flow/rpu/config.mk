@@ -61,9 +61,9 @@ export PLACE_DENSITY ?= 0.62
 # Repair after the tree works on the worst 5% of failing endpoints: on 7,000 failing endpoints a full pass
 # stayed at the same worst slack for over ten minutes.
 export TNS_END_PERCENT = 5
-# The setup misses after the tree start at the core reset, and hold fails at 27,612 endpoints by up to
-# 833 ps (u_regs.shadow[485]/SI), which a buffer-by-buffer repair did not move in 3,500 passes. Both wait
-# for the reset distribution and a balanced AXI clock tree, so the tree stage repairs nothing for now.
+# The tree stage itself repairs nothing. Repair inside it stalled at -5.3 ns on result FIFO words, a
+# figure that no fresh session on the same database reproduces (-1.15 ns there), so repair runs in a
+# stage of its own (make cts_repair).
 export CTS_REPAIR = none
 export PRE_CTS_TCL = $(FLOW_LIBRARY)/rpu/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
