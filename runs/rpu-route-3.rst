@@ -86,3 +86,17 @@ that drive their enable (enable setup -580 ps before repair). ``flow/rpu/pre_cts
 clock gate with more than 128 registers into gates of at most 128, grouped by location (12 gates, 68
 copies). The history SRAMs take the leaf of their own write data registers, which removed a 265 ps
 hold miss at their data inputs.
+
+Routing the tenth placed top
+----------------------------
+
+The tree of runs/rpu-cts-4.rst, without repair, went to ``make -C flow/rpu do-route`` on eight threads
+with the new global-route hooks. The router's overflow after its first 10 extra iterations
+(``congestion-10.rpt``) was 38,527 tracks over the report's 20,000 gcells, against 32,118 at
+iteration 25 of the second attempt: 61% horizontal over the tiles, 27% vertical over the tiles, 10% in
+the channels. Many of the gcells over the tiles sit at the tiles' edge pins, whose first segment has to
+leave a gcell with no capacity in its direction. After 30 iterations the router took the wide rules
+off 19 clock nets and began another 30 iterations, so the run was stopped after 75 minutes of global
+routing. ``flow/rpu/pre_global_route.tcl`` now takes the non-default rules off before routing. The
+next run was started with 5 overflow iterations and 6 detailed-routing iterations, to reach a routed
+database whatever its violations; its result is in runs/runs.csv once it is in.

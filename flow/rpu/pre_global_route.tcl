@@ -16,3 +16,16 @@ set_routing_layers -signal M2-M8
 # straight over the tiles and the SRAMs, where 15% is enough.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# NON-DEFAULT RULES
+# The router drops the clock nets' wide rules one by one when it cannot remove overflow, and then
+# starts its overflow iterations again (19 nets in the fourth run, over an hour of extra iterations).
+# The clock nets route with the default rule from the start.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets nets"

@@ -21,9 +21,12 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 **Status: not signed off.** The tile is routed with its GDS (runs/rpu_tile-route-3.rst) and has had
 whole sign-off runs at both workloads, with only the functional workload's IR drop open. The top is placed on its designed
 floorplan with scan stitched and every target check passing, 50 ps (5.7%) short of the period at
-commit e4dc171 (runs/rpu-place-7.rst). Its clock tree leaves hold open by up to 275 ps in functional
-mode and 859 ps in shift mode (runs/rpu-cts-2.rst). Its global routing was still
-removing overflow when the session ended, so it has no GDS or sign-off run yet (runs/rpu-route-2.rst). Its own logic is above the specification's size limit.
+commit e4dc171 (runs/rpu-place-7.rst). Its clock tree now balances the AXI clock with the core and
+takes both forwarded clocks from the tree, which brought shift-mode hold from -859 to -273 ps before
+repair (runs/rpu-cts-4.rst); the skid buffer's clock gate enables still miss setup by about 370 ps after
+repair. Global routing overflowed because the router took M7 over the tiles as blocked; the cause and
+the fix are in runs/rpu-route-3.rst. The top has no routed database, GDS or sign-off run yet. Its own
+logic is above the specification's size limit.
 
 **RTL freeze** is declared at commit 6a9b9b6. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -38,7 +41,8 @@ or a failing test.
 | tile setup and hold, every mode, SS and FF | 889 ps, 27 ps uncertainty, 5% OCV | sign-off `slack` passes; setup +13.5 ps (SS), hold +5.5 ps (FF) | runs/rpu_tile-route-3.rst, layout commit ca219c3 |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -50 ps (5.7%), TNS -0.57 ns (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-7.rst, commit e4dc171 |
-| top hold, after the clock tree | closed | func FF -275 ps (TNS -635 ns), shift FF -859 ps; not repaired by the flow | runs/rpu-cts-2.rst, commit cc3af68 |
+| top hold, after the clock tree | closed | before repair: func FF -202 ps (TNS -573 ns), shift FF -273 ps (TNS -133 ns) | runs/rpu-cts-4.rst, commit 16ada33 |
+| top setup at SS, after the clock tree | 889 ps | -1,133 ps before repair, -384 ps after setup repair, at the skid buffer's clock gate enables | runs/rpu-cts-4.rst |
 | FF corner, shift and capture timing at the top | closed in every mode | not run | |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% | 53.9% on 163.19 x 670.68 um (placed) | runs/rpu-place-7.rst |
@@ -86,10 +90,13 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 - Top timing: the placed top misses setup by 50 ps at e4dc171 (TNS -0.57 ns), in the crossbar's
   boundary test, which gathers every lane in one cycle, and in the scan paths of lane 7
   (runs/rpu-place-7.rst).
-- Top clock tree: the core tree is 788 to 1,158 ps deep at SS with its clock-gate branches unbalanced,
-  the AXI registers are clocked about 415 ps after the core ones, and the shift inputs are timed from
-  ``shift_clk_out`` at the root, so hold fails by up to 275 ps (func) and 859 ps (shift). The flow does
-  not repair hold at the top (runs/rpu-cts-2.rst).
+- Top clock tree: the skid buffer's clock gates sit about 270 ps ahead of the registers that drive
+  their enables, so the enables miss setup by about 370 ps even after repair. Hold repair in the flow
+  SDC (test_mode free) found 50,757 endpoints and reads paths that no sign-off mode has, such as
+  ``scan_out[5]`` at -629 ps; repair per sign-off mode is not done (runs/rpu-cts-4.rst).
+- Top routing: global routing with M7 open over the tiles still left overflow at the channels and the
+  tile edges after 30 iterations; detailed routing has not been run to the end, so there is no top
+  GDS, sign-off run, flat timing or top IR sum (runs/rpu-route-3.rst).
 - The top's own logic is about 111,000 cells in the flow's synthesis against the limit of 48,000; the
   lane FIFOs alone hold 15,040 flops (signoff/pending).
 - The tile's IR drop at the functional workload (0.58% and 0.69%) is over its 0.4% share
