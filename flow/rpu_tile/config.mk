@@ -21,6 +21,7 @@ export FOOTPRINT_TCL = $(FLOW_LIBRARY)/rpu_tile/io.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/rpu_tile/floorplan.tcl
 export SCAN_ENABLE_NET = scan_en
 export PDN_TCL = $(FLOW_LIBRARY)/rpu_tile/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIBRARY)/rpu_tile/pdn_edges.tcl
 
 # M5 strap pairs, shared by the grid and by the pin placer, which keeps the north and south pins off them
 export STRAP_M5_OFFSET = 2.7
@@ -28,6 +29,11 @@ export STRAP_M5_PITCH = 5.4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
+
+# REPAIR
+# Repair after the clock tree and after global routing works to 15 ps of setup slack, because detailed
+# routing and extraction took about 5 ps from the paths out of the reciprocal.
+export SETUP_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
