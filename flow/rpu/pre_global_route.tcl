@@ -29,3 +29,22 @@ foreach net [$block getNets] {
   }
 }
 puts "Non-default rules taken off $ndr_nets nets"
+
+# INCREMENTAL ROUTES
+# After the first route the stock stage brackets its power recovery with an incremental route, which
+# stops the run on the overflow that the first route was allowed to leave (GRT-0116), and with
+# -allow_congestion leaves no routes behind (EST-0005). Repair after global routing and power recovery
+# are both off here, so nothing changes between the two calls, and they are skipped.
+if {$::env(RECOVER_POWER) != 0 || !$::env(SKIP_INCREMENTAL_REPAIR)} {
+  error "incremental routes are skipped, so RECOVER_POWER must be 0 and SKIP_INCREMENTAL_REPAIR 1"
+}
+if {[info commands ::global_route_stock] eq ""} {
+  rename ::global_route ::global_route_stock
+  proc ::global_route {args} {
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      puts "global_route $args skipped: nothing is repaired after global routing"
+      return
+    }
+    ::global_route_stock {*}$args
+  }
+}

@@ -10,7 +10,7 @@ eight times, and the top `rpu` with the tiles, 16 SRAMs and its own logic.
 
 ![Routed lane tile](doc/images/rpu_tile_routed.png)
 
-The routed lane tile is shown above; the placed top is in [doc/images/rpu_placed.png](doc/images/rpu_placed.png).
+The third routed lane tile, before the denser M5 straps of the fourth, is shown above; the placed top is in [doc/images/rpu_placed.png](doc/images/rpu_placed.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), with the tile in
 [doc/tile.rst](doc/tile.rst), ports and registers in [doc/interface.rst](doc/interface.rst),
@@ -18,8 +18,9 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 [doc/design_review.rst](doc/design_review.rst) and the scan chains in
 [doc/scan_chains.rst](doc/scan_chains.rst).
 
-**Status: not signed off.** The tile is routed with its GDS (runs/rpu_tile-route-3.rst) and has had
-whole sign-off runs at both workloads, with only the functional workload's IR drop open. The top is placed on its designed
+**Status: not signed off.** The tile is signed off: `signoff run signoff/rpu_tile.toml` gives
+SIGNOFF PASS at the functional and the shift workload on the fourth routed tile
+(runs/rpu_tile-route-4.rst, runs/signoff.csv). The top is placed on its designed
 floorplan with scan stitched and every target check passing, 50 ps (5.7%) short of the period at
 commit e4dc171 (runs/rpu-place-7.rst). Its clock tree now balances the AXI clock with the core and
 takes both forwarded clocks from the tree, which brought shift-mode hold from -859 to -273 ps before
@@ -38,7 +39,7 @@ or a failing test.
 | throughput | at least 7,976 pixels per 1,000 cycles | 8,000 | bench `test=workload`, RTL, W = 8 and 16, commit 1cdcf7a |
 | tile latency | fixed, at most 20 cycles | 20 | `python3 tests/tile/run.py`, 14 of 14 streams bit-exact |
 | both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
-| tile setup and hold, every mode, SS and FF | 889 ps, 27 ps uncertainty, 5% OCV | sign-off `slack` passes; setup +13.5 ps (SS), hold +5.5 ps (FF) | runs/rpu_tile-route-3.rst, layout commit ca219c3 |
+| tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 26 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func, 3.36 mW shift | runs/rpu_tile-route-4.rst, runs/signoff.csv, grid commit 1a08735 |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -50 ps (5.7%), TNS -0.57 ns (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-7.rst, commit e4dc171 |
 | top hold, after the clock tree | closed | before repair: func FF -202 ps (TNS -573 ns), shift FF -273 ps (TNS -133 ns) | runs/rpu-cts-4.rst, commit 16ada33 |
@@ -47,7 +48,7 @@ or a failing test.
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% | 53.9% on 163.19 x 670.68 um (placed) | runs/rpu-place-7.rst |
 | SLVT share | at most 35% of cells | tile 2.9% (routed), top 9.2% (placed run 6), whole design 4.6% of 441,139 cells | `scripts/vt_share.tcl` |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.58% VDD, 0.69% VSS at 15.7 mW; shift workload: 0.066%, 0.075% at 3.36 mW; top not run | runs/rpu_tile-route-3.rst, runs/signoff-1.rst |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top not run | runs/rpu_tile-route-4.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, routed tile and placed top of run 6 |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
@@ -99,8 +100,6 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
   GDS, sign-off run, flat timing or top IR sum (runs/rpu-route-3.rst).
 - The top's own logic is about 111,000 cells in the flow's synthesis against the limit of 48,000; the
   lane FIFOs alone hold 15,040 flops (signoff/pending).
-- The tile's IR drop at the functional workload (0.58% and 0.69%) is over its 0.4% share
-  (signoff/pending); at the shift workload it is 0.07%.
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
   30,530 at W = 16 by the first synthesis); W = 8 was chosen as the nearer.
 - signoff/pending lists what the bench does not measure (a whole eye) and an equivalent mutant.
