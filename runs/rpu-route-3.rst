@@ -100,3 +100,26 @@ off 19 clock nets and began another 30 iterations, so the run was stopped after 
 routing. ``flow/rpu/pre_global_route.tcl`` now takes the non-default rules off before routing. The
 next run was started with 5 overflow iterations and 6 detailed-routing iterations, to reach a routed
 database whatever its violations; its result is in runs/runs.csv once it is in.
+
+The fifth attempt, from the same tree with the rules taken off 805 nets, 5 overflow iterations and
+-allow_congestion, finished its first route in 5 minutes with this overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              904823        470049           51.95%             8 /  1 / 7929
+   M3             1300383        772095           59.37%             1 /  4 / 5421
+   M4             1144131        440504           38.50%             7 /  1 / 14041
+   M5             1088824        563731           51.77%             2 /  4 / 5014
+   M6              860801        229784           26.69%             7 /  1 / 29028
+   M7             1389257        494682           35.61%             2 /  4 / 11186
+   Total          6688219       2970845           44.42%            27 / 15 / 72619
+
+The stock stage's incremental route around its power recovery then stopped the run (GRT-0116, since
+that call has no -allow_congestion), and with -allow_congestion added it left no routes (EST-0005).
+``flow/rpu/pre_global_route.tcl`` now skips both incremental calls, which change nothing while repair
+after global routing and power recovery are off, and stops if either is switched on. A sixth attempt
+with that hook was running when this record was written, so no detailed route of the top exists yet.
+
+Hold repair in a stage of its own (``flow/rpu/cts_repair.tcl``, flow SDC) on the same tree took hold
+TNS from -3,687 to -889 ns in 29,000 iterations with 6,810 buffers (+1.1% area), while the worst
+endpoint stayed at ``scan_out[5]`` (-632 ps), a port path of the flow SDC with test_mode free. It was
+still running. Repairing hold in each sign-off mode in turn, rather than in the flow SDC, was not tried.

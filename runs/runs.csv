@@ -19,3 +19,4 @@ rpu-place-8,rpu,place,-0.069,-1.236,,,,,3f236e1
 rpu-place-9,rpu,place,-0.050,-0.573,,,,21416,e4dc171
 rpu-route-3,rpu,groute stopped,,,,over 20000 gcells at iteration 5,,,ba8a5f4
 rpu-cts-4,rpu,cts,-1.133,-95.946,-0.202,,,,16ada33
+rpu-route-5,rpu,groute,,,,72619 tracks after 5 iterations (stopped by GRT-0116),,,2808ad2
