@@ -1063,6 +1063,19 @@ copies of its shared flops for each lane and bank, which took the placed top fro
 made the top's checks wait for a reset after a scan shift. Any later change to the RTL needs a reason
 from a report, a review or a failing test, and its commit names it.
 
+Changes after the freeze:
+
+- 817007d, ``rpu_clkgen``: ``axi_clk_out`` is taken after the AXI clock mux, not before it. The
+  flow takes the forwarded clock from a leaf of the AXI tree (``flow/rpu/clock_fix.tcl``), which in
+  both test modes carries the first shift phase, so the RTL and the routed netlist differed there;
+  CI's early sign-off run then found ``axi_clk_out`` without a clock or output delay in ``shift``
+  and ``capture``. Functional mode is unchanged.
+- ``rpu_out``: a skid entry's clock gate opens on the write pointer alone, and the terms of its load
+  condition that depend on ``out_ready`` select between the beat and the entry's own value. After the
+  top's tree (``runs/rpu-cts-4.rst``) those terms reached the gate enables from the port, whose
+  clock pins sit about 270 ps ahead of the registers, and setup repair stalled at -384 ps there. The
+  entries load in the same cycles as before.
+
 The routed tile (``runs/rpu_tile-route-3.rst``) holds 5,189 um2 of standard cells, 64.6% of its
 8,031 um2 core, against 59.8% when placed. At 60% the core would be 8,648 um2, which is 113.9 x 75.9 um
 at 1.5 to 1, or 116.64 x 77.76 um (288 rows) on the 4.32 um strap period. The ninth placed top holds

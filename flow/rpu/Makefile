@@ -19,7 +19,14 @@ top_picture:
 	magick $(BUILD)/rpu_placed.svg $(REPO)/doc/images/rpu_placed.png
 
 # REPAIR AFTER THE TREE
-# Setup and hold repair on the tree stage's database, in a session of its own (cts_repair.tcl), which
-# rewrites 4_cts.odb for routing.
+# Electrical repair in the flow SDC, then hold repair in each sign-off mode, each in a session of its
+# own (cts_repair.tcl), rewriting 4_cts.odb for routing. Each mode's hold repair stops after
+# REPAIR_HOLD_ITERATIONS endpoint repairs.
+REPAIR_HOLD_ITERATIONS ?= 6000
+REPAIR_PASSES ?= flow func shift capture
+
 cts_repair:
-	$(ORFS) run RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+	set -e; for mode in $(REPAIR_PASSES); do \
+	  REPAIR_MODE=$$mode REPAIR_HOLD_ITERATIONS=$(REPAIR_HOLD_ITERATIONS) $(ORFS) run \
+	    RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair_$$mode; \
+	done

@@ -97,8 +97,14 @@ module rpu_out
   // arrives or not, and only the counts follow the records. All data
   // registers keep the complement, because the kit's flops have only an
   // inverted output, so the port needs no inverters.
+  // A skid entry's clock gate opens on the write pointer alone, a flop, and
+  // the part of its load condition that depends on out_ready selects between
+  // the beat and the entry's own value. A gate's clock pin sits ahead of its
+  // registers in the tree, so out_ready into the gate enables missed setup by
+  // about 370 ps after repair; through the data select it has the whole cycle.
   logic                     out_clk;
   logic [SKID_ENTRIES-1:0]  skid_clk;
+  logic [SKID_ENTRIES-1:0]  skid_open;
   logic [SKID_ENTRIES-1:0]  skid_load;
   logic [511:0]             out_data_n;
   logic [511:0]             skid_data_n [SKID_ENTRIES];
@@ -111,11 +117,12 @@ module rpu_out
   );
 
   for (genvar i = 0; i < SKID_ENTRIES; i++) begin : g_skid
-    assign skid_load[i] = (skid_write == 2'(i)) & ~(skid_empty & out_free) & ~(skid_full & ~out_free);
+    assign skid_open[i] = skid_write == 2'(i);
+    assign skid_load[i] = skid_open[i] & ~(skid_empty & out_free) & ~(skid_full & ~out_free);
 
     rpu_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_load[i]),
+      .enable      (skid_open[i]),
       .test_enable (scan_en),
       .gated_clk   (skid_clk[i])
     );
@@ -123,7 +130,9 @@ module rpu_out
     logic [511:0] entry_n;
 
     always_ff @(posedge skid_clk[i]) begin
-      entry_n <= ~beat;
+      if (skid_load[i]) begin
+        entry_n <= ~beat;
+      end
     end
 
     assign skid_data_n[i] = entry_n;

@@ -29,7 +29,7 @@ repair. Global routing overflowed because the router took M7 over the tiles as b
 the fix are in runs/rpu-route-3.rst. The top has no routed database, GDS or sign-off run yet. Its own
 logic is above the specification's size limit.
 
-**RTL freeze** is declared at commit 6a9b9b6. Later RTL changes need a reason from a report, a review
+**RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
 
 ## Targets and measured results
