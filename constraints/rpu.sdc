@@ -14,13 +14,10 @@ create_clock -name clk -period 889 [get_ports clk]
 # The divider flop toggles on clk, and the clock is defined on the buffer after it.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
   [get_pins u_clkgen.u_axi_gate.u_cell/Y]
-# The forwarded copy times the AXI ports at the axi_clk_out pin. It leaves the AXI tree at a leaf,
-# behind the AXI clock mux, which passes the first shift phase in both test modes; there the copy is
-# defined on that phase, after the shift phases below.
-if {$mode ni $test_modes} {
-  create_generated_clock -name axi_clk_out -source [get_pins u_clkgen.u_axi_gate.u_cell/Y] \
-    -combinational [get_ports axi_clk_out]
-}
+# The forwarded copy times the AXI ports at the axi_clk_out pin. It is taken ahead of the AXI clock
+# mux, so it carries axi_clk in every mode.
+create_generated_clock -name axi_clk_out -source [get_pins u_clkgen.u_axi_gate.u_cell/Y] \
+  -combinational [get_ports axi_clk_out]
 
 # TEST CLOCK AND SHIFT PHASES
 # The Johnson counter on test_clk steps through 00, 01, 11, 10, so each phase is test_clk divided
@@ -34,10 +31,6 @@ create_generated_clock -name shift_clk2 -source [get_ports test_clk] -edges {5 9
   [get_pins u_clkgen.u_shift_gate2.u_cell/Y]
 create_generated_clock -name shift_clk3 -source [get_ports test_clk] -edges {7 11 15} \
   [get_pins u_clkgen.u_shift_gate3.u_cell/Y]
-if {$mode in $test_modes} {
-  create_generated_clock -name axi_clk_out -source [get_pins u_clkgen.u_shift_gate0.u_cell/Y] \
-    -master_clock shift_clk0 -combinational [get_ports axi_clk_out]
-}
 # The forwarded copy times the scan ports at the shift_clk_out pin. Its mux holds the pin low in
 # functional mode, where the copy does not exist.
 if {$mode ne "func"} {

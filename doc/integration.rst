@@ -27,8 +27,7 @@ Clocks
 The AXI master must be clocked by ``axi_clk_out``, or by a clock that keeps its phase
 at the block's pin. ``axi_clk_out`` stops low while the core is in reset, so the
 register port stands still for the length of a core reset and the master must wait
-for it. In both test modes ``axi_clk_out`` carries the first shift phase, which then clocks
-the register port. ``test_clk`` may stay idle in functional mode. The block needs no other clock.
+for it. ``test_clk`` may stay idle in functional mode. The block needs no other clock.
 
 Resets
 ------

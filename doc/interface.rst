@@ -22,8 +22,7 @@ Top ports
 | ``axi_rst_n``      | in  | 1     | asynchronous   | north | register port reset, active low |
 +--------------------+-----+-------+----------------+-------+---------------------------------+
 | ``axi_clk_out``    | out | 1     |                | north | ``axi_clk``, ``clk`` divided by |
-|                    |     |       |                |       | two; ``shift_clk0`` when        |
-|                    |     |       |                |       | ``test_mode`` is 1              |
+|                    |     |       |                |       | two                             |
 +--------------------+-----+-------+----------------+-------+---------------------------------+
 | ``test_clk``       | in  | 1     |                | north | shift phase source, 2.5 ns      |
 +--------------------+-----+-------+----------------+-------+---------------------------------+

@@ -1065,11 +1065,6 @@ from a report, a review or a failing test, and its commit names it.
 
 Changes after the freeze:
 
-- 817007d, ``rpu_clkgen``: ``axi_clk_out`` is taken after the AXI clock mux, not before it. The
-  flow takes the forwarded clock from a leaf of the AXI tree (``flow/rpu/clock_fix.tcl``), which in
-  both test modes carries the first shift phase, so the RTL and the routed netlist differed there;
-  CI's early sign-off run then found ``axi_clk_out`` without a clock or output delay in ``shift``
-  and ``capture``. Functional mode is unchanged.
 - ``rpu_out``: a skid entry's clock gate opens on the write pointer alone, and the terms of its load
   condition that depend on ``out_ready`` select between the beat and the entry's own value. After the
   top's tree (``runs/rpu-cts-4.rst``) those terms reached the gate enables from the port, whose

@@ -1,8 +1,9 @@
 # AXI divider and forwarded clocks after the tree is built. The tree builder balances the divider, the
 # only register on the clock's own root, with the core registers, so the AXI tree that follows it
 # clocks the register file about 400 ps after the core. The divider is moved up its delay chain by
-# that much. The forwarded clocks leave the tree at its root, while the registers behind their ports
-# sit at its leaves, so each forwarded clock is taken from a leaf near its output instead.
+# that much. The forwarded clocks would leave their trees at the root, while the registers behind their
+# ports sit at the leaves, so each forwarded clock is brought to the registers' arrival: axi_clk_out by
+# a buffer chain, shift_clk_out from a leaf near its mux.
 
 # FUNCTIONAL CLOCKS ONLY
 # With test_mode free the core registers also see the shift phase, whose arrival would mix in.
@@ -150,30 +151,80 @@ if {$chosen ne $old_net} {
 estimate_parasitics -placement
 
 # FORWARDED AXI CLOCK
+# axi_clk_out is taken ahead of the AXI clock mux, so that it carries axi_clk in the test modes too,
+# where the AXI tree carries the first shift phase. A chain of buffers from the clock's gate to the
+# port stands in for the tree: its length is set so that the port's clock arrives with the mean of
+# the AXI registers, from which the AXI port budgets count. This file is sourced inside the flow's
+# procedure, so the chain's state is kept in ::forward.
 set axi_mean [mean_arrival $axi_pins]
+set gate [$block findInst u_clkgen.u_axi_gate.u_cell]
+set gate_output [$gate findITerm Y]
+set gate_arrival [pin_arrival $gate_output]
 set port [$block findBTerm axi_clk_out]
 set port_net [$port getNet]
 set output_driver [driver_of $port_net]
-lassign [[$output_driver getInst] getLocation] x y
-set leaf [pick_leaf [leaf_nets $axi_pins] $x $y [expr {60 * $dbu}] $axi_mean]
-if {[llength [$port_net getITerms]] == 1 && ![[$output_driver getInst] isDoNotTouch]} {
-  set buffer [$output_driver getInst]
-  disconnect_pin [[[$buffer findITerm A] getNet] getName] [get_pins [$buffer getName]/A]
-  connect_pin [$leaf getName] [get_pins [$buffer getName]/A]
-} else {
-  # The port shares its net with the clock's own gate, so it gets a buffer of its own.
-  set forward_net [odb::dbNet_create $block axi_clk_out_forward]
-  $forward_net setSigType CLOCK
-  $port disconnect
-  $port connect $forward_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] axi_clk_out_forward_buffer]
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $forward_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  global_connect
+lassign [$gate getLocation] gate_x gate_y
+lassign [$port getFirstPinLocation] found port_x port_y
+if {!$found} {
+  error "axi_clk_out has no placed pin"
 }
-puts "axi_clk_out taken from [$leaf getName]"
+$port disconnect
+if {$output_driver ne "NULL" && [$output_driver getInst] ne $gate} {
+  # The port's own output buffer is replaced by the chain.
+  set old_buffer [$output_driver getInst]
+  odb::dbInst_destroy $old_buffer
+  odb::dbNet_destroy $port_net
+}
+array unset ::forward
+array set ::forward [list block $block source [$gate_output getNet] port $port \
+  master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] buffers {} nets {} \
+  from [list $gate_x $gate_y] to [list $port_x $port_y]]
+
+# The chain is built anew for a given length, its buffers spaced from the gate to the port.
+proc build_forward_chain {length} {
+  if {[$::forward(port) getNet] ne "NULL"} {
+    $::forward(port) disconnect
+  }
+  foreach inst $::forward(buffers) {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $::forward(nets) {
+    odb::dbNet_destroy $net
+  }
+  set ::forward(buffers) {}
+  set ::forward(nets) {}
+  lassign $::forward(from) x0 y0
+  lassign $::forward(to) x1 y1
+  set input $::forward(source)
+  for {set i 0} {$i < $length} {incr i} {
+    set net [odb::dbNet_create $::forward(block) axi_clk_out_forward_$i]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $::forward(block) $::forward(master) axi_clk_out_forward_buffer_$i]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    set f [expr {($i + 1.0) / $length}]
+    $inst setLocation [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]
+    $inst setPlacementStatus PLACED
+    lappend ::forward(buffers) $inst
+    lappend ::forward(nets) $net
+    set input $net
+  }
+  $::forward(port) connect $input
+  global_connect
+  estimate_parasitics -placement
+  return [pin_arrival [[lindex $::forward(buffers) end] findITerm Y]]
+}
+
+set trial 8
+set trial_arrival [build_forward_chain $trial]
+set per_buffer [expr {($trial_arrival - $gate_arrival) / $trial}]
+set length [expr {max(1, round(($axi_mean - $gate_arrival) / $per_buffer))}]
+set port_arrival [build_forward_chain $length]
+puts [format "axi_clk_out: %d buffers from the AXI gate (%.1f ps each), port arrival %.1f ps against AXI registers %.1f ps" \
+  $length $per_buffer $port_arrival $axi_mean]
+if {abs($port_arrival - $axi_mean) > 2 * $per_buffer} {
+  error "axi_clk_out arrives at $port_arrival ps, more than two buffers off the AXI registers' $axi_mean ps"
+}
 
 # FORWARDED SHIFT CLOCK
 # The shift phase reaches the core registers through the core tree in both test modes, so the

@@ -38,6 +38,7 @@ module rpu_clkgen
     .clk_out (axi_divided)
   );
 
+  assign axi_clk_out = axi_divided;
 
   // SHIFT PHASE GENERATOR
   // The counter is cleared by test_mode alone, so the tester can hold rst_n low while the shift clocks run.
@@ -105,10 +106,6 @@ module rpu_clkgen
     .select  (test_mode),
     .clk_out (axi_clk)
   );
-
-  // The forwarded copy is the clock the AXI registers see: axi_clk in functional mode and the first
-  // shift phase in both test modes. The flow takes it from a leaf of the AXI tree.
-  assign axi_clk_out = axi_clk;
 
   // TILE CLOCK MUXES
   rpu_clock_mux u_tile_clock_mux0 (
