@@ -28,11 +28,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The clock definition gates were held for placement and the tree, and their input nets may now be
+# The clock definition gates and their input nets were held for placement and the tree, and may now be
 # buffered.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^u_clkgen\.u_(shift_gate[0-3]|axi_gate)\.u_cell$} [$inst getName]]} {
     $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
   }
 }
 

@@ -39,6 +39,13 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_clkgen\.u_(shift_gate[0-3]|axi_gate)\.u_cell$} [$inst getName]]} {
     $inst setDoNotTouch 1
     incr clock_gates
+    # The resizer stops (RSZ-3006) on a net whose load it may not touch, so the gates' input nets are
+    # kept as well; they are the phase and divider flops' short outputs.
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
   }
 }
 if {$clock_gates != 5} {
