@@ -24,11 +24,14 @@ export TILE_FAST_LIB ?= $(TILE_VIEWS)/rpu_tile_fast.lib
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # The SRAMs have one typical view. The timer keeps only the first library of a name, so the fast corner
 # reads a run-time copy under its own name; without it the fast corner has no SRAM cells and the clock
-# tree builder crashes.
+# tree builder crashes. Every make that reads this file writes the copy again, while a tool of another
+# may be reading it, so each copy is written beside and moved into place only when it changed.
 SRAM_FAST_DIR = $(REPO)/build/rpu_sram_views
 SRAM_FAST_LIBS = $(SRAM_FAST_DIR)/fakeregfile_64x64_fast.lib $(SRAM_FAST_DIR)/fakeregfile_128x64_fast.lib
 $(shell mkdir -p $(SRAM_FAST_DIR) && for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib; do \
-  sed -E '1,5s/library *\( *(fakeregfile_[0-9x]+) *\)/library (\1_fast)/' $$lib > $(SRAM_FAST_DIR)/$$(basename $$lib .lib)_fast.lib; done)
+  copy=$(SRAM_FAST_DIR)/$$(basename $$lib .lib)_fast.lib; \
+  sed -E '1,5s/library *\( *(fakeregfile_[0-9x]+) *\)/library (\1_fast)/' $$lib > $$copy.$$$$ && \
+  if cmp -s $$copy.$$$$ $$copy; then rm -f $$copy.$$$$; else mv -f $$copy.$$$$ $$copy; fi; done)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(TILE_LEF)
