@@ -1065,11 +1065,15 @@ from a report, a review or a failing test, and its commit names it.
 
 Changes after the freeze:
 
-- ``rpu_out``: a skid entry's clock gate opens on the write pointer alone, and the terms of its load
-  condition that depend on ``out_ready`` select between the beat and the entry's own value. After the
-  top's tree (``runs/rpu-cts-4.rst``) those terms reached the gate enables from the port, whose
-  clock pins sit about 270 ps ahead of the registers, and setup repair stalled at -384 ps there. The
-  entries load in the same cycles as before.
+- ``rpu_out``: a skid entry's clock gate opens on the skid's own flops alone (the write pointer and
+  the skid not full), no longer on ``out_ready``. After the top's tree (``runs/rpu-cts-4.rst``)
+  ``out_ready`` reached the gate enables, whose clock pins sit about 270 ps ahead of the registers, and
+  setup repair stalled at -384 ps there. A data select in place of the enable term was tried first
+  and missed setup by 374 ps at placement (1,536 selects behind one port). The entry at the write
+  pointer now also loads while the skid is empty and the output register takes the beat, which
+  leaves it unread, and the skid stops loading once full, where no beat arrives: the banks stop two
+  edges after ``stall`` and at most three beats follow. ``skid_full_check`` asserts that; with
+  ``stall`` held low in a scratch copy it failed in the bench's backpressure run.
 
 The routed tile (``runs/rpu_tile-route-3.rst``) holds 5,189 um2 of standard cells, 64.6% of its
 8,031 um2 core, against 59.8% when placed. At 60% the core would be 8,648 um2, which is 113.9 x 75.9 um

@@ -1,3 +1,22 @@
+# CLOCK DEFINITION GATES' INPUT NETS
+# The floorplan holds these nets for placement's repair, but the tree builder connects to the
+# shift phase nets behind the gates (ODB-0373 on a held net), so they are freed here. The gates
+# themselves stay held until the repair stage.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_clkgen\.u_(shift_gate[0-3]|axi_gate)\.u_cell$} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+        incr freed
+      }
+    }
+  }
+}
+if {$freed == 0} {
+  error "no input nets of the clock definition gates found"
+}
+
 # CLOCK INVERTERS
 # The stock stage clones clock inverters next to their loads before the tree is built. At the top it
 # leaves the timer's netlist behind the database, and the tree builder then crashes (signal 11 in

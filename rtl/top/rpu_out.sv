@@ -97,14 +97,15 @@ module rpu_out
   // arrives or not, and only the counts follow the records. All data
   // registers keep the complement, because the kit's flops have only an
   // inverted output, so the port needs no inverters.
-  // A skid entry's clock gate opens on the write pointer alone, a flop, and
-  // the part of its load condition that depends on out_ready selects between
-  // the beat and the entry's own value. A gate's clock pin sits ahead of its
-  // registers in the tree, so out_ready into the gate enables missed setup by
-  // about 370 ps after repair; through the data select it has the whole cycle.
+  // A skid entry's clock gate sees only the skid flops. The entry at the
+  // write pointer loads whenever the skid is not full: no beat arrives into a
+  // full skid (the banks stop two edges after stall and at most three beats
+  // follow, one an entry, checked below), and a load while the skid is empty
+  // and the output register takes the beat leaves the entry unread. A gate's
+  // clock pin sits ahead of its registers in the tree, so out_ready in the
+  // enables missed setup by about 370 ps after repair.
   logic                     out_clk;
   logic [SKID_ENTRIES-1:0]  skid_clk;
-  logic [SKID_ENTRIES-1:0]  skid_open;
   logic [SKID_ENTRIES-1:0]  skid_load;
   logic [511:0]             out_data_n;
   logic [511:0]             skid_data_n [SKID_ENTRIES];
@@ -117,12 +118,11 @@ module rpu_out
   );
 
   for (genvar i = 0; i < SKID_ENTRIES; i++) begin : g_skid
-    assign skid_open[i] = skid_write == 2'(i);
-    assign skid_load[i] = skid_open[i] & ~(skid_empty & out_free) & ~(skid_full & ~out_free);
+    assign skid_load[i] = (skid_write == 2'(i)) & ~skid_full;
 
     rpu_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (skid_open[i]),
+      .enable      (skid_load[i]),
       .test_enable (scan_en),
       .gated_clk   (skid_clk[i])
     );
@@ -130,9 +130,7 @@ module rpu_out
     logic [511:0] entry_n;
 
     always_ff @(posedge skid_clk[i]) begin
-      if (skid_load[i]) begin
-        entry_n <= ~beat;
-      end
+      entry_n <= ~beat;
     end
 
     assign skid_data_n[i] = entry_n;
@@ -146,5 +144,24 @@ module rpu_out
 
   assign out_valid = out_full & rst_n;
   assign empty = ~out_full;
+
+  // CHECKS
+  // The skid entries load only while the skid is not full, so a beat into a full skid would be lost.
+  // The check waits for the first reset, and after a cycle with scan_en high for the next one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && arrival) begin
+      skid_full_check: assert (!skid_full);
+    end
+  end
 
 endmodule
