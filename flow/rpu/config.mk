@@ -26,9 +26,12 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/N
 # reads a run-time copy under its own name; without it the fast corner has no SRAM cells and the clock
 # tree builder crashes. Every make that reads this file writes the copy again, while a tool of another
 # may be reading it, so each copy is written beside and moved into place only when it changed.
+# ORFS reads this file before it sets FLOW_HOME, so where that is not in the environment the platform
+# is found from ORFS's own Makefile, the first one read.
+SRAM_NLDM_DIR := $(if $(FLOW_HOME),$(FLOW_HOME),$(abspath $(dir $(firstword $(MAKEFILE_LIST)))))/platforms/asap7/lib/NLDM
 SRAM_FAST_DIR = $(REPO)/build/rpu_sram_views
 SRAM_FAST_LIBS = $(SRAM_FAST_DIR)/fakeregfile_64x64_fast.lib $(SRAM_FAST_DIR)/fakeregfile_128x64_fast.lib
-$(shell mkdir -p $(SRAM_FAST_DIR) && for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib; do \
+$(shell mkdir -p $(SRAM_FAST_DIR) && for lib in $(SRAM_NLDM_DIR)/fakeregfile_64x64.lib $(SRAM_NLDM_DIR)/fakeregfile_128x64.lib; do \
   copy=$(SRAM_FAST_DIR)/$$(basename $$lib .lib)_fast.lib; \
   sed -E '1,5s/library *\( *(fakeregfile_[0-9x]+) *\)/library (\1_fast)/' $$lib > $$copy.$$$$ && \
   if cmp -s $$copy.$$$$ $$copy; then rm -f $$copy.$$$$; else mv -f $$copy.$$$$ $$copy; fi; done)
