@@ -34,7 +34,7 @@ SRAM_FAST_LIBS = $(SRAM_FAST_DIR)/fakeregfile_64x64_fast.lib $(SRAM_FAST_DIR)/fa
 $(shell mkdir -p $(SRAM_FAST_DIR) && for lib in $(SRAM_NLDM_DIR)/fakeregfile_64x64.lib $(SRAM_NLDM_DIR)/fakeregfile_128x64.lib; do \
   copy=$(SRAM_FAST_DIR)/$$(basename $$lib .lib)_fast.lib; \
   sed -E '1,5s/library *\( *(fakeregfile_[0-9x]+) *\)/library (\1_fast)/' $$lib > $$copy.$$$$ && \
-  if cmp -s $$copy.$$$$ $$copy; then rm -f $$copy.$$$$; else mv -f $$copy.$$$$ $$copy; fi; done)
+  { if cmp -s $$copy.$$$$ $$copy; then rm -f $$copy.$$$$; else mv -f $$copy.$$$$ $$copy; fi; } || rm -f $$copy.$$$$; done)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(TILE_LEF)
