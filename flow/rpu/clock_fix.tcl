@@ -245,6 +245,10 @@ dict for {name entry} [leaf_nets $core_pins] {
       set on_core 1
       break
     }
+    # A leaf behind a clock gate stops in capture mode, where scan_en is low.
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
     set input {}
     foreach iterm [[$driver getInst] getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
