@@ -19,11 +19,14 @@ top_picture:
 	magick $(BUILD)/rpu_placed.svg $(REPO)/doc/images/rpu_placed.png
 
 # REPAIR AFTER THE TREE
-# Electrical repair in the flow SDC, then hold repair in each sign-off mode, each in a session of its
-# own (cts_repair.tcl), rewriting 4_cts.odb for routing. Each mode's hold repair stops after
-# REPAIR_HOLD_ITERATIONS endpoint repairs.
+# Electrical repair in the flow SDC, and optionally hold repair in sign-off modes, each pass in a
+# session of its own (cts_repair.tcl), rewriting 4_cts.odb for routing. REPAIR_HOLD_ITERATIONS goes
+# to repair_timing -max_iterations. The full flow runs the electrical pass only: a functional-mode
+# pass on a trial tree inserted 11,273 buffers in 8,090 iterations for hold TNS -822 to -600 ns, was
+# not stopped by -max_iterations 300, and spent its passes on an AXI output whose miss comes from
+# the two corners loaded together (+34 ps hold with the fast corner alone).
 REPAIR_HOLD_ITERATIONS ?= 6000
-REPAIR_PASSES ?= flow func shift capture
+REPAIR_PASSES ?= flow
 
 cts_repair:
 	set -e; for mode in $(REPAIR_PASSES); do \
