@@ -87,6 +87,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # Repair after global routing is left out, so the route starts from the tree stage's result.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna diode (GRT-0246), and the stock stage's antenna repair then dropped the global
+# routes, so that the next parasitics estimate stopped the sixth attempt after 48 minutes of global
+# routing (EST-0005). Antennas are judged by the sign-off run.
+export SKIP_ANTENNA_REPAIR = 1
+# After detailed routing the stock stage routes again after each antenna repair while violations
+# remain, and without a diode none is repaired.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The tile took 57 minutes of detailed routing on six threads, most of it in the first passes, so the
 # top stops after ten passes and any violations left stand in the run's record.
 export DETAILED_ROUTE_END_ITERATION = 10
