@@ -134,5 +134,12 @@ of the tiles' east edge and 15 um of their north and south edges, and the vertic
 over the middle of the column (35 to 95 um from a tile's west edge): the top's north-south traffic
 is more than M7 over the column and the strips carry.
 
-The route of this attempt ran with 20 overflow iterations and 5 detailed-routing iterations on 12
-threads; its result follows.
+The route of this attempt (4_cts.odb of the repair stage, 12 threads) first ran with 20 overflow
+iterations: 48 minutes of global routing left 184,676 tracks of overflow (M6 50,364, M7 48,499,
+M5 39,619), and the stage then stopped, because the stock antenna repair (the kit has no diode,
+GRT-0246) dropped the global routes before the next parasitics estimate (EST-0005). The antenna
+repairs are now skipped (``SKIP_ANTENNA_REPAIR``, ``SKIP_ANTENNA_REPAIR_POST_DRT``). Run again with 3
+overflow iterations, global routing took 4 minutes and left 61,070 tracks (M6 17,641, M4 12,421,
+M2 10,816, M7 8,831): the overflow iterations made the result worse, not better, on this design.
+Detailed routing then ran on that result with 2 iterations (``DETAILED_ROUTE_END_ITERATION=1``) on
+14 threads, to reach a routed database however many violations it leaves.

@@ -82,8 +82,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/rpu/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/rpu/post_global_route.tcl
 # Congestion that remains after the overflow iterations is left to the detailed router, whose
-# violations stand in the run's record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# violations stand in the run's record. Three iterations left 61,070 tracks of overflow in 4 minutes,
+# while twenty left 184,676 after 48 minutes (runs/rpu-route-6.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -allow_congestion -verbose
 
 # Repair after global routing is left out, so the route starts from the tree stage's result.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -94,9 +95,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # After detailed routing the stock stage routes again after each antenna repair while violations
 # remain, and without a diode none is repaired.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The tile took 57 minutes of detailed routing on six threads, most of it in the first passes, so the
-# top stops after ten passes and any violations left stand in the run's record.
-export DETAILED_ROUTE_END_ITERATION = 10
+# With the overflow above, detailed routing stops after its second pass (iterations 0 and 1), so
+# that the first full pass reaches a routed database; its violations stand in the run's record.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # REPORTS
 # The metric reports time every path from each port and take longer than the stage itself at the top.
