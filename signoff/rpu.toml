@@ -90,3 +90,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan chains' lockup latches (DLLx1, low-transparent on the launching phase) at the crossings from tiles 1, 3, 5 and 7, four on each of the 144 chains, as the plan's scan architecture specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[191]", "out_data[250]", "out_data[251]", "out_data[252]", "out_data[253]", "out_data[254]", "out_data[255]", "out_data[314]", "out_data[315]", "out_data[316]", "out_data[317]", "out_data[318]", "out_data[319]", "out_data[378]", "out_data[379]", "out_data[380]", "out_data[381]", "out_data[382]", "out_data[383]", "out_data[442]", "out_data[443]", "out_data[444]", "out_data[445]", "out_data[446]", "out_data[447]", "out_data[506]", "out_data[507]", "out_data[508]", "out_data[509]", "out_data[510]", "out_data[511]"]
+reason = "bits [47:17] of the 48-bit beat information are zero by the interface specification (the region fields fill [16:0]); they leave in the sidebands of slots 2 to 7"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "the register file answers reads with OKAY and writes with OKAY or SLVERR only, so bresp[0] and both rresp bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "address bits [1:0] are ignored, and no register holds a written bit above 23 (pose coefficients are 24 bits, [31:24] read as copies of bit 23), so the top byte lane and its strobe are not read"

@@ -33,3 +33,9 @@ cts_repair:
 	  REPAIR_MODE=$$mode REPAIR_HOLD_ITERATIONS=$(REPAIR_HOLD_ITERATIONS) $(ORFS) run \
 	    RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair_$$mode; \
 	done
+
+# ECO ON THE FINAL DATABASE
+# Renames the AXI gate's net where an earlier tree stage left it under the port's name
+# (eco_net_names.tcl); the GDS is unchanged.
+eco_names:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/eco_net_names.tcl RUN_LOG_NAME_STEM=6_eco_names

@@ -215,6 +215,12 @@ proc build_forward_chain {length} {
   return [pin_arrival [[lindex $::forward(buffers) end] findITerm Y]]
 }
 
+# Synthesis names the gate's net after the port it drove. Once the port hangs on the chain, that name
+# would make the written netlist drive the port twice (a loop and two drivers at sign-off).
+if {[[$::forward(source) getName] eq "axi_clk_out"]} {
+  $::forward(source) rename axi_clk_divided
+}
+
 set trial 8
 set trial_arrival [build_forward_chain $trial]
 set per_buffer [expr {($trial_arrival - $gate_arrival) / $trial}]

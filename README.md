@@ -19,15 +19,15 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 [doc/scan_chains.rst](doc/scan_chains.rst).
 
 **Status: not signed off.** The tile is signed off: `signoff run signoff/rpu_tile.toml` gives
-SIGNOFF PASS at the functional and the shift workload on the fourth routed tile
-(runs/rpu_tile-route-4.rst, runs/signoff.csv). The top is placed on its designed
-floorplan with scan stitched and every target check passing, 50 ps (5.7%) short of the period at
-commit e4dc171 (runs/rpu-place-7.rst). Its clock tree now balances the AXI clock with the core and
-takes both forwarded clocks from the tree, which brought shift-mode hold from -859 to -273 ps before
-repair (runs/rpu-cts-4.rst); the skid buffer's clock gate enables still miss setup by about 370 ps after
-repair. Global routing overflowed because the router took M7 over the tiles as blocked; the cause and
-the fix are in runs/rpu-route-3.rst. The top has no routed database, GDS or sign-off run yet. Its own
-logic is above the specification's size limit.
+SIGNOFF PASS at the functional and the shift workload on the fifth routed tile, a clean rebuild from
+synthesis with the same figures as the fourth (runs/rpu_tile-route-5.rst, runs/rpu_tile-route-4.rst).
+The top was placed on its designed floorplan (utilization 54.0%, every floorplan and scan target
+passing), 77 ps short of the period at SS after placement, and carried through its clock tree and a
+first detailed route (runs/rpu-route-6.rst). Global routing still overflows (61,070 tracks), since
+the top's north-south traffic exceeds M7 over the tile column and the side strips, and the detailed
+router left its violations in place after two passes. After the tree, functional hold misses by 267 ps
+at FF (190 ps of register spread in every unit) and setup by 346 ps at the output register's clock
+gate enable. Its own logic is above the specification's size limit.
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
