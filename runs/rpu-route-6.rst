@@ -143,3 +143,28 @@ overflow iterations, global routing took 4 minutes and left 61,070 tracks (M6 17
 M2 10,816, M7 8,831): the overflow iterations made the result worse, not better, on this design.
 Detailed routing then ran on that result with 2 iterations (``DETAILED_ROUTE_END_ITERATION=1``) on
 14 threads, to reach a routed database however many violations it leaves.
+
+Detailed routing took 25 minutes for iteration 0 (298,121 violations, 34 GB at 14 threads) and 27 for
+iteration 1, which left 132,999 violations. The final stage wrote the database, the netlist and the
+flow's extracted SPEF, and ``make -C flow/rpu do-gds`` the GDS (298 MB with the tile's GDS merged).
+The flow's final routing picture, with the router's violations as white markers, is
+doc/images/rpu_routed.png: they cover the channels, the strips and the edges of every tile.
+
+After routing
+-------------
+
+- The sign-off's structure check and the scan flush's Verilator build both found the AXI gate's net
+  still named ``axi_clk_out`` after the port had moved onto its buffer chain, so the written netlist
+  drove the port twice. ``make -C flow/rpu eco_names`` (``flow/rpu/eco_net_names.tcl``) renames that net
+  on the routed database and writes the netlist again; nothing is placed or routed anew, and
+  ``flow/rpu/clock_fix.tcl`` now renames it in the tree stage. With that and the ``[[allow]]`` entries of
+  signoff/rpu.toml (lockup latches, the zero bits of the beat information and of the AXI responses,
+  the unread AXI address bits and top byte lane), ``signoff run signoff/rpu.toml --only structure``
+  passes.
+- Chain map (``scripts/chain_map.tcl`` on both routed databases): 144 chains of 483 to 492 flops,
+  0 errors; doc/scan_chains.csv and doc/scan_chains.rst are regenerated from them.
+- Scan flush (``tests/scan/run.sh`` on both routed netlists, after the rename): SCAN FLUSH PASS, 144
+  chains, 80,208 bits compared over 1,050 shift cycles, longest latency 493.
+- Four-state reset check (``tests/reset/run.sh``): RESET CHECK PASS.
+- SLVT share (``scripts/vt_share.tcl`` on both routed databases): tile 2.99%, top 10.10%, whole design
+  4.96% of 450,466 cells; VT SHARE PASS.

@@ -111,3 +111,23 @@ reason = "the register file answers reads with OKAY and writes with OKAY or SLVE
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "address bits [1:0] are ignored, and no register holds a written bit above 23 (pose coefficients are 24 bits, [31:24] read as copies of bit 23), so the top byte lane and its strobe are not read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst.u_core_reset_sync.u_stage1"]
+reason = "the core reset is asynchronous at its pin and enters its two-flop synchronizer, whose output releases the core"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_rst.u_axi_reset_sync.u_stage1"]
+reason = "the register port's reset is asynchronous at its pin and enters its own two-flop synchronizer on axi_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rst.u_core_reset_sync.u_stage2"]
+to = ["u_clkgen.u_axi_divider.u_cell"]
+modes = ["shift", "capture"]
+reason = "in the test modes the synchronized core reset runs on the first shift phase while the AXI divider still toggles on clk; the divider only clocks the AXI tree in functional mode, since the AXI clock mux passes the shift phase in both test modes, so its state reaches no register's data; the SDC bounds the path to one clk period"

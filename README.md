@@ -10,7 +10,7 @@ eight times, and the top `rpu` with the tiles, 16 SRAMs and its own logic.
 
 ![Routed lane tile](doc/images/rpu_tile_routed.png)
 
-The third routed lane tile, before the denser M5 straps of the fourth, is shown above; the placed top is in [doc/images/rpu_placed.png](doc/images/rpu_placed.png).
+The third routed lane tile, before the denser M5 straps of the fourth, is shown above; the placed top is in [doc/images/rpu_placed.png](doc/images/rpu_placed.png), and the routed top with the detailed router's violations (white markers; the flow's final routing picture, scaled) in [doc/images/rpu_routed.png](doc/images/rpu_routed.png).
 
 The specification is in [doc/plan.rst](doc/plan.rst), with the tile in
 [doc/tile.rst](doc/tile.rst), ports and registers in [doc/interface.rst](doc/interface.rst),
@@ -39,14 +39,15 @@ or a failing test.
 | throughput | at least 7,976 pixels per 1,000 cycles | 8,000 | bench `test=workload`, RTL, W = 8 and 16, commit 1cdcf7a |
 | tile latency | fixed, at most 20 cycles | 20 | `python3 tests/tile/run.py`, 14 of 14 streams bit-exact |
 | both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
-| tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 26 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func, 3.36 mW shift | runs/rpu_tile-route-4.rst, runs/signoff.csv, grid commit 1a08735 |
+| tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
-| top setup at SS, placed | 889 ps (within about 5% after placement) | -50 ps (5.7%), TNS -0.57 ns (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-7.rst, commit e4dc171 |
-| top hold, after the clock tree | closed | before repair: func FF -202 ps (TNS -573 ns), shift FF -273 ps (TNS -133 ns) | runs/rpu-cts-4.rst, commit 16ada33 |
-| top setup at SS, after the clock tree | 889 ps | -1,133 ps before repair, -384 ps after setup repair, at the skid buffer's clock gate enables | runs/rpu-cts-4.rst |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -77 ps (8.7%), TNS -0.88 ns (estimate: ideal clocks, typical-only SRAM view); the ninth placed top read -50 ps | runs/rpu-route-6.rst, commit 49cdf01 |
+| top hold, after the clock tree | closed | after electrical repair, no hold repair: func FF -267 ps (TNS -508 ns), shift FF -115 ps (TNS -117 ns), capture FF -196 ps (estimate: placement parasitics) | runs/rpu-route-6.rst, commit 14e2433 |
+| top setup at SS, after the clock tree | 889 ps | -346 ps at the output register's clock gate enable (skid gates no longer in the list) | runs/rpu-route-6.rst, commit 14e2433 |
 | FF corner, shift and capture timing at the top | closed in every mode | not run | |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
-| top utilization | 54% | 53.9% on 163.19 x 670.68 um (placed) | runs/rpu-place-7.rst |
+| top utilization | 54% | 54.0% on 163.19 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-6.rst |
+| top routing | no violations | global route 61,070 tracks of overflow; 132,999 violations after two detailed-routing passes; GDS written | runs/rpu-route-6.rst |
 | SLVT share | at most 35% of cells | tile 2.9% (routed), top 9.2% (placed run 6), whole design 4.6% of 441,139 cells | `scripts/vt_share.tcl` |
 | static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top not run | runs/rpu_tile-route-4.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, routed tile and placed top of run 6 |
