@@ -89,17 +89,18 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 
 ## Open items
 
-- Top timing: the placed top misses setup by 50 ps at e4dc171 (TNS -0.57 ns), in the crossbar's
-  boundary test, which gathers every lane in one cycle, and in the scan paths of lane 7
-  (runs/rpu-place-7.rst).
-- Top clock tree: the skid buffer's clock gates sit about 270 ps ahead of the registers that drive
-  their enables, so the enables miss setup by about 370 ps even after repair. Hold repair in the flow
-  SDC (test_mode free) found 50,757 endpoints and reads paths that no sign-off mode has, such as
-  ``scan_out[5]`` at -629 ps; repair per sign-off mode is not done (runs/rpu-cts-4.rst).
-- Top routing: global routing with M7 open over the tiles still left overflow at the channels and the
-  tile edges after 30 iterations; detailed routing has not been run to the end, so there is no top
-  GDS, sign-off run, flat timing or top IR sum (runs/rpu-route-3.rst).
-- The top's own logic is about 111,000 cells in the flow's synthesis against the limit of 48,000; the
+- Top timing after placement: -77 ps at SS (8.7% of the period, TNS -0.88 ns) on the placement of
+  runs/rpu-route-6.rst, at the scheduler's drop flag and the crossbar's ``info_live``/``info_full``.
+- Top clock tree: the clk registers spread over 190 ps inside every unit, so hold fails by 267 ps at
+  FF in functional mode (TNS -508 ns) before any hold repair, and the flow runs no hold repair: a
+  trial pass per sign-off mode, with both corners loaded, read false misses on the AXI ports and did
+  not stop at its iteration cap. The output register's clock gate enable misses setup by 346 ps,
+  since ``out_ready`` reaches a gate clocked ahead of its registers (runs/rpu-route-6.rst).
+- Top routing: 61,070 tracks of global-route overflow and 132,999 detailed-routing violations after
+  two passes. The horizontal overflow sits at the tiles' east, north and south edges and the vertical
+  overflow on M7 over the middle of the column: the floorplan or the top's north-south wiring has to
+  change (runs/rpu-route-6.rst).
+- The top's own logic is about 103,000 cells at sign-off's count against the limit of 48,000; the
   lane FIFOs alone hold 15,040 flops (signoff/pending).
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
   30,530 at W = 16 by the first synthesis); W = 8 was chosen as the nearer.
