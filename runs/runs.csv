@@ -20,3 +20,7 @@ rpu-place-9,rpu,place,-0.050,-0.573,,,,21416,e4dc171
 rpu-route-3,rpu,groute stopped,,,,over 20000 gcells at iteration 5,,,ba8a5f4
 rpu-cts-4,rpu,cts,-1.133,-95.946,-0.202,,,,16ada33
 rpu-route-5,rpu,groute,,,,72619 tracks after 5 iterations (stopped by GRT-0116),,,2808ad2
+rpu_tile-route-5,rpu_tile,finish,0.013,0.000,0.005,0,0,5177,0415a08
+rpu-place-10,rpu,place,-0.077,-0.877,,,,21436,49cdf01
+rpu-cts-5,rpu,cts_repair,-0.346,-43.045,-0.267,,,,14e2433
+rpu-route-6,rpu,finish,-0.433,-185.3,-0.569,61070 tracks after 3 iterations,132999,,14e2433

@@ -27,7 +27,11 @@ first detailed route (runs/rpu-route-6.rst). Global routing still overflows (61,
 the top's north-south traffic exceeds M7 over the tile column and the side strips, and the detailed
 router left its violations in place after two passes. After the tree, functional hold misses by 267 ps
 at FF (190 ps of register spread in every unit) and setup by 346 ps at the output register's clock
-gate enable. Its own logic is above the specification's size limit.
+gate enable. The first sign-off run of the routed top fails, among others, slack (func SS setup
+-432.6 ps, hold -569.5 ps), electrical, lvs (620 shorts from the router's violations), gatesim and the
+shift-workload IR drop (5.82%); the chain map, the scan flush, the reset check and the SLVT share pass
+on the routed netlists (runs/signoff-2.rst). Flat timing across both levels and the IR sum of both
+levels were not run on the routed top. Its own logic is above the specification's size limit.
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -44,13 +48,14 @@ or a failing test.
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -77 ps (8.7%), TNS -0.88 ns (estimate: ideal clocks, typical-only SRAM view); the ninth placed top read -50 ps | runs/rpu-route-6.rst, commit 49cdf01 |
 | top hold, after the clock tree | closed | after electrical repair, no hold repair: func FF -267 ps (TNS -508 ns), shift FF -115 ps (TNS -117 ns), capture FF -196 ps (estimate: placement parasitics) | runs/rpu-route-6.rst, commit 14e2433 |
 | top setup at SS, after the clock tree | 889 ps | -346 ps at the output register's clock gate enable (skid gates no longer in the list) | runs/rpu-route-6.rst, commit 14e2433 |
-| FF corner, shift and capture timing at the top | closed in every mode | not run | |
+| FF corner, shift and capture timing at the top | closed in every mode | routed top, sign-off: func SS setup -432.6 ps, hold -569.5 ps; 22 of 54 slack items fail | runs/signoff-2.rst |
+| scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% | 54.0% on 163.19 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-6.rst |
 | top routing | no violations | global route 61,070 tracks of overflow; 132,999 violations after two detailed-routing passes; GDS written | runs/rpu-route-6.rst |
-| SLVT share | at most 35% of cells | tile 2.9% (routed), top 9.2% (placed run 6), whole design 4.6% of 441,139 cells | `scripts/vt_share.tcl` |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top not run | runs/rpu_tile-route-4.rst |
-| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, routed tile and placed top of run 6 |
+| SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top, shift workload: 5.82% VDD, 5.79% VSS (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst |
+| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
 | top own size | limit 48,000 synthesized | about 111,000 in the flow's synthesis | flow/rpu synthesis, signoff/pending |
