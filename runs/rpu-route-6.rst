@@ -168,3 +168,10 @@ After routing
 - Four-state reset check (``tests/reset/run.sh``): RESET CHECK PASS.
 - SLVT share (``scripts/vt_share.tcl`` on both routed databases): tile 2.99%, top 10.10%, whole design
   4.96% of 450,466 cells; VT SHARE PASS.
+- Target check on the routed database (``scripts/check_targets.tcl``): every check passes, supplies
+  included, but utilization: 60.1% (23,878 um2 of cells in the 39,707 um2 the macros leave free)
+  against 54% when placed. At 54% the free core would be 44,219 um2; with the column's core height of
+  669.6 um that is a core 168.85 um wide, a die of about 169.9 x 670.68 um.
+- Outline of the tile by the same definition, from its routed database (runs/rpu_tile-route-5.rst):
+  5,177 um2 of cells at 60% need 8,628 um2, 113.8 x 75.8 um at 1.5 to 1; the built tile is
+  110.16 x 73.44 um.
