@@ -6,8 +6,8 @@ of commits 49cdf01 for placement and 14e2433 for the tree, configuration of comm
 SS, TT and FF, with the routed tile of runs/rpu_tile-route-5.rst as its macro; and the shift-workload
 variant (``-D suffix=-shift -D workload=shift -D power_mode=shift``) with ``--only lock,power,ir``, to
 have the shift power and drop while the main run went on. The main run read the routed database from
-before the net rename of ``flow/rpu/eco_net_names.tcl``. When this record was written, the DRC check of
-the main run had not ended; the checks it had finished:
+before the net rename of ``flow/rpu/eco_net_names.tcl``. The checks the main run had finished when this record was
+last brought up (power, ir and the checks after them had not ended):
 
 .. code-block:: text
 
@@ -25,6 +25,8 @@ the main run had not ended; the checks it had finished:
    FAIL  lvs          6 of 7   620 shorts, among them VDD to VSS, traced from the router's violations
    FAIL  gatesim      11 of 20 every final-netlist run stopped by its watchdog
    FAIL  rtl          2 of 7   39 outputs (axi_clk_out and the constant bits), 2,674 next states, 652 clocks
+   PASS  mutants
+   FAIL  drc          3 of 24  21 rules broken, among them M4.AUX.3 (1,840, M4 bends) and M4.S.1 (1,366)
 
 Shift-workload variant: power PASS (107.65 mW for the whole design), ir FAIL (5.82% on VDD and 5.79% on
 VSS, at most 2%, worst at the resolve SRAMs of banks 6 and 4, static, with the 120 and 96 source points
