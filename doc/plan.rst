@@ -1074,6 +1074,12 @@ Changes after the freeze:
   leaves it unread, and the skid stops loading once full, where no beat arrives: the banks stop two
   edges after ``stall`` and at most three beats follow. ``skid_full_check`` asserts that; with
   ``stall`` held low in a scratch copy it failed in the bench's backpressure run.
+- ``rpu_sched``: scan stage 1 registers the cell index ``y * GRID + x`` beside ``s1_x`` and ``s1_y``,
+  and stage 2 selects the cell's drop count and flag by that register. The placed top of
+  ``runs/rpu-route-6.rst`` missed setup by 77 ps at ``u_sched.s2_flag`` (and 45 ps at ``s2_drops``),
+  where the add of the index took about 230 ps ahead of the 36-way select. The stage's function is
+  unchanged: the register holds what stage 2 computed from the same two registers, loaded under the
+  same stall.
 
 The routed tile (``runs/rpu_tile-route-3.rst``) holds 5,189 um2 of standard cells, 64.6% of its
 8,031 um2 core, against 59.8% when placed. At 60% the core would be 8,648 um2, which is 113.9 x 75.9 um

@@ -247,6 +247,7 @@ module rpu_sched
   logic [2:0]  height_log;
   logic [2:0]  s1_x;
   logic [2:0]  s1_y;
+  logic [$clog2(CELLS)-1:0] s1_cell;   // y * GRID + x, so stage 2 selects without an add
   logic [9:0]  s1_partial [4];
 
   assign columns_log = 3'(4 - WIDTH_LOG) + {2'b0, snap_region[15]};
@@ -265,6 +266,7 @@ module rpu_sched
     if (!scan_stall) begin
       s1_x <= scan_x;
       s1_y <= scan_y;
+      s1_cell <= $bits(s1_cell)'(int'(scan_y) * GRID + int'(scan_x));
       for (int p = 0; p < 4; p++) begin
         logic [9:0] sum;
         sum = '0;
@@ -319,8 +321,8 @@ module rpu_sched
       s2_own <= (s1_x != 3'd0) && (s1_x != last_x) && (s1_y != 3'd0) && (s1_y != last_y);
       s2_in_eye <= (tile_x >= 0) && (tile_x < 11'(EYE_TILES)) && (tile_y >= 0) && (tile_y < 11'(EYE_TILES));
       s2_holes <= (s1_partial[0] + s1_partial[1]) + (s1_partial[2] + s1_partial[3]);
-      s2_drops <= snap_drops[int'(s1_y) * GRID + int'(s1_x)];
-      s2_flag <= snap_flags[int'(s1_y) * GRID + int'(s1_x)];
+      s2_drops <= snap_drops[s1_cell];
+      s2_flag <= snap_flags[s1_cell];
       s2_tile_x <= 9'(tile_x);
       s2_tile_y <= 9'(tile_y);
     end
