@@ -310,17 +310,18 @@ cycles, and every slot of an output beat belongs to one region.
 Output
 ~~~~~~
 
-``rpu_out`` gathers one slot from each bank into a 512-bit beat. It has an output
-register and three skid entries, so that ``out_ready`` is not in a combinational path
-to an output. The output register fills first, and the skid entries hold beats only
-behind a full output register. ``stall`` is set when any skid entry will hold a beat
-after the edge. The banks hold from the second edge after it rises, so up to three
-beats arrive behind a full output register, one into each skid entry.
+``rpu_out`` gathers one slot from each bank into a 512-bit beat. It holds beats in a
+ring of four entries, and the port shows the entry at the read pointer, so that
+``out_ready`` is not in a combinational path to an output. ``stall`` is set when more
+than one entry will hold a beat after the edge. The banks hold from the second edge
+after it rises, so up to three beats arrive behind the one shown, one into each other
+entry.
 
-The output register and each skid entry load through their own clock gate. The gate
-enables depend only on local flops and ``out_ready``, never on the bank records from
-across the column. The output register and the skid entry at the write pointer
-therefore load whenever they are free, and only the counts follow ``record_valid``.
+Each entry loads through its own clock gate. The gate enables depend only on the
+ring's write pointer and count, never on ``out_ready`` or the bank records from across
+the column: the entry at the write pointer loads whenever the ring is not full, and
+only the pointers and the count follow ``record_valid`` and ``out_ready``. Each lane's
+64 bits of the port select their entry by a copy of the read pointer of their own.
 
 Every slot of a beat holds a pixel of the same region, the region changes at the edge
 of the roll, and ``out_valid`` is high when any slot is valid. An empty slot has bits
@@ -357,7 +358,7 @@ flop that drives ``rr_data``. While it is full the scan holds, and the next boun
 waits until the scan is done, so the column stops rather than lose an entry.
 
 After the boundary of an eye's last block, the scheduler waits until every bank has
-sent its pending pixels and the output and skid registers are empty, and then queues
+sent its pending pixels and the output ring is empty, and then queues
 one end-of-eye entry for that eye. The banks' drained flags and the output's empty
 flag come from across the column, so the scheduler registers them before this test.
 The next boundary waits for the entry, because the crossbar takes a boundary only
@@ -1001,7 +1002,8 @@ The area changes were these:
 - The resolve bank's registers share one clock gate, and the bank SRAM wrapper holds
   with them (see the resolve banks). The bank's three read hold registers and their
   arrival tracking were removed.
-- The output and skid registers of ``rpu_out`` load through two clock gates.
+- The output and skid registers of ``rpu_out`` load through two clock gates (since replaced by
+  one gate for each entry of its ring, see the changes after the freeze).
 - The kit's flops have only an inverted output, so a plain register that drives a
   macro, a tile, a port or another plain register needs an inverter on every bit. The
   pose registers, the issue's tile input registers, the bank SRAM port registers, the
@@ -1072,8 +1074,20 @@ Changes after the freeze:
   and missed setup by 374 ps at placement (1,536 selects behind one port). The entry at the write
   pointer now also loads while the skid is empty and the output register takes the beat, which
   leaves it unread, and the skid stops loading once full, where no beat arrives: the banks stop two
-  edges after ``stall`` and at most three beats follow. ``skid_full_check`` asserts that; with
+  edges after ``stall`` and at most three beats follow. ``skid_full_check`` asserted that; with
   ``stall`` held low in a scratch copy it failed in the bench's backpressure run.
+- ``rpu_out``: the output register and the three skid entries became one ring of four entries, and
+  the port shows the entry at the read pointer. After the top's tree (``runs/rpu-route-6.rst``) the
+  output register's clock gate enable missed setup by 346 ps: ``out_ready`` reached it through
+  350 ps of wire buffers, and the gate's clock pin sat 316 ps ahead of the registers; the output
+  register's data select (skid empty) missed by 179 ps. In the ring, ``out_ready`` reaches only the
+  count and the read pointer with its eight lane copies (flop inputs, no gate), and every entry's
+  gate is enabled by the write pointer and the count. The ports see the same beats in the same
+  cycles: the entry shown takes the beat where the output register took it, and while the ring is
+  empty it shows the beat of the cycle before, valid or not, as the output register did.
+  ``ring_full_check`` (the former ``skid_full_check``) failed in the bench's backpressure run with
+  the stall threshold raised by one in a scratch copy, and ``read_copy_check`` in every run with
+  one lane's copy stepping by two.
 - ``rpu_sched``: scan stage 1 registers the cell index ``y * GRID + x`` beside ``s1_x`` and ``s1_y``,
   and stage 2 selects the cell's drop count and flag by that register. The placed top of
   ``runs/rpu-route-6.rst`` missed setup by 77 ps at ``u_sched.s2_flag`` (and 45 ps at ``s2_drops``),

@@ -1,4 +1,4 @@
-// Output beat assembly from the eight bank records, with a three-entry skid buffer.
+// Output beat assembly from the eight bank records, with a ring of four entries.
 module rpu_out
   import rpu_pkg::*;
 (
@@ -15,8 +15,6 @@ module rpu_out
   input  logic               out_ready,
   output logic [511:0]       out_data
 );
-
-  localparam int SKID_ENTRIES = 3;
 
   // DRAIN REGION
   // Records leave a bank from the edge of its roll on, so the region switches
@@ -46,107 +44,99 @@ module rpu_out
   end
 
   // OCCUPANCY
-  // The output register fills first, so the skid entries hold beats only
-  // behind a full output register. Stall is a flop that every bank and the
-  // crossbar copy once more, so the banks stop two edges after it rises and
-  // up to three beats still arrive, one into each skid entry.
-  logic       out_full;
-  logic       out_free;
-  logic [1:0] skid_count;
-  logic [1:0] skid_read;
-  logic [1:0] skid_write;
-  logic       skid_empty;
-  logic       skid_full;
-  logic       to_skid;
-  logic       from_skid;
-  logic [1:0] skid_count_next;
+  // Four entries in a ring hold the beats; the port shows the entry at the read
+  // pointer, so the entry that is shown fills first. Stall is a flop that every
+  // bank and the crossbar copy once more, so the banks stop two edges after it
+  // rises and up to three beats still arrive behind the one shown.
+  localparam int ENTRIES = 4;
 
-  assign out_free = ~out_full | out_ready;
-  assign skid_empty = skid_count == 2'd0;
-  assign skid_full = skid_count == 2'(SKID_ENTRIES);
-  assign to_skid = arrival & ~(skid_empty & out_free);
-  assign from_skid = out_free & ~skid_empty;
-  assign skid_count_next = skid_count + {1'b0, to_skid} - {1'b0, from_skid};
+  logic [2:0] count;
+  logic [1:0] read_ptr;
+  logic [1:0] write_ptr;
+  logic       full;
+  logic       take;
+  logic [2:0] count_next;
+
+  assign full = count == 3'(ENTRIES);
+  assign take = (count != 3'd0) & out_ready;
+  assign count_next = count + {2'b0, arrival} - {2'b0, take};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_full <= 1'b0;
-      skid_count <= '0;
-      skid_read <= '0;
-      skid_write <= '0;
+      count <= '0;
+      read_ptr <= '0;
+      write_ptr <= '0;
       stall <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_full <= ~skid_empty | arrival;
+      count <= count_next;
+      if (take) begin
+        read_ptr <= read_ptr + 2'd1;
       end
-      skid_count <= skid_count_next;
-      if (from_skid) begin
-        skid_read <= (skid_read == 2'(SKID_ENTRIES - 1)) ? 2'd0 : skid_read + 2'd1;
+      if (arrival) begin
+        write_ptr <= write_ptr + 2'd1;
       end
-      if (to_skid) begin
-        skid_write <= (skid_write == 2'(SKID_ENTRIES - 1)) ? 2'd0 : skid_write + 2'd1;
+      stall <= count_next > 3'd1;
+    end
+  end
+
+  // Each lane's 64 bits select their entry by a copy of the read pointer of
+  // their own, so the select has no tree across the column. The keep stops
+  // synthesis from merging the copies.
+  logic [1:0] read_copy [LANES];
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        read_copy[l] <= '0;
+      end else if (take) begin
+        read_copy[l] <= read_copy[l] + 2'd1;
       end
-      stall <= skid_count_next != 2'd0;
     end
   end
 
   // DATA REGISTERS
-  // The clock gates see only local flops and out_ready, never the bank records
-  // from across the column. The output register and the skid entry at the
-  // write pointer therefore load whenever they are free, whether a beat
-  // arrives or not, and only the counts follow the records. All data
-  // registers keep the complement, because the kit's flops have only an
-  // inverted output, so the port needs no inverters.
-  // A skid entry's clock gate sees only the skid flops. The entry at the
-  // write pointer loads whenever the skid is not full: no beat arrives into a
-  // full skid (the banks stop two edges after stall and at most three beats
-  // follow, one an entry, checked below), and a load while the skid is empty
-  // and the output register takes the beat leaves the entry unread. A gate's
-  // clock pin sits ahead of its registers in the tree, so out_ready in the
-  // enables missed setup by about 370 ps after repair.
-  logic                     out_clk;
-  logic [SKID_ENTRIES-1:0]  skid_clk;
-  logic [SKID_ENTRIES-1:0]  skid_load;
-  logic [511:0]             out_data_n;
-  logic [511:0]             skid_data_n [SKID_ENTRIES];
+  // An entry's clock gate sees only the ring's own flops, never out_ready or
+  // the bank records from across the column. The entry at the write pointer
+  // loads whenever the ring is not full, whether a beat arrives or not: no beat
+  // arrives into a full ring (checked below), and an entry loaded without a
+  // beat is overwritten before it is shown as valid. The port's ready therefore
+  // reaches only the pointer and count flops. All data registers keep the
+  // complement, because the kit's flops have only an inverted output.
+  logic [ENTRIES-1:0] entry_clk;
+  logic [ENTRIES-1:0] entry_load;
+  logic [511:0]       entry_data_n [ENTRIES];
 
-  rpu_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_free),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_load[i] = (write_ptr == 2'(i)) & ~full;
 
-  for (genvar i = 0; i < SKID_ENTRIES; i++) begin : g_skid
-    assign skid_load[i] = (skid_write == 2'(i)) & ~skid_full;
-
-    rpu_clock_gate u_skid_gate (
+    rpu_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (skid_load[i]),
+      .enable      (entry_load[i]),
       .test_enable (scan_en),
-      .gated_clk   (skid_clk[i])
+      .gated_clk   (entry_clk[i])
     );
 
     logic [511:0] entry_n;
 
-    always_ff @(posedge skid_clk[i]) begin
+    always_ff @(posedge entry_clk[i]) begin
       entry_n <= ~beat;
     end
 
-    assign skid_data_n[i] = entry_n;
+    assign entry_data_n[i] = entry_n;
   end
 
-  always_ff @(posedge out_clk) begin
-    out_data_n <= skid_empty ? ~beat : skid_data_n[skid_read];
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      out_data[64*l +: 64] = ~entry_data_n[read_copy[l]][64*l +: 64];
+    end
   end
 
-  assign out_data = ~out_data_n;
-
-  assign out_valid = out_full & rst_n;
-  assign empty = ~out_full;
+  assign out_valid = (count != 3'd0) & rst_n;
+  assign empty = count == 3'd0;
 
   // CHECKS
-  // The skid entries load only while the skid is not full, so a beat into a full skid would be lost.
+  // The entries load only while the ring is not full, so a beat into a full ring would be lost, and
+  // every lane's copy of the read pointer equals the pointer.
   // The check waits for the first reset, and after a cycle with scan_en high for the next one.
   logic reset_seen = 1'b0;
 
@@ -160,7 +150,15 @@ module rpu_out
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && arrival) begin
-      skid_full_check: assert (!skid_full);
+      ring_full_check: assert (!full);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int l = 0; l < LANES; l++) begin
+        read_copy_check: assert (read_copy[l] == read_ptr);
+      end
     end
   end
 

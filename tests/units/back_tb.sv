@@ -292,12 +292,12 @@ module back_tb;
     block_info = block_valid ? block_queue[0] : 45'b0;
   end
 
-  // SKID OVERFLOW
-  // A record that arrives while every skid entry is full and the output register cannot move is lost.
+  // OUTPUT RING OVERFLOW
+  // A record that arrives while every entry of the output ring is full is lost.
   // The check sits here and not in the RTL, because from an arbitrary start it fires before reset acts.
   always @(posedge clk) begin
-    if (rst_n && u_out.arrival && u_out.skid_full && !u_out.out_free) begin
-      $display("ERROR skid overflow at %0t", $time);
+    if (rst_n && u_out.arrival && u_out.full) begin
+      $display("ERROR output ring overflow at %0t", $time);
       errors++;
     end
   end
