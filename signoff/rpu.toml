@@ -86,10 +86,10 @@ gds = "build/rpu_tile/results/asap7/rpu_tile/base/6_final.gds"
 lib = { slow = "build/rpu_tile/views/rpu_tile_slow.lib", fast = "build/rpu_tile/views/rpu_tile_fast.lib", typical = "build/rpu_tile/views/rpu_tile_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "g_lane*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after synthesis"
+reason = "scan chains are stitched by the flow after synthesis, which rewires each tile's scan inputs to the chain ahead of it; with scan_en low they feed only the tile's scan flops' shift inputs"
 
 # STRUCTURE
 [[allow]]
