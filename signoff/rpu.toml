@@ -74,10 +74,12 @@ sdc = ["constraints/rpu.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+lib = { typical = "build/rpu_sram_views/fakeregfile_64x64_power.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = { typical = "build/rpu_sram_views/fakeregfile_128x64_power.lib" }
 
 [[macro]]
 name = "rpu_tile"

@@ -19,14 +19,14 @@ top_picture:
 	magick $(BUILD)/rpu_placed.svg $(REPO)/doc/images/rpu_placed.png
 
 # REPAIR AFTER THE TREE
-# Electrical repair in the flow SDC, and optionally hold repair in sign-off modes, each pass in a
-# session of its own (cts_repair.tcl), rewriting 4_cts.odb for routing. REPAIR_HOLD_ITERATIONS goes
-# to repair_timing -max_iterations. The full flow runs the electrical pass only: a functional-mode
-# pass on a trial tree inserted 11,273 buffers in 8,090 iterations for hold TNS -822 to -600 ns, was
-# not stopped by -max_iterations 300, and spent its passes on an AXI output whose miss comes from
-# the two corners loaded together (+34 ps hold with the fast corner alone).
+# Electrical repair in the flow SDC, setup repair in functional mode at the slow corner, and hold repair
+# in each sign-off mode at the fast corner, each pass in a session of its own with one corner loaded
+# (cts_repair.tcl), rewriting 4_cts.odb for routing. REPAIR_HOLD_ITERATIONS goes to
+# repair_timing -max_iterations. A functional-mode hold pass with both corners loaded once inserted
+# 11,273 buffers in 8,090 iterations and spent them on an AXI output whose miss came from the two
+# corners loaded together (+34 ps hold with the fast corner alone).
 REPAIR_HOLD_ITERATIONS ?= 6000
-REPAIR_PASSES ?= flow
+REPAIR_PASSES ?= flow setup-func hold-shift hold-capture hold-func
 
 cts_repair:
 	set -e; for mode in $(REPAIR_PASSES); do \

@@ -31,7 +31,8 @@ foreach net_name {VDD VSS} {
 
 # BUMP ARRAY
 # VDD and VSS alternate in a checkerboard at 50 um, one bump in the middle of each 50 um square of the
-# die. Each bump feeds the straps of its net under a pad of 16 um at three points along each strap.
+# die. Each bump feeds the straps of its net under a pad of 16 um at seven points, 2.5 um apart, along
+# each strap.
 set pitch 50.0
 set pad 16.0
 set width [expr {[$die dx] / $dbu}]
@@ -54,7 +55,7 @@ for {set row 0} {$row < $rows} {incr row} {
       if {abs($centre - $x) > $pad / 2} {
         continue
       }
-      foreach offset {-5.0 0.0 5.0} {
+      foreach offset {-7.5 -5.0 -2.5 0.0 2.5 5.0 7.5} {
         set point_y [expr {$y + $offset}]
         if {$point_y * $dbu >= $bottom && $point_y * $dbu <= $top} {
           dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $point_y]

@@ -35,6 +35,15 @@ $(shell mkdir -p $(SRAM_FAST_DIR) && for lib in $(SRAM_NLDM_DIR)/fakeregfile_64x
   copy=$(SRAM_FAST_DIR)/$$(basename $$lib .lib)_fast.lib; \
   sed -E '1,5s/library *\( *(fakeregfile_[0-9x]+) *\)/library (\1_fast)/' $$lib > $$copy.$$$$ && \
   { if cmp -s $$copy.$$$$ $$copy; then rm -f $$copy.$$$$; else mv -f $$copy.$$$$ $$copy; fi; } || rm -f $$copy.$$$$; done)
+# The SRAMs' Liberty gives each macro 6.05 mW of clock pin power, whatever its size, while the
+# specification takes them at 2 mW (64x64) and 3 mW (128x64), which sign-off adds to the view's own
+# power. Sign-off's power and IR checks therefore read a copy without the internal power, so that each
+# SRAM counts with its leakage and the specified figure.
+SRAM_POWER_LIBS = $(SRAM_FAST_DIR)/fakeregfile_64x64_power.lib $(SRAM_FAST_DIR)/fakeregfile_128x64_power.lib
+$(shell for lib in $(SRAM_NLDM_DIR)/fakeregfile_64x64.lib $(SRAM_NLDM_DIR)/fakeregfile_128x64.lib; do \
+  name=$$(basename $$lib .lib)_power; copy=$(SRAM_FAST_DIR)/$$name.lib; \
+  awk -v name=$$name -f $(FLOW_LIBRARY)/rpu/sram_power_view.awk $$lib > $$copy.$$$$ && \
+  { if cmp -s $$copy.$$$$ $$copy; then rm -f $$copy.$$$$; else mv -f $$copy.$$$$ $$copy; fi; } || rm -f $$copy.$$$$; done)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(TILE_LEF)
@@ -48,20 +57,29 @@ export GDS_ALLOW_EMPTY = fake.*
 # The outline holds the standard cells at 54% of the core left free by the tiles and SRAMs
 # (doc/plan.rst, Floorplan). The core sits two rows and ten sites inside the die, so the outer
 # rails keep their vias.
-# The width is 3,002 sites: 21,413 um2 of placed cells (sixth placed run) at 54% of the free core.
-export DIE_AREA = 0 0 163.188 670.68
-export CORE_AREA = 0.54 0.54 162.648 670.14
+# The width is 3,063 sites: 21,436 um2 of placed cells (runs/rpu-route-6.rst) at 51.5% of the free
+# core, within the targets' 3 points of 54%, and 23,878 um2 of routed cells at 57%.
+# The strips are sized by the area each side's logic took in that run (runs/rpu-place-11.rst): the
+# west strip's fill, issue and history logic about 1,050 um2, the east strip's lane FIFOs, crossbar,
+# banks, output and scheduler about 18,400 um2. The west strip is the history SRAM, its halo and a
+# channel of about 3 um to the tiles; the east strip is the rest, 42.8 um.
+export DIE_AREA = 0 0 166.482 670.68
+export CORE_AREA = 0.54 0.54 165.942 670.14
+export TILE_WEST_STRIP = 12.42
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/rpu/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn.tcl
+export POST_PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn_joins.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/io.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
-export PLACE_DENSITY ?= 0.62
+# At 0.70 the east strip's logic stays in the strip; at 0.62 more of it spread into the channels, and
+# global routing of the placed top left 8,359 tracks of overflow against 7,746 (runs/rpu-place-11.rst).
+export PLACE_DENSITY ?= 0.70
 
 # CLOCK TREE
 # Repair after the tree works on the worst 5% of failing endpoints: on 7,000 failing endpoints a full pass
@@ -81,10 +99,10 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/rpu/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_LIBRARY)/rpu/post_global_route.tcl
-# Congestion that remains after the overflow iterations is left to the detailed router, whose
-# violations stand in the run's record. Three iterations left 61,070 tracks of overflow in 4 minutes,
-# while twenty left 184,676 after 48 minutes (runs/rpu-route-6.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -allow_congestion -verbose
+# Congestion that remains after the overflow iterations is left to the detailed router. On the old
+# floorplan three iterations left 61,070 tracks of overflow and twenty 184,676 (runs/rpu-route-6.rst);
+# the placed top of the present floorplan left 7,746 after three (runs/rpu-place-11.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 
 # Repair after global routing is left out, so the route starts from the tree stage's result.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -95,9 +113,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # After detailed routing the stock stage routes again after each antenna repair while violations
 # remain, and without a diode none is repaired.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# With the overflow above, detailed routing stops after its second pass (iterations 0 and 1), so
-# that the first full pass reaches a routed database; its violations stand in the run's record.
-export DETAILED_ROUTE_END_ITERATION = 1
+# Detailed routing stops after its ninth pass, so that a route that does not converge still reaches a
+# routed database within the session; its violations stand in the run's record.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # REPORTS
 # The metric reports time every path from each port and take longer than the stage itself at the top.

@@ -1,21 +1,31 @@
 # REPAIR AFTER THE TREE
 # One session per pass, on the tree stage's database, so that the timer starts from the SDC as read here
-# and from nothing the tree stage's scripts left behind. REPAIR_MODE names the constraints:
-#   flow     the flow SDC (test_mode and scan_en free): electrical repair, from 4_1_cts.odb, and the
-#            flow SDC written as 4_cts.sdc for the later stages;
-#   func, shift, capture
-#            that sign-off mode's constraints: hold repair on 4_cts.odb, bounded by
-#            REPAIR_HOLD_ITERATIONS, both corners loaded.
+# and from nothing the tree stage's scripts left behind. Each pass loads one corner, as sign-off does:
+# with both corners loaded, the fast corner took the slow corner's latency up to the AXI divider and
+# repair chased AXI port misses that the fast corner alone does not have (-450 ps against +34 ps).
+# REPAIR_MODE names the pass:
+#   flow           the flow SDC (test_mode and scan_en free): electrical repair from 4_1_cts.odb at the
+#                  slow corner, and the flow SDC written as 4_cts.sdc for the later stages;
+#   setup-func     setup repair in functional mode at the slow corner;
+#   hold-MODE      hold repair in sign-off mode MODE (func, shift or capture) at the fast corner,
+#                  bounded by REPAIR_HOLD_ITERATIONS.
 # Hold is repaired mode by mode, since the flow SDC with test_mode free times paths that no mode has
 # (the worst flow-only hold miss was 632 ps at a scan output) and repair spent its passes on them.
-set mode $::env(REPAIR_MODE)
-if {$mode ni {flow func shift capture}} {
-  error "REPAIR_MODE is '$mode', not flow, func, shift or capture"
+set pass $::env(REPAIR_MODE)
+if {$pass eq "flow"} {
+  set kind design
+  set mode flow
+  set corner slow
+} elseif {[regexp {^(setup|hold)-(func|shift|capture)$} $pass -> kind mode]} {
+  set corner [expr {$kind eq "setup" ? "slow" : "fast"}]
+} else {
+  error "REPAIR_MODE is '$pass', not flow, setup-MODE or hold-MODE"
 }
+set ::env(CORNERS) $corner
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if {$mode eq "flow"} {
+if {$kind eq "design"} {
   read_db $::env(RESULTS_DIR)/4_1_cts.odb
 } else {
   read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -41,15 +51,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-puts "REPAIR MODE $mode"
+puts "REPAIR PASS $pass: $kind in $mode at the $corner corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-if {$mode eq "flow"} {
-  # Setup repair is left out: it stalls on the skid buffer's clock gate enables, which stay about
-  # 370 ps short whatever it does, since their clock pins sit ahead of the registers that drive them.
+if {$kind eq "design"} {
   repair_design_helper
+} elseif {$kind eq "setup"} {
+  repair_timing_helper -setup
 } else {
   repair_timing_helper -hold -max_iterations $::env(REPAIR_HOLD_ITERATIONS)
 }
@@ -61,6 +71,6 @@ report_worst_slack -min
 report_tns
 report_tns -min
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
-if {$mode eq "flow"} {
+if {$kind eq "design"} {
   orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
 }

@@ -42,11 +42,24 @@ dict for {lane box} $tiles {
 lassign [dict get $tiles 0] tile0_bottom tile0_top
 set handshake_bottom [expr {$tile0_top + $channel / 2}]
 
+# EAST HANDSHAKE BAND
+# The output and re-raster handshakes sit in the middle of the east edge, on the channel between tiles
+# 3 and 4, so that out_ready reaches the lane copies of the output ring's read pointer at either end
+# of the column over half its height. The lane buses of lanes 3 and 4 stay clear of the band.
+lassign [dict get $tiles 3] tile3_bottom tile3_top
+set band_half 9.0
+set band_bottom [expr {$tile3_bottom - $channel / 2 - $band_half}]
+set band_top [expr {$tile3_bottom - $channel / 2 + $band_half}]
+
 # WEST AND EAST EDGE BUSES
 foreach side {west east} master {fakeregfile_64x64 fakeregfile_128x64} bus {fill_data out_data} edge {left right} {
   dict for {lane box} [lane_boxes $block $master] {
     lassign $box sram_bottom sram_top
     lassign [dict get $lane_span $lane] span_bottom span_top
+    if {$side eq "east"} {
+      set span_bottom [expr {$span_bottom < $band_top && $span_top > $band_top ? $band_top : $span_bottom}]
+      set span_top [expr {$span_top > $band_bottom && $span_bottom < $band_bottom ? $band_bottom : $span_top}]
+    }
     set low [expr {64 * $lane}]
     set_io_pin_constraint -region "$edge:$span_bottom-$sram_bottom" -pin_names [bus_bits $bus $low [expr {$low + 31}]]
     set_io_pin_constraint -region "$edge:$sram_top-$span_top" -pin_names [bus_bits $bus [expr {$low + 32}] [expr {$low + 63}]]
@@ -55,7 +68,7 @@ foreach side {west east} master {fakeregfile_64x64 fakeregfile_128x64} bus {fill
 set_io_pin_constraint -region "left:$handshake_bottom-$die_top" -pin_names {fill_valid fill_ready}
 
 # EAST EDGE
-set_io_pin_constraint -region "right:$handshake_bottom-$die_top" -pin_names [concat {out_valid out_ready rr_valid rr_ready} [bus_bits rr_data 0 31]]
+set_io_pin_constraint -region "right:$band_bottom-$band_top" -pin_names [concat {out_valid out_ready rr_valid rr_ready} [bus_bits rr_data 0 31]]
 
 # NORTH AND SOUTH EDGES
 # The spans stop 2 um short of the corners, so no pin reads as lying on a side edge.

@@ -34,6 +34,8 @@ proc master_size {inst} {
 }
 
 # TILE COLUMN
+# The column stands TILE_WEST_STRIP from the core's west edge, so the east strip, which holds the lane
+# FIFOs, the crossbar, the banks' pipelines and the output, takes the rest of the width.
 # Tile 0 is at the north. The tile height and the channel are whole numbers of the 4.32 um period of
 # the tile's M6 supply straps, so every tile meets the top's M8 straps alike.
 set strap_period 4.32
@@ -49,7 +51,7 @@ set tile_pitch [expr {$tile_height + $channel}]
 set tile_bottom [dict create]
 foreach tile $tiles {
   set lane [lane_of $tile]
-  set x [expr {$core_left + round(($core_right - $core_left - $tile_width) / 2.0 / $site_width) * $site_width}]
+  set x [expr {$core_left + round($::env(TILE_WEST_STRIP) / $site_width) * $site_width}]
   set y [expr {$core_bottom + $south_strip + (7 - $lane) * $tile_pitch}]
   place_macro -macro_name [$tile getName] -location [list $x $y] -orientation R0
   dict set tile_bottom $lane $y

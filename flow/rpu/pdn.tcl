@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strap_pitch 8.64
-set mesh_width 1.6
+# M8 and M9 straps are at the layers' maximum width.
+set mesh_width 2.0
 set tile {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rpu_tile"} {
@@ -64,7 +65,7 @@ foreach net {VDD VSS} centre [list $vdd_core $vss_core] {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $m6_width -pitch $strap_pitch -offset [expr {$centre - $m6_width / 2}]
   add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $strap_pitch -offset [expr {$centre - $mesh_width / 2}]
 }
-set m9_offset 2.0
+set m9_offset 1.8
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] -pitch $strap_pitch -offset $m9_offset
 # M7 straps, one a net under the middle of each M9 strap: 2 x 0.288 um of every 8.64 um, so about 8%
 # of the M7 tracks.

@@ -45,3 +45,17 @@ if {$stage ne "3_place"} {
   report_checks -path_delay min -group_path_count 20 -format end
   report_checks -path_delay min -fields {fanout cap slew}
 }
+
+# WORST DATA ENDPOINTS
+# Scan inputs take only shift data, so the worst setup endpoints other than SI pins are listed too.
+set listed 0
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[string match */SI $pin]} {
+    continue
+  }
+  puts [format "data endpoint %-70s %9.1f ps" $pin [get_property $path slack]]
+  if {[incr listed] == 10} {
+    break
+  }
+}
