@@ -57,14 +57,15 @@ export GDS_ALLOW_EMPTY = fake.*
 # The outline holds the standard cells at 54% of the core left free by the tiles and SRAMs
 # (doc/plan.rst, Floorplan). The core sits two rows and ten sites inside the die, so the outer
 # rails keep their vias.
-# The width is 3,063 sites: 21,436 um2 of placed cells (runs/rpu-route-6.rst) at 51.5% of the free
-# core, within the targets' 3 points of 54%, and 23,878 um2 of routed cells at 57%.
-# The strips are sized by the area each side's logic took in that run (runs/rpu-place-11.rst): the
-# west strip's fill, issue and history logic about 1,050 um2, the east strip's lane FIFOs, crossbar,
-# banks, output and scheduler about 18,400 um2. The west strip is the history SRAM, its halo and a
-# channel of about 3 um to the tiles; the east strip is the rest, 42.8 um.
-export DIE_AREA = 0 0 166.482 670.68
-export CORE_AREA = 0.54 0.54 165.942 670.14
+# The width is 3,034 sites: 21,243 um2 of placed cells (runs/rpu-place-11.rst) at 52% of the free
+# core, within the targets' 3 points of 54%, which leaves room for the 11% that the cells grew by
+# routing in runs/rpu-route-6.rst.
+# The strips are sized by the area each side's logic took in that run: the west strip's fill, issue
+# and history logic about 1,050 um2, the east strip's lane FIFOs, crossbar, banks, output and
+# scheduler about 18,400 um2. The west strip is the history SRAM, its halo and a channel of about
+# 3 um to the tiles; the east strip is the rest, 41.3 um.
+export DIE_AREA = 0 0 164.916 670.68
+export CORE_AREA = 0.54 0.54 164.376 670.14
 export TILE_WEST_STRIP = 12.42
 export POST_FLOORPLAN_TCL = $(FLOW_LIBRARY)/rpu/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/macros.tcl
