@@ -12,8 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strap_pitch 8.64
-# M8 and M9 straps are at the layers' maximum width.
-set mesh_width 2.0
+set mesh_width 1.6
 set tile {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rpu_tile"} {
@@ -65,12 +64,15 @@ foreach net {VDD VSS} centre [list $vdd_core $vss_core] {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $m6_width -pitch $strap_pitch -offset [expr {$centre - $m6_width / 2}]
   add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $strap_pitch -offset [expr {$centre - $mesh_width / 2}]
 }
+# M9 straps are at the layer's maximum width. M8 straps of 2.0 um left a tile without its M7 VSS
+# straps (PDN-0178), since every other tile's straps sit half a period off the core grid's.
+set m9_width 2.0
 set m9_offset 1.8
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$strap_pitch / 2 - $mesh_width}] -pitch $strap_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$strap_pitch / 2 - $m9_width}] -pitch $strap_pitch -offset $m9_offset
 # M7 straps, one a net under the middle of each M9 strap: 2 x 0.288 um of every 8.64 um, so about 8%
 # of the M7 tracks.
 set m7_width 0.288
-set m7_offset [expr {$m9_offset + ($mesh_width - $m7_width) / 2}]
+set m7_offset [expr {$m9_offset + ($m9_width - $m7_width) / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] -pitch $strap_pitch -offset $m7_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
