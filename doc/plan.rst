@@ -690,8 +690,8 @@ The top stacks the tiles in one column, tile 0 at the north, with channels of 8.
 (32 rows). The tile pitch is then 73.44 + 8.64 = 82.08 um, 19 times the 4.32 um period
 of the tile's M6 supply straps, so M8 straps can meet the M6 straps of their own net
 in every tile at the same place. ``flow/rpu/macros.tcl`` stops if the tile height is
-not a whole number of 4.32 um. The tiles are centred across the core, and the regions
-around them are these:
+not a whole number of 4.32 um. The column stands 12.42 um from the core's west edge,
+and the regions around it are these:
 
 +-------------+-----------------------------+---------------------------------------------+
 | region      | size                        | contents                                    |
@@ -707,12 +707,19 @@ around them are these:
 +-------------+-----------------------------+---------------------------------------------+
 | south strip | 4.32 um tall                | scan tail flops and the last lockup latches |
 +-------------+-----------------------------+---------------------------------------------+
-| west strip  | 25.97 um wide               | history SRAMs at the core edge, fill and    |
+| west strip  | 12.42 um wide               | history SRAMs at the core edge, fill and    |
 |             |                             | issue logic                                 |
 +-------------+-----------------------------+---------------------------------------------+
-| east strip  | 25.97 um wide               | resolve banks at the core edge, resolve     |
-|             |                             | pipelines, lane FIFOs, crossbar slices      |
+| east strip  | 41.26 um wide               | resolve banks at the core edge, resolve     |
+|             |                             | pipelines, lane FIFOs, crossbar, output,    |
+|             |                             | scheduler                                   |
 +-------------+-----------------------------+---------------------------------------------+
+
+The strips are sized by the logic that each holds. On the sixth routed top the east
+strip's units took about 18,400 um2 and the west strip's about 1,050 um2; with strips of
+equal width the placer had put two thirds of the lane FIFOs in the west strip, so every
+result word crossed the column twice (``runs/rpu-place-11.rst``). The west strip is the
+history SRAM, its halo and a channel of about 3 um to the tiles.
 
 Each history SRAM (8.36 x 28.0 um) is centred on its own tile's height and mirrored
 (MY), so its pins face east towards the fill and issue logic. Each resolve bank
@@ -721,11 +728,9 @@ Each history SRAM (8.36 x 28.0 um) is centred on its own tile's height and mirro
 cells off their edges.
 
 The SRAMs block M1 to M4 only. The eight lane heads (8 x 65 bits) run north-south to
-every bank slice. The east strip gives about 220 M5 tracks and 165 M7 tracks, fewer
-than the 520 bits after the M5 straps, so part of the lane buses runs on M7 over the
-east side of the tile column. The tiles leave M7 free, which gives about 1,600 tracks
-over the column, and the 288-bit pose broadcast takes M7 over its west side. Top
-signals route on M2 to M7, and M8 and M9 carry only the supply.
+every bank slice, on M5 and M7 over the east strip. The tiles leave M7 free, which
+gives about 1,600 tracks over the column, and the 288-bit pose broadcast takes M7 over
+it. Top signals route on M2 to M7, and M8 and M9 carry only the supply.
 
 A lane owns the side edges from the middle of the channel below its tile to the middle
 of the channel above. ``flow/rpu/io.tcl`` places the pins as follows. Side pins are on
@@ -742,7 +747,8 @@ M4, north and south pins on M5.
 | ``out_data`` slot k                           | east  | lane k's span, 32 bits below and   |
 |                                               |       | 32 above resolve bank k            |
 +-----------------------------------------------+-------+------------------------------------+
-| ``out_valid``, ``out_ready``, ``rr_*``        | east  | north of tile 0                    |
+| ``out_valid``, ``out_ready``, ``rr_*``        | east  | 18 um band centred on the channel  |
+|                                               |       | between tiles 3 and 4              |
 +-----------------------------------------------+-------+------------------------------------+
 | ``s_axi_*``, clocks, resets, test controls,   | north | the whole edge, 2 um from each     |
 | ``scan_in``, ``axi_clk_out``,                 |       | corner                             |
@@ -752,39 +758,41 @@ M4, north and south pins on M5.
 |                                               |       | corner                             |
 +-----------------------------------------------+-------+------------------------------------+
 
-The handshake pins and the re-raster port therefore sit at the north end of the side
-edges, beside the north strip, and not level with the middle of the column.
+The output and re-raster handshakes sit in the middle of the east edge, so that
+``out_ready`` reaches the lane copies of the output ring's read pointer at either end of
+the column over half its height. The lane buses of lanes 3 and 4 stay clear of that
+band.
 
 The column fixes the height of the core, 4.32 + 7 x 82.08 + 73.44 + 17.28 = 669.60 um,
-and the width follows from 54% utilization. The outline is derived from the sixth
-placed run (``runs/rpu-place-6.rst``), on whose database ``scripts/utilization.tcl``
-measured 21,413 um2 of standard cells at W = 8 with 32,804 scan flops.
+and the width follows from utilization. The outline is derived from the eleventh
+placed run (``runs/rpu-place-11.rst``), which held 21,243 um2 of standard cells at
+W = 8. It is set to 52% when placed, within the targets' 3 points of 54%, since the
+cells of the sixth routed top grew by 11% from placement to routing.
 
 +---------------------------------------------------------+----------------------+
 | item                                                    | value                |
 +=========================================================+======================+
-| standard cells of the sixth placed run                  | 21,413 um2           |
+| standard cells of the eleventh placed run               | 21,243 um2           |
 +---------------------------------------------------------+----------------------+
-| free core at 54%                                        | 39,654 um2           |
+| free core at 52%                                        | 40,852 um2           |
 +---------------------------------------------------------+----------------------+
 | tiles, 8 x 110.16 x 73.44 um                            | 64,721 um2           |
 +---------------------------------------------------------+----------------------+
 | SRAMs, 8 x 8.36 x 28.0 um and 8 x 8.36 x 33.6 um        | 4,120 um2            |
 +---------------------------------------------------------+----------------------+
-| core area                                               | 108,495 um2          |
+| core area                                               | 109,693 um2          |
 +---------------------------------------------------------+----------------------+
-| core, 3,002 sites by 669.60 um (an even count, so the   | 162.11 x 669.60 um   |
-| tiles sit centred on the site grid)                     |                      |
+| core, 3,034 sites by 669.60 um                          | 163.84 x 669.60 um   |
 +---------------------------------------------------------+----------------------+
-| die, with 0.54 um around the core                       | 163.19 x 670.68 um   |
+| die, with 0.54 um around the core                       | 164.92 x 670.68 um   |
 +---------------------------------------------------------+----------------------+
 
 The core sits 0.54 um inside the die on every side, so the outermost rails keep their
 vias. The plan expected about 125 x 635 um for a top of 40,000 cells. The flow's
 synthesis gives about 106,000 cells for the top's own logic, most of them in the lane
-FIFOs, the resolve maps and the pose registers, so the strips are about 26 um wide
-instead of 11. The earlier outline of 156.82 x 670.68 um, derived from the second
-placed run (19,131 um2), held 60.4% in the sixth run, as the top had grown since.
+FIFOs, the resolve maps and the pose registers, so the strips are 54 um wide together
+instead of 22. Earlier outlines were 156.82 um wide (second placed run) and 163.19 um
+wide with the column centred (sixth placed run).
 
 Power grid
 ----------
@@ -811,7 +819,7 @@ stricter than its own 3%.
 +--------+----------------------------------------+----------------------------------------+
 | M8     | 1.6 um, each net every 8.64 um         | whole die, horizontal                  |
 +--------+----------------------------------------+----------------------------------------+
-| M9     | 1.6 um, VDD and VSS alternating        | whole die, vertical                    |
+| M9     | 2.0 um, VDD and VSS alternating        | whole die, vertical                    |
 |        | 4.32 um apart                          |                                        |
 +--------+----------------------------------------+----------------------------------------+
 
@@ -838,11 +846,19 @@ are open:
   them, so those straps do not continue across the tile edges and meet the strips'
   straps only through M9.
 
+A third fault was found in the IR map of the sixth routed top (``runs/signoff-3.rst``).
+pdngen ends the tile grid's M8 straps at the last M9 strap over a tile and the core
+grid's at the first M9 strap in a strip, so M8 was open for about 7 um on each side of
+the column, and the east strip sat about 90 mV below the column. ``flow/rpu/pdn_joins.tcl``
+joins each M8 strap line across gaps of at most 12 um after pdngen, and stops if a join
+would come within 1 um of the other net (a longer gap crosses one of the offset tiles
+above, where the other net's strap lies on the same line).
+
 VDD and VSS bumps stand in a checkerboard at 50 um, one in the middle of each 50 um
 square of the die, which gives 3 columns by 13 rows, 20 VDD and 19 VSS bumps.
 ``flow/rpu/bumps.tcl`` writes them for the ``[power]`` table of ``signoff/rpu.toml`` as
-points on the M9 straps of the bump's net under a pad of 16 um, three points on each
-strap and two straps a pad.
+points on the M9 straps of the bump's net under a pad of 16 um, seven points 2.5 um
+apart on each strap and two straps a pad.
 
 The tile is 110.16 x 73.44 um, wider than the bump pitch. All three bump columns lie
 over the tile column, and one or two bump rows cross each tile. A tile takes its
@@ -858,7 +874,9 @@ tile pins. Neither ``check_power_grid`` on a placed top nor an IR analysis has b
 run. The IR figures of both levels, in ``func`` and in shift, will come from the
 sign-off runs (``signoff`` ir at each level, summed per rail by ``scripts/ir_sum.py``),
 which are not yet available. Each SRAM is taken at 2 mW (64x64) or 3 mW (128x64), 40
-mW for the sixteen.
+mW for the sixteen. The kit's SRAM views give every macro 6.05 mW of clock pin power
+besides, which sign-off would add to these figures, so sign-off reads copies of the
+views without their internal power (``flow/rpu/sram_power_view.awk``).
 
 Verification
 ------------
