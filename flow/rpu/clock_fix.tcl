@@ -217,7 +217,7 @@ proc build_forward_chain {length} {
 
 # Synthesis names the gate's net after the port it drove. Once the port hangs on the chain, that name
 # would make the written netlist drive the port twice (a loop and two drivers at sign-off).
-if {[[$::forward(source) getName] eq "axi_clk_out"]} {
+if {[$::forward(source) getName] eq "axi_clk_out"} {
   $::forward(source) rename axi_clk_divided
 }
 
