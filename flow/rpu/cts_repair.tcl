@@ -15,13 +15,13 @@ set pass $::env(REPAIR_MODE)
 if {$pass eq "flow"} {
   set kind design
   set mode flow
-  set corner slow
+  set repair_corner slow
 } elseif {[regexp {^(setup|hold)-(func|shift|capture)$} $pass -> kind mode]} {
-  set corner [expr {$kind eq "setup" ? "slow" : "fast"}]
+  set repair_corner [expr {$kind eq "setup" ? "slow" : "fast"}]
 } else {
   error "REPAIR_MODE is '$pass', not flow, setup-MODE or hold-MODE"
 }
-set ::env(CORNERS) $corner
+set ::env(CORNERS) $repair_corner
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -51,7 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-puts "REPAIR PASS $pass: $kind in $mode at the $corner corner"
+puts "REPAIR PASS $pass: $kind in $mode at the $repair_corner corner"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
