@@ -322,3 +322,89 @@ estimate_parasitics -placement
 puts [format "AXI clock mux test input moved to %s (target %.1f ps, %.1f ps off); test arrival core %.1f ps, register file %.1f ps before, %.1f ps after" \
   [$best getName] $target $best_error $test_core_mean $test_axi_mean [mean_arrival $axi_pins]]
 unset_case_analysis [get_ports test_mode]
+
+# TILE CLOCKS IN THE TEST MODES
+# In functional mode clk reaches each tile clock mux through the tree's delay buffers, while the mux's
+# test input takes its shift phase straight from the phase gate. In both test modes every tile then
+# clocked about 500 ps ahead of the core registers, and capture-mode hold missed by 314 ps at the
+# lane FIFOs. A chain of buffers ahead of each mux's test input brings the tile to the core's
+# test-mode arrival.
+proc build_tile_delay {mux source length} {
+  set block [ord::get_db_block]
+  set input_pin [$mux findITerm B1]
+  set name [regsub -all {[^A-Za-z0-9]} [$mux getName] _]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_delay_buffer_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match ${name}_delay_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  if {[$input_pin getNet] ne "NULL"} {
+    $input_pin disconnect
+  }
+  lassign [$mux getLocation] x y
+  set input $source
+  for {set i 0} {$i < $length} {incr i} {
+    set net [odb::dbNet_create $block ${name}_delay_$i]
+    $net setSigType CLOCK
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_delay_buffer_$i]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set input $net
+  }
+  $input_pin connect $input
+  global_connect
+  estimate_parasitics -placement
+  return [pin_arrival $input_pin]
+}
+
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set func_core_mean [mean_arrival $core_pins]
+set tile_muxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clkgen\.u_tile_clock_mux[0-7]\.u_cell$} [$inst getName]]} {
+    lappend tile_muxes [list $inst [pin_arrival [$inst findITerm A1]]]
+  }
+}
+if {[llength $tile_muxes] != 8} {
+  error "expected 8 tile clock muxes, found [llength $tile_muxes]"
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set test_core_mean [mean_arrival $core_pins]
+# Tiles 2k and 2k+1 take shift phase k, whose arrival counts from its own edge, k quarters of the shift
+# period after the first phase's.
+set quarter [expr {[get_property [get_clocks shift_clk0] period] / 4.0}]
+foreach entry $tile_muxes {
+  lassign $entry inst func_arrival
+  regexp {mux([0-7])} [$inst getName] -> tile
+  set phase_offset [expr {($tile / 2) * $quarter}]
+  set input_pin [$inst findITerm B1]
+  set source [$input_pin getNet]
+  set before [pin_arrival $input_pin]
+  set target [expr {$func_arrival + $test_core_mean - $func_core_mean + $phase_offset}]
+  set trial 8
+  set per_buffer [expr {([build_tile_delay $inst $source $trial] - $before) / $trial}]
+  set length [expr {max(0, round(($target - $before) / $per_buffer))}]
+  set after [build_tile_delay $inst $source $length]
+  # A buffer's delay depends on its load, so the length is corrected from the chain as built.
+  for {set round 0} {$round < 3 && abs($after - $target) > $per_buffer} {incr round} {
+    set length [expr {max(0, $length + round(($target - $after) / $per_buffer))}]
+    set after [build_tile_delay $inst $source $length]
+  }
+  puts [format "%s test input: %d buffers (%.1f ps each), arrival %.1f ps before, %.1f ps after, target %.1f ps" \
+    [$inst getName] $length $per_buffer $before $after $target]
+  # A phase that already arrives late cannot be brought earlier here; it stands in the stage's log.
+  if {$target - $after > 2 * $per_buffer} {
+    error "[$inst getName] test input arrives at $after ps, more than two buffers ahead of its target of $target ps"
+  }
+}
+unset_case_analysis [get_ports test_mode]
