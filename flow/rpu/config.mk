@@ -114,9 +114,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # After detailed routing the stock stage routes again after each antenna repair while violations
 # remain, and without a diode none is repaired.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing stops after its ninth pass, so that a route that does not converge still reaches a
+# Detailed routing stops after its fifth pass, so that a route that does not converge still reaches a
 # routed database within the session; its violations stand in the run's record.
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # REPORTS
 # The metric reports time every path from each port and take longer than the stage itself at the top.
