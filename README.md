@@ -21,17 +21,16 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 **Status: not signed off.** The tile is signed off: `signoff run signoff/rpu_tile.toml` gives
 SIGNOFF PASS at the functional and the shift workload on the fifth routed tile, a clean rebuild from
 synthesis with the same figures as the fourth (runs/rpu_tile-route-5.rst, runs/rpu_tile-route-4.rst).
-The top was placed on its designed floorplan (utilization 54.0%, every floorplan and scan target
-passing), 77 ps short of the period at SS after placement, and carried through its clock tree and a
-first detailed route (runs/rpu-route-6.rst). Global routing still overflows (61,070 tracks), since
-the top's north-south traffic exceeds M7 over the tile column and the side strips, and the detailed
-router left its violations in place after two passes. After the tree, functional hold misses by 267 ps
-at FF (190 ps of register spread in every unit) and setup by 346 ps at the output register's clock
-gate enable. The first sign-off run of the routed top fails, among others, slack (func SS setup
--432.6 ps, hold -569.5 ps), electrical, lvs (620 shorts from the router's violations), gatesim and the
-shift-workload IR drop (5.82%); the chain map, the scan flush, the reset check and the SLVT share pass
-on the routed netlists (runs/signoff-2.rst). Flat timing across both levels and the IR sum of both
-levels were not run on the routed top. Its own logic is above the specification's size limit.
+The top has a new floorplan: the tile column stands 12.42 um from the west edge, so the east strip
+holds the lane FIFOs, crossbar, banks and output that the old, centred column had spread over both
+strips (runs/rpu-place-11.rst). Placed on it, the top passes every floorplan and scan target at 52.1%
+utilization, with setup at -65 ps at SS on a scan input from `scan_in` and -44.7 ps (5.0%) at the worst
+data endpoint. Global routing of the seventh attempt left 17,418 tracks of overflow against 61,070 before
+(runs/rpu-route-7.rst). After the tree, functional setup misses by 182 ps, and hold misses in every mode:
+the shift pass brought shift hold to -88 ps, a capture pass ran out of buffers, and functional hold
+repair was not run. The renamed sixth routed top passes gatesim, equiv and power at sign-off; its IR
+drop showed the east strip cut off from the mesh by gaps in M8, which the grid now joins, and the
+SRAMs now count with the specified 2 and 3 mW (runs/signoff-3.rst).
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -45,14 +44,14 @@ or a failing test.
 | both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
-| top setup at SS, placed | 889 ps (within about 5% after placement) | -77 ps (8.7%), TNS -0.88 ns (estimate: ideal clocks, typical-only SRAM view); the ninth placed top read -50 ps | runs/rpu-route-6.rst, commit 49cdf01 |
-| top hold, after the clock tree | closed | after electrical repair, no hold repair: func FF -267 ps (TNS -508 ns), shift FF -115 ps (TNS -117 ns), capture FF -196 ps (estimate: placement parasitics) | runs/rpu-route-6.rst, commit 14e2433 |
-| top setup at SS, after the clock tree | 889 ps | -346 ps at the output register's clock gate enable (skid gates no longer in the list) | runs/rpu-route-6.rst, commit 14e2433 |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -65.0 ps (7.3%) at a scan input, -44.7 ps (5.0%) at the worst data endpoint, TNS -2.95 ns (estimate: ideal clocks, typical-only SRAM view); the eleventh placed top, on the RTL before the output ring, read -45.6 ps | runs/rpu-route-7.rst (commit 52a9365), runs/rpu-place-11.rst |
+| top hold, after the clock tree | closed | after the shift hold pass: func FF -224.5 ps, shift FF -88.4 ps (TNS -36.7 ns), capture FF -299.7 ps (estimate: placement parasitics) | runs/rpu-route-7.rst |
+| top setup at SS, after the clock tree | 889 ps | -182.0 ps (TNS -27.0 ns) after electrical repair, at the fill header queue's clock gate enables; -232.2 ps at `out_data` after the shift hold pass | runs/rpu-route-7.rst |
 | FF corner, shift and capture timing at the top | closed in every mode | routed top, sign-off: func SS setup -432.6 ps, hold -569.5 ps; 22 of 54 slack items fail | runs/signoff-2.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
-| top utilization | 54% | 54.0% on 163.19 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-6.rst |
-| top routing | no violations | global route 61,070 tracks of overflow; 132,999 violations after two detailed-routing passes; GDS written | runs/rpu-route-6.rst |
+| top utilization | 54% (targets: within 3 points when placed) | 52.1% on 164.92 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-7.rst |
+| top routing | no violations | global route 17,418 tracks of overflow (61,070 on the old floorplan) | runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top, shift workload: 5.82% VDD, 5.79% VSS (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
@@ -94,17 +93,17 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 
 ## Open items
 
-- Top timing after placement: -77 ps at SS (8.7% of the period, TNS -0.88 ns) on the placement of
-  runs/rpu-route-6.rst, at the scheduler's drop flag and the crossbar's ``info_live``/``info_full``.
-- Top clock tree: the clk registers spread over 190 ps inside every unit, so hold fails by 267 ps at
-  FF in functional mode (TNS -508 ns) before any hold repair, and the flow runs no hold repair: a
-  trial pass per sign-off mode, with both corners loaded, read false misses on the AXI ports and did
-  not stop at its iteration cap. The output register's clock gate enable misses setup by 346 ps,
-  since ``out_ready`` reaches a gate clocked ahead of its registers (runs/rpu-route-6.rst).
-- Top routing: 61,070 tracks of global-route overflow and 132,999 detailed-routing violations after
-  two passes. The horizontal overflow sits at the tiles' east, north and south edges and the vertical
-  overflow on M7 over the middle of the column: the floorplan or the top's north-south wiring has to
-  change (runs/rpu-route-6.rst).
+- Top timing after placement: -65 ps at SS (7.3%) on a scan input, since chain 141 starts at the far
+  end of the west strip from its `scan_in` pin; the worst data endpoint is -44.7 ps (5.0%), the side
+  delay line's last stage across the column to lane FIFO 0 (runs/rpu-route-7.rst).
+- Top clock tree: functional setup -182 ps after the tree, at the fill header queue's clock gate
+  enables, lane FIFO 0 and the handshake outputs; the stock setup repair stalls. Hold repair runs one
+  mode at a time at the fast corner: shift hold -88 ps after it, capture hold -206 ps when the
+  resizer reached its buffer limit, functional hold not repaired. The shift pass's buffers on the
+  output ports cost functional setup at `out_data` (-232 ps). The core tree's registers spread over
+  about 190 ps.
+- Top routing: 17,418 tracks of global-route overflow, most on M6 near the tiles' east corners and in
+  the channels (runs/rpu-route-7.rst).
 - The top's own logic is about 103,000 cells at sign-off's count against the limit of 48,000; the
   lane FIFOs alone hold 15,040 flops (signoff/pending).
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
