@@ -56,8 +56,465 @@ load_ff = 10
 workload = "test=$workload"
 mode = "$power_mode"
 # The bumps' feed points on the M9 straps, from the supply grid of the floorplan; 20 VDD and 19 VSS bumps at 50.0 um, written by flow/rpu/bumps.tcl
-sources.VDD = [["M9", 32.780, 30.340], ["M9", 32.780, 35.340], ["M9", 32.780, 40.340], ["M9", 24.140, 30.340], ["M9", 24.140, 35.340], ["M9", 24.140, 40.340], ["M9", 136.460, 30.340], ["M9", 136.460, 35.340], ["M9", 136.460, 40.340], ["M9", 127.820, 30.340], ["M9", 127.820, 35.340], ["M9", 127.820, 40.340], ["M9", 84.620, 80.340], ["M9", 84.620, 85.340], ["M9", 84.620, 90.340], ["M9", 75.980, 80.340], ["M9", 75.980, 85.340], ["M9", 75.980, 90.340], ["M9", 32.780, 130.340], ["M9", 32.780, 135.340], ["M9", 32.780, 140.340], ["M9", 24.140, 130.340], ["M9", 24.140, 135.340], ["M9", 24.140, 140.340], ["M9", 136.460, 130.340], ["M9", 136.460, 135.340], ["M9", 136.460, 140.340], ["M9", 127.820, 130.340], ["M9", 127.820, 135.340], ["M9", 127.820, 140.340], ["M9", 84.620, 180.340], ["M9", 84.620, 185.340], ["M9", 84.620, 190.340], ["M9", 75.980, 180.340], ["M9", 75.980, 185.340], ["M9", 75.980, 190.340], ["M9", 32.780, 230.340], ["M9", 32.780, 235.340], ["M9", 32.780, 240.340], ["M9", 24.140, 230.340], ["M9", 24.140, 235.340], ["M9", 24.140, 240.340], ["M9", 136.460, 230.340], ["M9", 136.460, 235.340], ["M9", 136.460, 240.340], ["M9", 127.820, 230.340], ["M9", 127.820, 235.340], ["M9", 127.820, 240.340], ["M9", 84.620, 280.340], ["M9", 84.620, 285.340], ["M9", 84.620, 290.340], ["M9", 75.980, 280.340], ["M9", 75.980, 285.340], ["M9", 75.980, 290.340], ["M9", 32.780, 330.340], ["M9", 32.780, 335.340], ["M9", 32.780, 340.340], ["M9", 24.140, 330.340], ["M9", 24.140, 335.340], ["M9", 24.140, 340.340], ["M9", 136.460, 330.340], ["M9", 136.460, 335.340], ["M9", 136.460, 340.340], ["M9", 127.820, 330.340], ["M9", 127.820, 335.340], ["M9", 127.820, 340.340], ["M9", 84.620, 380.340], ["M9", 84.620, 385.340], ["M9", 84.620, 390.340], ["M9", 75.980, 380.340], ["M9", 75.980, 385.340], ["M9", 75.980, 390.340], ["M9", 32.780, 430.340], ["M9", 32.780, 435.340], ["M9", 32.780, 440.340], ["M9", 24.140, 430.340], ["M9", 24.140, 435.340], ["M9", 24.140, 440.340], ["M9", 136.460, 430.340], ["M9", 136.460, 435.340], ["M9", 136.460, 440.340], ["M9", 127.820, 430.340], ["M9", 127.820, 435.340], ["M9", 127.820, 440.340], ["M9", 84.620, 480.340], ["M9", 84.620, 485.340], ["M9", 84.620, 490.340], ["M9", 75.980, 480.340], ["M9", 75.980, 485.340], ["M9", 75.980, 490.340], ["M9", 32.780, 530.340], ["M9", 32.780, 535.340], ["M9", 32.780, 540.340], ["M9", 24.140, 530.340], ["M9", 24.140, 535.340], ["M9", 24.140, 540.340], ["M9", 136.460, 530.340], ["M9", 136.460, 535.340], ["M9", 136.460, 540.340], ["M9", 127.820, 530.340], ["M9", 127.820, 535.340], ["M9", 127.820, 540.340], ["M9", 84.620, 580.340], ["M9", 84.620, 585.340], ["M9", 84.620, 590.340], ["M9", 75.980, 580.340], ["M9", 75.980, 585.340], ["M9", 75.980, 590.340], ["M9", 32.780, 630.340], ["M9", 32.780, 635.340], ["M9", 32.780, 640.340], ["M9", 24.140, 630.340], ["M9", 24.140, 635.340], ["M9", 24.140, 640.340], ["M9", 136.460, 630.340], ["M9", 136.460, 635.340], ["M9", 136.460, 640.340], ["M9", 127.820, 630.340], ["M9", 127.820, 635.340], ["M9", 127.820, 640.340]]
-sources.VSS = [["M9", 88.940, 30.340], ["M9", 88.940, 35.340], ["M9", 88.940, 40.340], ["M9", 80.300, 30.340], ["M9", 80.300, 35.340], ["M9", 80.300, 40.340], ["M9", 37.100, 80.340], ["M9", 37.100, 85.340], ["M9", 37.100, 90.340], ["M9", 28.460, 80.340], ["M9", 28.460, 85.340], ["M9", 28.460, 90.340], ["M9", 132.140, 80.340], ["M9", 132.140, 85.340], ["M9", 132.140, 90.340], ["M9", 88.940, 130.340], ["M9", 88.940, 135.340], ["M9", 88.940, 140.340], ["M9", 80.300, 130.340], ["M9", 80.300, 135.340], ["M9", 80.300, 140.340], ["M9", 37.100, 180.340], ["M9", 37.100, 185.340], ["M9", 37.100, 190.340], ["M9", 28.460, 180.340], ["M9", 28.460, 185.340], ["M9", 28.460, 190.340], ["M9", 132.140, 180.340], ["M9", 132.140, 185.340], ["M9", 132.140, 190.340], ["M9", 88.940, 230.340], ["M9", 88.940, 235.340], ["M9", 88.940, 240.340], ["M9", 80.300, 230.340], ["M9", 80.300, 235.340], ["M9", 80.300, 240.340], ["M9", 37.100, 280.340], ["M9", 37.100, 285.340], ["M9", 37.100, 290.340], ["M9", 28.460, 280.340], ["M9", 28.460, 285.340], ["M9", 28.460, 290.340], ["M9", 132.140, 280.340], ["M9", 132.140, 285.340], ["M9", 132.140, 290.340], ["M9", 88.940, 330.340], ["M9", 88.940, 335.340], ["M9", 88.940, 340.340], ["M9", 80.300, 330.340], ["M9", 80.300, 335.340], ["M9", 80.300, 340.340], ["M9", 37.100, 380.340], ["M9", 37.100, 385.340], ["M9", 37.100, 390.340], ["M9", 28.460, 380.340], ["M9", 28.460, 385.340], ["M9", 28.460, 390.340], ["M9", 132.140, 380.340], ["M9", 132.140, 385.340], ["M9", 132.140, 390.340], ["M9", 88.940, 430.340], ["M9", 88.940, 435.340], ["M9", 88.940, 440.340], ["M9", 80.300, 430.340], ["M9", 80.300, 435.340], ["M9", 80.300, 440.340], ["M9", 37.100, 480.340], ["M9", 37.100, 485.340], ["M9", 37.100, 490.340], ["M9", 28.460, 480.340], ["M9", 28.460, 485.340], ["M9", 28.460, 490.340], ["M9", 132.140, 480.340], ["M9", 132.140, 485.340], ["M9", 132.140, 490.340], ["M9", 88.940, 530.340], ["M9", 88.940, 535.340], ["M9", 88.940, 540.340], ["M9", 80.300, 530.340], ["M9", 80.300, 535.340], ["M9", 80.300, 540.340], ["M9", 37.100, 580.340], ["M9", 37.100, 585.340], ["M9", 37.100, 590.340], ["M9", 28.460, 580.340], ["M9", 28.460, 585.340], ["M9", 28.460, 590.340], ["M9", 132.140, 580.340], ["M9", 132.140, 585.340], ["M9", 132.140, 590.340], ["M9", 88.940, 630.340], ["M9", 88.940, 635.340], ["M9", 88.940, 640.340], ["M9", 80.300, 630.340], ["M9", 80.300, 635.340], ["M9", 80.300, 640.340]]
+sources.VDD = [
+  ["M9", 32.580, 27.840],
+  ["M9", 32.580, 30.340],
+  ["M9", 32.580, 32.840],
+  ["M9", 32.580, 35.340],
+  ["M9", 32.580, 37.840],
+  ["M9", 32.580, 40.340],
+  ["M9", 32.580, 42.840],
+  ["M9", 136.260, 27.840],
+  ["M9", 136.260, 30.340],
+  ["M9", 136.260, 32.840],
+  ["M9", 136.260, 35.340],
+  ["M9", 136.260, 37.840],
+  ["M9", 136.260, 40.340],
+  ["M9", 136.260, 42.840],
+  ["M9", 127.620, 27.840],
+  ["M9", 127.620, 30.340],
+  ["M9", 127.620, 32.840],
+  ["M9", 127.620, 35.340],
+  ["M9", 127.620, 37.840],
+  ["M9", 127.620, 40.340],
+  ["M9", 127.620, 42.840],
+  ["M9", 84.420, 77.840],
+  ["M9", 84.420, 80.340],
+  ["M9", 84.420, 82.840],
+  ["M9", 84.420, 85.340],
+  ["M9", 84.420, 87.840],
+  ["M9", 84.420, 90.340],
+  ["M9", 84.420, 92.840],
+  ["M9", 75.780, 77.840],
+  ["M9", 75.780, 80.340],
+  ["M9", 75.780, 82.840],
+  ["M9", 75.780, 85.340],
+  ["M9", 75.780, 87.840],
+  ["M9", 75.780, 90.340],
+  ["M9", 75.780, 92.840],
+  ["M9", 32.580, 127.840],
+  ["M9", 32.580, 130.340],
+  ["M9", 32.580, 132.840],
+  ["M9", 32.580, 135.340],
+  ["M9", 32.580, 137.840],
+  ["M9", 32.580, 140.340],
+  ["M9", 32.580, 142.840],
+  ["M9", 136.260, 127.840],
+  ["M9", 136.260, 130.340],
+  ["M9", 136.260, 132.840],
+  ["M9", 136.260, 135.340],
+  ["M9", 136.260, 137.840],
+  ["M9", 136.260, 140.340],
+  ["M9", 136.260, 142.840],
+  ["M9", 127.620, 127.840],
+  ["M9", 127.620, 130.340],
+  ["M9", 127.620, 132.840],
+  ["M9", 127.620, 135.340],
+  ["M9", 127.620, 137.840],
+  ["M9", 127.620, 140.340],
+  ["M9", 127.620, 142.840],
+  ["M9", 84.420, 177.840],
+  ["M9", 84.420, 180.340],
+  ["M9", 84.420, 182.840],
+  ["M9", 84.420, 185.340],
+  ["M9", 84.420, 187.840],
+  ["M9", 84.420, 190.340],
+  ["M9", 84.420, 192.840],
+  ["M9", 75.780, 177.840],
+  ["M9", 75.780, 180.340],
+  ["M9", 75.780, 182.840],
+  ["M9", 75.780, 185.340],
+  ["M9", 75.780, 187.840],
+  ["M9", 75.780, 190.340],
+  ["M9", 75.780, 192.840],
+  ["M9", 32.580, 227.840],
+  ["M9", 32.580, 230.340],
+  ["M9", 32.580, 232.840],
+  ["M9", 32.580, 235.340],
+  ["M9", 32.580, 237.840],
+  ["M9", 32.580, 240.340],
+  ["M9", 32.580, 242.840],
+  ["M9", 136.260, 227.840],
+  ["M9", 136.260, 230.340],
+  ["M9", 136.260, 232.840],
+  ["M9", 136.260, 235.340],
+  ["M9", 136.260, 237.840],
+  ["M9", 136.260, 240.340],
+  ["M9", 136.260, 242.840],
+  ["M9", 127.620, 227.840],
+  ["M9", 127.620, 230.340],
+  ["M9", 127.620, 232.840],
+  ["M9", 127.620, 235.340],
+  ["M9", 127.620, 237.840],
+  ["M9", 127.620, 240.340],
+  ["M9", 127.620, 242.840],
+  ["M9", 84.420, 277.840],
+  ["M9", 84.420, 280.340],
+  ["M9", 84.420, 282.840],
+  ["M9", 84.420, 285.340],
+  ["M9", 84.420, 287.840],
+  ["M9", 84.420, 290.340],
+  ["M9", 84.420, 292.840],
+  ["M9", 75.780, 277.840],
+  ["M9", 75.780, 280.340],
+  ["M9", 75.780, 282.840],
+  ["M9", 75.780, 285.340],
+  ["M9", 75.780, 287.840],
+  ["M9", 75.780, 290.340],
+  ["M9", 75.780, 292.840],
+  ["M9", 32.580, 327.840],
+  ["M9", 32.580, 330.340],
+  ["M9", 32.580, 332.840],
+  ["M9", 32.580, 335.340],
+  ["M9", 32.580, 337.840],
+  ["M9", 32.580, 340.340],
+  ["M9", 32.580, 342.840],
+  ["M9", 136.260, 327.840],
+  ["M9", 136.260, 330.340],
+  ["M9", 136.260, 332.840],
+  ["M9", 136.260, 335.340],
+  ["M9", 136.260, 337.840],
+  ["M9", 136.260, 340.340],
+  ["M9", 136.260, 342.840],
+  ["M9", 127.620, 327.840],
+  ["M9", 127.620, 330.340],
+  ["M9", 127.620, 332.840],
+  ["M9", 127.620, 335.340],
+  ["M9", 127.620, 337.840],
+  ["M9", 127.620, 340.340],
+  ["M9", 127.620, 342.840],
+  ["M9", 84.420, 377.840],
+  ["M9", 84.420, 380.340],
+  ["M9", 84.420, 382.840],
+  ["M9", 84.420, 385.340],
+  ["M9", 84.420, 387.840],
+  ["M9", 84.420, 390.340],
+  ["M9", 84.420, 392.840],
+  ["M9", 75.780, 377.840],
+  ["M9", 75.780, 380.340],
+  ["M9", 75.780, 382.840],
+  ["M9", 75.780, 385.340],
+  ["M9", 75.780, 387.840],
+  ["M9", 75.780, 390.340],
+  ["M9", 75.780, 392.840],
+  ["M9", 32.580, 427.840],
+  ["M9", 32.580, 430.340],
+  ["M9", 32.580, 432.840],
+  ["M9", 32.580, 435.340],
+  ["M9", 32.580, 437.840],
+  ["M9", 32.580, 440.340],
+  ["M9", 32.580, 442.840],
+  ["M9", 136.260, 427.840],
+  ["M9", 136.260, 430.340],
+  ["M9", 136.260, 432.840],
+  ["M9", 136.260, 435.340],
+  ["M9", 136.260, 437.840],
+  ["M9", 136.260, 440.340],
+  ["M9", 136.260, 442.840],
+  ["M9", 127.620, 427.840],
+  ["M9", 127.620, 430.340],
+  ["M9", 127.620, 432.840],
+  ["M9", 127.620, 435.340],
+  ["M9", 127.620, 437.840],
+  ["M9", 127.620, 440.340],
+  ["M9", 127.620, 442.840],
+  ["M9", 84.420, 477.840],
+  ["M9", 84.420, 480.340],
+  ["M9", 84.420, 482.840],
+  ["M9", 84.420, 485.340],
+  ["M9", 84.420, 487.840],
+  ["M9", 84.420, 490.340],
+  ["M9", 84.420, 492.840],
+  ["M9", 75.780, 477.840],
+  ["M9", 75.780, 480.340],
+  ["M9", 75.780, 482.840],
+  ["M9", 75.780, 485.340],
+  ["M9", 75.780, 487.840],
+  ["M9", 75.780, 490.340],
+  ["M9", 75.780, 492.840],
+  ["M9", 32.580, 527.840],
+  ["M9", 32.580, 530.340],
+  ["M9", 32.580, 532.840],
+  ["M9", 32.580, 535.340],
+  ["M9", 32.580, 537.840],
+  ["M9", 32.580, 540.340],
+  ["M9", 32.580, 542.840],
+  ["M9", 136.260, 527.840],
+  ["M9", 136.260, 530.340],
+  ["M9", 136.260, 532.840],
+  ["M9", 136.260, 535.340],
+  ["M9", 136.260, 537.840],
+  ["M9", 136.260, 540.340],
+  ["M9", 136.260, 542.840],
+  ["M9", 127.620, 527.840],
+  ["M9", 127.620, 530.340],
+  ["M9", 127.620, 532.840],
+  ["M9", 127.620, 535.340],
+  ["M9", 127.620, 537.840],
+  ["M9", 127.620, 540.340],
+  ["M9", 127.620, 542.840],
+  ["M9", 84.420, 577.840],
+  ["M9", 84.420, 580.340],
+  ["M9", 84.420, 582.840],
+  ["M9", 84.420, 585.340],
+  ["M9", 84.420, 587.840],
+  ["M9", 84.420, 590.340],
+  ["M9", 84.420, 592.840],
+  ["M9", 75.780, 577.840],
+  ["M9", 75.780, 580.340],
+  ["M9", 75.780, 582.840],
+  ["M9", 75.780, 585.340],
+  ["M9", 75.780, 587.840],
+  ["M9", 75.780, 590.340],
+  ["M9", 75.780, 592.840],
+  ["M9", 32.580, 627.840],
+  ["M9", 32.580, 630.340],
+  ["M9", 32.580, 632.840],
+  ["M9", 32.580, 635.340],
+  ["M9", 32.580, 637.840],
+  ["M9", 32.580, 640.340],
+  ["M9", 32.580, 642.840],
+  ["M9", 136.260, 627.840],
+  ["M9", 136.260, 630.340],
+  ["M9", 136.260, 632.840],
+  ["M9", 136.260, 635.340],
+  ["M9", 136.260, 637.840],
+  ["M9", 136.260, 640.340],
+  ["M9", 136.260, 642.840],
+  ["M9", 127.620, 627.840],
+  ["M9", 127.620, 630.340],
+  ["M9", 127.620, 632.840],
+  ["M9", 127.620, 635.340],
+  ["M9", 127.620, 637.840],
+  ["M9", 127.620, 640.340],
+  ["M9", 127.620, 642.840],
+]
+sources.VSS = [
+  ["M9", 88.740, 27.840],
+  ["M9", 88.740, 30.340],
+  ["M9", 88.740, 32.840],
+  ["M9", 88.740, 35.340],
+  ["M9", 88.740, 37.840],
+  ["M9", 88.740, 40.340],
+  ["M9", 88.740, 42.840],
+  ["M9", 80.100, 27.840],
+  ["M9", 80.100, 30.340],
+  ["M9", 80.100, 32.840],
+  ["M9", 80.100, 35.340],
+  ["M9", 80.100, 37.840],
+  ["M9", 80.100, 40.340],
+  ["M9", 80.100, 42.840],
+  ["M9", 36.900, 77.840],
+  ["M9", 36.900, 80.340],
+  ["M9", 36.900, 82.840],
+  ["M9", 36.900, 85.340],
+  ["M9", 36.900, 87.840],
+  ["M9", 36.900, 90.340],
+  ["M9", 36.900, 92.840],
+  ["M9", 28.260, 77.840],
+  ["M9", 28.260, 80.340],
+  ["M9", 28.260, 82.840],
+  ["M9", 28.260, 85.340],
+  ["M9", 28.260, 87.840],
+  ["M9", 28.260, 90.340],
+  ["M9", 28.260, 92.840],
+  ["M9", 131.940, 77.840],
+  ["M9", 131.940, 80.340],
+  ["M9", 131.940, 82.840],
+  ["M9", 131.940, 85.340],
+  ["M9", 131.940, 87.840],
+  ["M9", 131.940, 90.340],
+  ["M9", 131.940, 92.840],
+  ["M9", 88.740, 127.840],
+  ["M9", 88.740, 130.340],
+  ["M9", 88.740, 132.840],
+  ["M9", 88.740, 135.340],
+  ["M9", 88.740, 137.840],
+  ["M9", 88.740, 140.340],
+  ["M9", 88.740, 142.840],
+  ["M9", 80.100, 127.840],
+  ["M9", 80.100, 130.340],
+  ["M9", 80.100, 132.840],
+  ["M9", 80.100, 135.340],
+  ["M9", 80.100, 137.840],
+  ["M9", 80.100, 140.340],
+  ["M9", 80.100, 142.840],
+  ["M9", 36.900, 177.840],
+  ["M9", 36.900, 180.340],
+  ["M9", 36.900, 182.840],
+  ["M9", 36.900, 185.340],
+  ["M9", 36.900, 187.840],
+  ["M9", 36.900, 190.340],
+  ["M9", 36.900, 192.840],
+  ["M9", 28.260, 177.840],
+  ["M9", 28.260, 180.340],
+  ["M9", 28.260, 182.840],
+  ["M9", 28.260, 185.340],
+  ["M9", 28.260, 187.840],
+  ["M9", 28.260, 190.340],
+  ["M9", 28.260, 192.840],
+  ["M9", 131.940, 177.840],
+  ["M9", 131.940, 180.340],
+  ["M9", 131.940, 182.840],
+  ["M9", 131.940, 185.340],
+  ["M9", 131.940, 187.840],
+  ["M9", 131.940, 190.340],
+  ["M9", 131.940, 192.840],
+  ["M9", 88.740, 227.840],
+  ["M9", 88.740, 230.340],
+  ["M9", 88.740, 232.840],
+  ["M9", 88.740, 235.340],
+  ["M9", 88.740, 237.840],
+  ["M9", 88.740, 240.340],
+  ["M9", 88.740, 242.840],
+  ["M9", 80.100, 227.840],
+  ["M9", 80.100, 230.340],
+  ["M9", 80.100, 232.840],
+  ["M9", 80.100, 235.340],
+  ["M9", 80.100, 237.840],
+  ["M9", 80.100, 240.340],
+  ["M9", 80.100, 242.840],
+  ["M9", 36.900, 277.840],
+  ["M9", 36.900, 280.340],
+  ["M9", 36.900, 282.840],
+  ["M9", 36.900, 285.340],
+  ["M9", 36.900, 287.840],
+  ["M9", 36.900, 290.340],
+  ["M9", 36.900, 292.840],
+  ["M9", 28.260, 277.840],
+  ["M9", 28.260, 280.340],
+  ["M9", 28.260, 282.840],
+  ["M9", 28.260, 285.340],
+  ["M9", 28.260, 287.840],
+  ["M9", 28.260, 290.340],
+  ["M9", 28.260, 292.840],
+  ["M9", 131.940, 277.840],
+  ["M9", 131.940, 280.340],
+  ["M9", 131.940, 282.840],
+  ["M9", 131.940, 285.340],
+  ["M9", 131.940, 287.840],
+  ["M9", 131.940, 290.340],
+  ["M9", 131.940, 292.840],
+  ["M9", 88.740, 327.840],
+  ["M9", 88.740, 330.340],
+  ["M9", 88.740, 332.840],
+  ["M9", 88.740, 335.340],
+  ["M9", 88.740, 337.840],
+  ["M9", 88.740, 340.340],
+  ["M9", 88.740, 342.840],
+  ["M9", 80.100, 327.840],
+  ["M9", 80.100, 330.340],
+  ["M9", 80.100, 332.840],
+  ["M9", 80.100, 335.340],
+  ["M9", 80.100, 337.840],
+  ["M9", 80.100, 340.340],
+  ["M9", 80.100, 342.840],
+  ["M9", 36.900, 377.840],
+  ["M9", 36.900, 380.340],
+  ["M9", 36.900, 382.840],
+  ["M9", 36.900, 385.340],
+  ["M9", 36.900, 387.840],
+  ["M9", 36.900, 390.340],
+  ["M9", 36.900, 392.840],
+  ["M9", 28.260, 377.840],
+  ["M9", 28.260, 380.340],
+  ["M9", 28.260, 382.840],
+  ["M9", 28.260, 385.340],
+  ["M9", 28.260, 387.840],
+  ["M9", 28.260, 390.340],
+  ["M9", 28.260, 392.840],
+  ["M9", 131.940, 377.840],
+  ["M9", 131.940, 380.340],
+  ["M9", 131.940, 382.840],
+  ["M9", 131.940, 385.340],
+  ["M9", 131.940, 387.840],
+  ["M9", 131.940, 390.340],
+  ["M9", 131.940, 392.840],
+  ["M9", 88.740, 427.840],
+  ["M9", 88.740, 430.340],
+  ["M9", 88.740, 432.840],
+  ["M9", 88.740, 435.340],
+  ["M9", 88.740, 437.840],
+  ["M9", 88.740, 440.340],
+  ["M9", 88.740, 442.840],
+  ["M9", 80.100, 427.840],
+  ["M9", 80.100, 430.340],
+  ["M9", 80.100, 432.840],
+  ["M9", 80.100, 435.340],
+  ["M9", 80.100, 437.840],
+  ["M9", 80.100, 440.340],
+  ["M9", 80.100, 442.840],
+  ["M9", 36.900, 477.840],
+  ["M9", 36.900, 480.340],
+  ["M9", 36.900, 482.840],
+  ["M9", 36.900, 485.340],
+  ["M9", 36.900, 487.840],
+  ["M9", 36.900, 490.340],
+  ["M9", 36.900, 492.840],
+  ["M9", 28.260, 477.840],
+  ["M9", 28.260, 480.340],
+  ["M9", 28.260, 482.840],
+  ["M9", 28.260, 485.340],
+  ["M9", 28.260, 487.840],
+  ["M9", 28.260, 490.340],
+  ["M9", 28.260, 492.840],
+  ["M9", 131.940, 477.840],
+  ["M9", 131.940, 480.340],
+  ["M9", 131.940, 482.840],
+  ["M9", 131.940, 485.340],
+  ["M9", 131.940, 487.840],
+  ["M9", 131.940, 490.340],
+  ["M9", 131.940, 492.840],
+  ["M9", 88.740, 527.840],
+  ["M9", 88.740, 530.340],
+  ["M9", 88.740, 532.840],
+  ["M9", 88.740, 535.340],
+  ["M9", 88.740, 537.840],
+  ["M9", 88.740, 540.340],
+  ["M9", 88.740, 542.840],
+  ["M9", 80.100, 527.840],
+  ["M9", 80.100, 530.340],
+  ["M9", 80.100, 532.840],
+  ["M9", 80.100, 535.340],
+  ["M9", 80.100, 537.840],
+  ["M9", 80.100, 540.340],
+  ["M9", 80.100, 542.840],
+  ["M9", 36.900, 577.840],
+  ["M9", 36.900, 580.340],
+  ["M9", 36.900, 582.840],
+  ["M9", 36.900, 585.340],
+  ["M9", 36.900, 587.840],
+  ["M9", 36.900, 590.340],
+  ["M9", 36.900, 592.840],
+  ["M9", 28.260, 577.840],
+  ["M9", 28.260, 580.340],
+  ["M9", 28.260, 582.840],
+  ["M9", 28.260, 585.340],
+  ["M9", 28.260, 587.840],
+  ["M9", 28.260, 590.340],
+  ["M9", 28.260, 592.840],
+  ["M9", 131.940, 577.840],
+  ["M9", 131.940, 580.340],
+  ["M9", 131.940, 582.840],
+  ["M9", 131.940, 585.340],
+  ["M9", 131.940, 587.840],
+  ["M9", 131.940, 590.340],
+  ["M9", 131.940, 592.840],
+  ["M9", 88.740, 627.840],
+  ["M9", 88.740, 630.340],
+  ["M9", 88.740, 632.840],
+  ["M9", 88.740, 635.340],
+  ["M9", 88.740, 637.840],
+  ["M9", 88.740, 640.340],
+  ["M9", 88.740, 642.840],
+  ["M9", 80.100, 627.840],
+  ["M9", 80.100, 630.340],
+  ["M9", 80.100, 632.840],
+  ["M9", 80.100, 635.340],
+  ["M9", 80.100, 637.840],
+  ["M9", 80.100, 640.340],
+  ["M9", 80.100, 642.840],
+]
 
 [[mode]]
 name = "func"

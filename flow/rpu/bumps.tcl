@@ -72,6 +72,11 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 puts "# [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps at $pitch um, written by flow/rpu/bumps.tcl"
+# One point a line: the tool's output breaks lines of more than 4,096 characters.
 foreach net_name {VDD VSS} {
-  puts "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+  puts "sources.$net_name = \["
+  foreach point [dict get $sources $net_name] {
+    puts "  $point,"
+  }
+  puts "\]"
 }
