@@ -171,3 +171,26 @@ parasitics):
 The shift pass put hold buffers on the output ports, which the tester samples with no minimum
 delay against ``shift_clk_out`` in the test modes, and functional setup at ``out_data`` went from
 within the port budget to -232 ps; the pass sees only the fast corner and its own mode.
+
+Routing
+-------
+
+``make -C flow/rpu do-route`` on 13 threads, from the database after the shift pass. Global routing
+with ten overflow iterations took about 25 minutes, pin access included, and left 17,418 tracks of
+overflow (M6 9,625, M4 2,508, M2 2,464, M5 1,197, M7 925, M3 699) against 61,070 on the old floorplan;
+the placed database alone had left 7,746 (runs/rpu-place-11.rst), so the tree, its buffers and the
+4,533 hold buffers added most of the rest. Detailed routing, stopped after five passes
+(``DETAILED_ROUTE_END_ITERATION = 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - time
+   * - 0
+     - 149,337
+     - about 42 minutes, 37 GB at 13 threads
+   * - 1
+     - 58,707
+     - about 26 minutes
