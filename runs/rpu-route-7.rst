@@ -194,3 +194,9 @@ the placed database alone had left 7,746 (runs/rpu-place-11.rst), so the tree, i
    * - 1
      - 58,707
      - about 26 minutes
+   * - 2
+     - 48,361
+     - about 13 minutes
+   * - 3
+     - 29,129
+     - about 26 minutes
