@@ -200,3 +200,9 @@ the placed database alone had left 7,746 (runs/rpu-place-11.rst), so the tree, i
    * - 3
      - 29,129
      - about 26 minutes
+   * - 4
+     - 23,352
+     - about 22 minutes
+
+The route converged slowly from the second pass on, as the global route's overflow left it no room;
+the routed database keeps 23,352 violations.

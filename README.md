@@ -26,7 +26,7 @@ holds the lane FIFOs, crossbar, banks and output that the old, centred column ha
 strips (runs/rpu-place-11.rst). Placed on it, the top passes every floorplan and scan target at 52.1%
 utilization, with setup at -65 ps at SS on a scan input from `scan_in` and -44.7 ps (5.0%) at the worst
 data endpoint. Global routing of the seventh attempt left 17,418 tracks of overflow against 61,070 before, and
-detailed routing was down to 29,129 violations after four passes, against 132,999 after two before
+detailed routing left 23,352 violations after five passes, against 132,999 after two before
 (runs/rpu-route-7.rst). After the tree, functional setup misses by 182 ps, and hold misses in every mode:
 the shift pass brought shift hold to -88 ps, a capture pass ran out of buffers, and functional hold
 repair was not run. The renamed sixth routed top passes gatesim, equiv and power at sign-off; its IR
@@ -52,7 +52,7 @@ or a failing test.
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 52.1% on 164.92 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-7.rst |
-| top routing | no violations | global route 17,418 tracks of overflow (61,070 on the old floorplan); 29,129 detailed-routing violations after four passes | runs/rpu-route-7.rst |
+| top routing | no violations | global route 17,418 tracks of overflow (61,070 on the old floorplan); 23,352 detailed-routing violations after five passes | runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top, shift workload: 5.82% VDD, 5.79% VSS (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
