@@ -5,8 +5,7 @@ Sign-off of the seventh routed top
 and mutants (``--only``, so the run is no sign-off): drc takes about an hour at the top and is judged
 on a database that still holds 23,352 router violations, and the mutants passed on the same RTL in
 the run of ``--only lock,design,bench,coverage,mutants`` at commit 52a9365. The shift-workload variant
-ran with ``--only lock,power,ir``. The functional run's ir check had not ended when this record was
-written.
+ran with ``--only lock,power,ir``.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +37,9 @@ written.
    * - ir, shift workload
      - 5.82% VDD, 5.79% VSS
      - 2.37% VDD at history SRAM 3, 2.15% VSS at history SRAM 7 (at most 2%)
+   * - ir, functional workload
+     - 17.29% VDD, 17.93% VSS (10.18% and 11.31% with the SRAM power views)
+     - 3.54% VDD, 4.30% VSS, both at clock buffers in the west strip (at most 2%)
 
 Slack in functional mode:
 
