@@ -29,9 +29,12 @@ data endpoint. Global routing of the seventh attempt left 17,418 tracks of overf
 detailed routing left 23,352 violations after five passes, against 132,999 after two before
 (runs/rpu-route-7.rst). After the tree, functional setup misses by 182 ps, and hold misses in every mode:
 the shift pass brought shift hold to -88 ps, a capture pass ran out of buffers, and functional hold
-repair was not run. The renamed sixth routed top passes gatesim, equiv and power at sign-off; its IR
-drop showed the east strip cut off from the mesh by gaps in M8, which the grid now joins, and the
-SRAMs now count with the specified 2 and 3 mW (runs/signoff-3.rst).
+repair was not run. The seventh routed top's sign-off run, without drc and mutants, passes structure, crossings,
+equiv, gatesim and rtl, and fails slack (func SS setup -1.008 ns, hold -1.046 ns), electrical and lvs
+(144 shorts from the router's violations). IR drop is 3.54% VDD and 4.30% VSS in the functional
+workload and 2.37% and 2.15% in shift, against 2% for the top, after the grid's M8 joins and the SRAMs'
+specified power (runs/signoff-4.rst, runs/signoff-3.rst). Flat timing across both levels at SS misses
+hold in every mode (signoff/pending).
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -48,13 +51,13 @@ or a failing test.
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -65.0 ps (7.3%) at a scan input, -44.7 ps (5.0%) at the worst data endpoint, TNS -2.95 ns (estimate: ideal clocks, typical-only SRAM view); the eleventh placed top, on the RTL before the output ring, read -45.6 ps | runs/rpu-route-7.rst (commit 52a9365), runs/rpu-place-11.rst |
 | top hold, after the clock tree | closed | after the shift hold pass: func FF -224.5 ps, shift FF -88.4 ps (TNS -36.7 ns), capture FF -299.7 ps (estimate: placement parasitics) | runs/rpu-route-7.rst |
 | top setup at SS, after the clock tree | 889 ps | -182.0 ps (TNS -27.0 ns) after electrical repair, at the fill header queue's clock gate enables; -232.2 ps at `out_data` after the shift hold pass | runs/rpu-route-7.rst |
-| FF corner, shift and capture timing at the top | closed in every mode | routed top, sign-off: func SS setup -432.6 ps, hold -569.5 ps; 22 of 54 slack items fail | runs/signoff-2.rst |
+| FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, sign-off: func SS setup -1.008 ns, hold -1.046 ns; 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-4.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 52.1% on 164.92 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-7.rst |
 | top routing | no violations | global route 17,418 tracks of overflow (61,070 on the old floorplan); 23,352 detailed-routing violations after five passes | runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile alone at most 0.4%) | tile, func workload: 0.209% VDD, 0.179% VSS at 15.68 mW; shift workload: 0.027%, 0.021% at 3.36 mW; top, shift workload: 5.82% VDD, 5.79% VSS (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile at most 0.4%, top at most 2%) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS (func), 2.37% and 2.15% at 96.15 mW (shift) (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-4.rst |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
