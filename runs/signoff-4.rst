@@ -67,3 +67,33 @@ the worst points moved from the east strip's banks to the history SRAMs in the n
 The target check on the routed database fails utilization only: 58.7% (23,991 um2 of cells) against
 52.1% when placed. The chain map (144 chains, 0 errors) and the SLVT share (tile 2.99%, top 9.83%,
 whole design 4.91% of 453,066 cells, VT SHARE PASS) were run on the routed databases.
+
+Flat timing across both levels (``scripts/flat_timing.sh``, both routed netlists with sign-off's
+SPEF of each, one session a mode) gave FLAT TIMING FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - func
+     - -1,072.3 ps
+     - -1,045.7 ps
+     - -698.8 ps
+     - -1,028.3 ps
+   * - shift
+     - +185.9 ps
+     - -605.7 ps
+     - +629.4 ps
+     - -644.6 ps
+   * - capture
+     - +185.9 ps
+     - -1,161.7 ps
+     - +629.4 ps
+     - -1,073.8 ps
+
+The IR sum of both levels (``scripts/ir_sum.py``) waits for the functional run's report, which had not
+been written when this record was committed.
