@@ -1112,6 +1112,18 @@ Changes after the freeze:
   where the add of the index took about 230 ps ahead of the 36-way select. The stage's function is
   unchanged: the register holds what stage 2 computed from the same two registers, loaded under the
   same stall.
+- ``rpu_pose_stage``: the register has a keep attribute, as the reset stages have. The sign-off of
+  the seventh routed top (``runs/signoff-5.rst``) missed functional setup by 1.008 ns at tile 7's
+  ``cfg_pose[89]``: the netlist held only ``g_lane[7].u_pose_stage``, since synthesis had merged the
+  eight equal stages into one register that drove all eight tiles along the 670 um column. The
+  function is unchanged.
+- ``rpu_side_delay``: the last stage of the block-end marker line has one copy for each lane
+  (``result_last`` is a lane vector, with a keep attribute on the copies). The placed top of
+  ``runs/rpu-route-7.rst`` missed setup by 44.7 ps at lane FIFO 0, from the line's last flop in the
+  channel above tile 2, which drove all eight lane queues. The copies load from the same stage on the
+  same edge, so each lane sees the marker in the same cycle as before. ``last_copy_check`` asserts
+  that the copies agree; with lane 7's copy held at 0 in a scratch copy it failed in the front unit
+  bench (``tests/units/front/run.sh``).
 
 The routed tile (``runs/rpu_tile-route-3.rst``) holds 5,189 um2 of standard cells, 64.6% of its
 8,031 um2 core, against 59.8% when placed. At 60% the core would be 8,648 um2, which is 113.9 x 75.9 um

@@ -1,9 +1,11 @@
 # SCAN STITCHING
 # Chains are cut from the globally placed scan flops by location. In the tile, chain i takes the i-th
 # band of flops from the west and runs north to south, from scan_in[i] to scan_out[i]. At the top,
-# chain i takes the i-th stripe of the top's flops from the north, then runs through the tiles in lane
-# order, with a lockup latch after tiles 1, 3, 5 and 7 and a tail flop on the core clock before
-# scan_out[i]. Every scan flop has only an inverted output, so the data inverts at each flop.
+# the scan_in ports and tile 0 are at the north edge: chain i takes the band of the top's flops below
+# its scan_in pin (bands from the west, matched to the pins in order of x), runs south along the band's
+# west half and back north along its east half, then through the tiles in lane order, with a lockup
+# latch after tiles 1, 3, 5 and 7 and a tail flop on the core clock before scan_out[i]. Every scan
+# flop has only an inverted output, so the data inverts at each flop.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
@@ -176,8 +178,17 @@ if {[llength $tiles] == 0} {
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
   set tail_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
 
-  # Each tile's scan_in[i] is driven by the buffered port; the chain's head is that net.
-  set stripes [deal $flops 2 decreasing [even_sizes [llength $flops] $chains]]
+  # Each tile's scan_in[i] is driven by the buffered port; the chain's head is that net. Bands were
+  # once stripes from the north, which left the southern chains' first flop up to 600 um from their
+  # scan_in pin (placed setup -65 ps at a scan input).
+  set ports {}
+  for {set i 0} {$i < $chains} {incr i} {
+    lappend ports [list $i {*}[center [$block findBTerm "scan_in\[$i\]"]]]
+  }
+  set band_of [dict create]
+  foreach port [lsort -real -index 1 $ports] band [deal $flops 1 increasing [even_sizes [llength $flops] $chains]] {
+    dict set band_of [lindex $port 0] $band
+  }
   for {set i 0} {$i < $chains} {incr i} {
     set first [[lindex $tiles 0] findITerm "scan_in\[$i\]"]
     set head [$first getNet]
@@ -192,7 +203,7 @@ if {[llength $tiles] == 0} {
     # scan path is never used; an AXI flop before a core flop launches late, which hold does not mind.
     set axi_part {}
     set core_part {}
-    foreach item [lsort -real -increasing -index 1 [lindex $stripes $i]] {
+    foreach item [dict get $band_of $i] {
       if {[on_axi_clock [$block findInst [lindex $item 0]] $axi_net]} {
         lappend axi_part $item
       } else {
@@ -200,7 +211,11 @@ if {[llength $tiles] == 0} {
       }
     }
     incr axi_count [llength $axi_part]
-    set net [thread $head [concat $axi_part $core_part]]
+    set axi_part [lsort -real -decreasing -index 2 $axi_part]
+    set halves [deal $core_part 1 increasing [even_sizes [llength $core_part] 2]]
+    set south [lsort -real -decreasing -index 2 [lindex $halves 0]]
+    set north [lsort -real -increasing -index 2 [lindex $halves 1]]
+    set net [thread $head [concat $axi_part $south $north]]
     foreach old_net [lsort -unique $old_nets] {
       if {$old_net ne $head} {
         prune $old_net

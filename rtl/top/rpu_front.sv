@@ -53,7 +53,7 @@ module rpu_front
   logic                         header_pop;
   logic                         block_start;
   logic [44:0]                  issue_block_info;
-  logic                         result_last;
+  logic [LANES-1:0]             result_last;
   logic                         block_push;
   logic [44:0]                  block_push_info;
 
@@ -187,7 +187,7 @@ module rpu_front
       .scan_en     (scan_en),
       .write_valid (res_valid[k]),
       .write_data  (res_data[k]),
-      .write_last  (result_last),
+      .write_last  (result_last[k]),
       .head_valid  (head_valid[k]),
       .head_data   (head_data[k]),
       .head_last   (head_last[k]),

@@ -13,7 +13,7 @@ module rpu_side_delay
   input  logic [44:0]      block_info,
 
   input  logic [LANES-1:0] res_valid,
-  output logic             result_last,
+  output logic [LANES-1:0] result_last,
 
   output logic             block_push,
   output logic [44:0]      block_push_info
@@ -25,7 +25,8 @@ module rpu_side_delay
 
   logic [DELAY-1:0] valid_line;
   logic [DELAY-1:0] first_line;
-  logic [DELAY-1:0] last_line;
+  logic [DELAY-2:0] last_line;
+  logic [LANES-1:0] last_copy;
   logic             info_pending;
   logic             info_clk;
 
@@ -38,11 +39,22 @@ module rpu_side_delay
     end else begin
       valid_line <= {valid_line[DELAY-2:0], beat_valid};
       first_line <= {first_line[DELAY-2:0], beat_first};
-      last_line <= {last_line[DELAY-2:0], beat_last};
+      last_line <= {last_line[DELAY-3:0], beat_last};
     end
   end
 
-  assign result_last = last_line[DELAY-1];
+  // The last stage of the marker line has one copy for each lane, placed by
+  // its result queue, so that no single flop drives the whole column. The keep
+  // stops synthesis from merging the equal copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_copy <= '0;
+    end else begin
+      last_copy <= {LANES{last_line[DELAY-2]}};
+    end
+  end
+
+  assign result_last = last_copy;
   assign block_push = first_line[DELAY-1];
 
   // BLOCK INFO
@@ -86,6 +98,7 @@ module rpu_side_delay
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       alignment_check: assert (res_valid == {LANES{valid_line[DELAY-1]}});
+      last_copy_check: assert (last_copy == {LANES{last_copy[0]}});
     end
 
     if (rst_n && reset_seen && block_start) begin
