@@ -69,8 +69,8 @@ set fence_width 21.6
 set fence_height 8.64
 set core_top [expr {[$core yMax] / double($dbu)}]
 set tile0_top [expr {[dict get $tile_bottom 0] + $tile_height}]
-set fence_bottom [expr {$core_top - 2 * $strap_period - $fence_height}]
-if {$fence_bottom < $tile0_top + 2 * $strap_period} {
+set fence_bottom [expr {$tile0_top + $strap_period}]
+if {$fence_bottom + $fence_height > $core_top - 2.0} {
   error "no room for the clock generator's fence above tile 0"
 }
 set fence_left [expr {$core_left + round(($::env(TILE_WEST_STRIP) + 25.0) / $site_width) * $site_width}]
