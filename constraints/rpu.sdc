@@ -172,8 +172,10 @@ if {$mode ni $test_modes} {
 # shift_clk_out pin. In functional mode the end flops run on clk and scan_en meets only the first
 # staging flop on shift_clk0, so the same share of the period is kept against those clocks.
 if {$mode eq "func"} {
-  set_input_delay -clock shift_clk0 -max 4000 [get_ports scan_en]
-  set_input_delay -clock shift_clk0 -min 0 [get_ports scan_en]
+  # Counted from the staging flop's own clock arrival, as the other port budgets count from theirs.
+  set stage_reference [at_mean_arrival shift_clk0]
+  set_input_delay {*}$stage_reference -max 4000 [get_ports scan_en]
+  set_input_delay {*}$stage_reference -min 0 [get_ports scan_en]
   set_input_delay {*}$reference -max 356 [get_ports scan_in*]
   set_input_delay {*}$reference -min 0 [get_ports scan_in*]
   set_output_delay {*}$reference -max 356 [get_ports scan_out*]

@@ -24,3 +24,5 @@ rpu_tile-route-5,rpu_tile,finish,0.013,0.000,0.005,0,0,5177,0415a08
 rpu-place-10,rpu,place,-0.077,-0.877,,,,21436,49cdf01
 rpu-cts-5,rpu,cts_repair,-0.346,-43.045,-0.267,,,,14e2433
 rpu-route-6,rpu,finish,-0.433,-185.3,-0.569,61070 tracks after 3 iterations,132999,,14e2433
+rpu-place-11,rpu,place,-0.065,-2.95,,7746 tracks after 3 iterations,,21306,9325009
+rpu-route-7,rpu,finish,-1.008,-1828,-1.046,17418 tracks after 10 iterations,23352,23991,6746ddf

@@ -329,9 +329,9 @@ unset_case_analysis [get_ports test_mode]
 # clocked about 500 ps ahead of the core registers, and capture-mode hold missed by 314 ps at the
 # lane FIFOs. A chain of buffers ahead of each mux's test input brings the tile to the core's
 # test-mode arrival.
-proc build_tile_delay {mux source length} {
+proc build_tile_delay {mux source length {pin B1}} {
   set block [ord::get_db_block]
-  set input_pin [$mux findITerm B1]
+  set input_pin [$mux findITerm $pin]
   set name [regsub -all {[^A-Za-z0-9]} [$mux getName] _]
   foreach inst [$block getInsts] {
     if {[string match ${name}_delay_buffer_* [$inst getName]]} {
@@ -406,5 +406,37 @@ foreach entry $tile_muxes {
   if {$target - $after > 2 * $per_buffer} {
     error "[$inst getName] test input arrives at $after ps, more than two buffers ahead of its target of $target ps"
   }
+}
+unset_case_analysis [get_ports test_mode]
+
+# SCAN ENABLE STAGING IN THE TEST MODES
+# The first staging flop of scan_en takes the first shift phase straight from its gate, while the top
+# registers whose scan enables it drives take the same phase through the core tree. In capture mode,
+# where the enable is timed as data, it launched 720 ps ahead of their mean arrival in the seventh
+# attempt (hold -1.16 ns at the register file's scan enables). A chain of buffers ahead of its clock
+# pin brings it to the core's test-mode arrival.
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set test_core_mean [mean_arrival $core_pins]
+set stage [$block findInst u_scan_enable.u_stage0.u_cell]
+if {$stage eq "NULL"} {
+  error "no scan enable staging flop u_scan_enable.u_stage0.u_cell"
+}
+set clock_pin [$stage findITerm CLK]
+set source [$clock_pin getNet]
+set before [pin_arrival $clock_pin]
+set target $test_core_mean
+set trial 8
+set per_buffer [expr {([build_tile_delay $stage $source $trial CLK] - $before) / $trial}]
+set length [expr {max(0, round(($target - $before) / $per_buffer))}]
+set after [build_tile_delay $stage $source $length CLK]
+for {set round 0} {$round < 3 && abs($after - $target) > $per_buffer} {incr round} {
+  set length [expr {max(0, $length + round(($target - $after) / $per_buffer))}]
+  set after [build_tile_delay $stage $source $length CLK]
+}
+puts [format "u_scan_enable.u_stage0 clock: %d buffers (%.1f ps each), arrival %.1f ps before, %.1f ps after, target %.1f ps" \
+  $length $per_buffer $before $after $target]
+if {abs($target - $after) > 2 * $per_buffer} {
+  error "u_scan_enable.u_stage0 clock arrives at $after ps, more than two buffers off its target of $target ps"
 }
 unset_case_analysis [get_ports test_mode]
