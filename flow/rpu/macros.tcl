@@ -64,7 +64,9 @@ foreach tile $tiles {
 # (0.39 ns) and the register file's branch 340 um back north, and its registers were clocked 1.1 ns
 # after the AXI clock (hold -1.05 ns from the shadow to the active pose sets, -1.16 ns from the scan
 # enable staging in capture mode). A fence of 21.6 x 8.64 um in the north strip, above the column's
-# west half, holds them; clk enters above it (io.tcl).
+# west half, holds them from global placement on (clock_fence.tcl); clk enters above it (io.tcl).
+# Global placement with the fence as a region diverged (GPL-0307), so only its box is kept here, as a
+# property of the block.
 set fence_width 21.6
 set fence_height 8.64
 set core_top [expr {[$core yMax] / double($dbu)}]
@@ -74,22 +76,10 @@ if {$fence_bottom + $fence_height > $core_top - 2.0} {
   error "no room for the clock generator's fence above tile 0"
 }
 set fence_left [expr {$core_left + round(($::env(TILE_WEST_STRIP) + 25.0) / $site_width) * $site_width}]
-set region [odb::dbRegion_create $block clock_generator]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
-  [expr {round(($fence_left + $fence_width) * $dbu)}] [expr {round(($fence_bottom + $fence_height) * $dbu)}]
-set group [odb::dbGroup_create $region clock_generator]
-set fenced 0
-foreach inst [$block getInsts] {
-  if {[regexp {^(u_clkgen|u_rst|u_scan_enable)\.} [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
-  }
-}
-if {$fenced < 20} {
-  error "only $fenced cells of the clock generator, resets and scan enable found"
-}
-puts "Clock generator fence: $fenced cells in ($fence_left, $fence_bottom) + $fence_width x $fence_height um"
+set fence_box [list [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
+  [expr {round(($fence_left + $fence_width) * $dbu)}] [expr {round(($fence_bottom + $fence_height) * $dbu)}]]
+odb::dbStringProperty_create $block clock_fence $fence_box
+puts "Clock generator fence: ($fence_left, $fence_bottom) + $fence_width x $fence_height um"
 
 # HISTORY SRAMS
 # West strip, level with the tile of the same lane. Mirrored about the y axis, so the pins on the
