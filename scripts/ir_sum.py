@@ -49,7 +49,12 @@ def drops(path):
         rails[name[len("drop/"):]] = (float(match["pct"]), float(match["mv"]), match["where"])
     if not rails:
         raise CannotRun(f"{path}: the check ir gives no drop per rail")
-    power = report.get("figures", {}).get("power_mw", {}).get("value")
+    # The run's figures hold plain numbers; a check's figures hold {"value": ...}.
+    power = report.get("figures", {}).get("power_mw")
+    if isinstance(power, dict):
+        power = power.get("value")
+    if not isinstance(power, (int, float)):
+        raise CannotRun(f"{path}: no power_mw figure")
     return report.get("top"), power, rails
 
 
