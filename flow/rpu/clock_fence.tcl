@@ -1,8 +1,11 @@
 # CLOCK GENERATOR FENCE
-# After global placement, the clock generator, the reset synchronizers and the scan enable staging move
-# into the fence that the floorplan reserved in the north strip (macros.tcl), as an exclusive region,
-# so that detailed placement legalizes them there and later legalizations keep them there. The scan
-# chains are stitched after the move, by location (scan_stitch.tcl); none of these cells is a scan flop.
+# After global placement, the clock generator and the scan enable staging move into the fence that the
+# floorplan reserved in the north strip (macros.tcl), as an exclusive region, so that detailed
+# placement legalizes them there and later legalizations keep them there. The scan chains are stitched
+# after the move, by location (scan_stitch.tcl); none of these cells is a scan flop. The reset
+# synchronizers stay free: in the fence, the core reset's last stage, which gates out_valid, rr_valid
+# and fill_ready, was 340 um from their pins on the east edge, and those outputs missed setup by up to
+# 128 ps at placement, where every other data endpoint missed by 11 ps at most.
 set block [ord::get_db_block]
 set fence_property [odb::dbStringProperty_find $block clock_fence]
 if {$fence_property eq "NULL"} {
@@ -18,12 +21,12 @@ odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region clock_generator]
 set fenced {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_clkgen|u_rst|u_scan_enable)\.} [$inst getName]]} {
+  if {[regexp {^(u_clkgen|u_scan_enable)\.} [$inst getName]]} {
     lappend fenced $inst
   }
 }
 if {[llength $fenced] < 20} {
-  error "only [llength $fenced] cells of the clock generator, resets and scan enable found"
+  error "only [llength $fenced] cells of the clock generator and scan enable found"
 }
 # Spread over the fence in rows, so that legalization has little to do.
 set site 54

@@ -57,9 +57,9 @@ foreach tile $tiles {
   dict set tile_bottom $lane $y
 }
 
-# CLOCK GENERATOR, RESETS AND SCAN ENABLE
+# CLOCK GENERATOR AND SCAN ENABLE
 # The plan puts the clock generator, the reset synchronizers and the scan enable staging in the north
-# strip, near clk and the register file. Left free, placement pulled the clock generator to the middle
+# strip, near clk and the register file; the reset synchronizers are left free (clock_fence.tcl). Left free, placement pulled the clock generator to the middle
 # of the column (82, 330 um in the seventh attempt): clk then ran 340 um south through wire buffers
 # (0.39 ns) and the register file's branch 340 um back north, and its registers were clocked 1.1 ns
 # after the AXI clock (hold -1.05 ns from the shadow to the active pose sets, -1.16 ns from the scan
