@@ -696,8 +696,8 @@ and the regions around it are these:
 +-------------+-----------------------------+---------------------------------------------+
 | region      | size                        | contents                                    |
 +=============+=============================+=============================================+
-| north strip | 17.28 um tall               | register file; clock generator and scan     |
-|             |                             | enable staging in a fence of 21.6 x 8.64 um |
+| north strip | 17.28 um tall               | register file, clock generator, reset       |
+|             |                             | synchronizers (planned; see below)          |
 +-------------+-----------------------------+---------------------------------------------+
 | tile column | 110.16 um wide, pitch       | tiles 0 (north) to 7 (south)                |
 |             | 82.08 um                    |                                             |
@@ -715,15 +715,16 @@ and the regions around it are these:
 |             |                             | scheduler                                   |
 +-------------+-----------------------------+---------------------------------------------+
 
-The clock generator and the scan enable staging stand in an exclusive fence of
-21.6 x 8.64 um in the north strip, 25 um east of the column's west edge and one strap
-period above tile 0, and ``clk`` enters the north edge above it (``flow/rpu/clock_fence.tcl``,
-``flow/rpu/io.tcl``). Left free, placement had put the clock generator in the middle of the
-column, so that clk ran 340 um south and the register file's branch of the core tree 340 um
-back north (hold -1.05 ns from the shadow to the active pose sets, ``runs/signoff-5.rst``).
-The reset synchronizers are left free: in the fence, the core reset's last stage, which gates
-``out_valid``, ``rr_valid`` and ``fill_ready``, was 340 um from their pins and those outputs
-missed setup by up to 128 ps at placement (``runs/rpu-place-12.rst``).
+The plan puts the clock generator and the reset synchronizers in the north strip, but the
+flow leaves them free, and placement puts the clock generator in the middle of the column
+(82, 330 um in the seventh attempt), where clk arrives through 340 um of wire and the register
+file's branch of the core tree runs 340 um back north (hold -1.05 ns from the shadow to the
+active pose sets, ``runs/signoff-5.rst``). A fence in the north strip was tried
+(``runs/rpu-place-12.rst``): with the tile clock muxes there, each tile's clock net ran from the
+north edge and the tree builder left the tile clock pins 1.2 ns apart (hold -1.24 ns at FF between
+tiles 6 and 7), and with the reset synchronizers there ``rr_valid`` and ``out_valid`` missed setup
+at placement by up to 128 ps. The fence returns once the eight tile clocks are balanced to one
+arrival and the port gates' reset is near their pins.
 
 The strips are sized by the logic that each holds. On the sixth routed top the east
 strip's units took about 18,400 um2 and the west strip's about 1,050 um2; with strips of

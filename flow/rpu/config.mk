@@ -75,8 +75,6 @@ export PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn_joins.tcl
 
 # PLACEMENT
-# After global placement the clock generator moves into its fence, then the chains are stitched.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/rpu/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/io.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

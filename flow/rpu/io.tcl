@@ -74,15 +74,6 @@ set_io_pin_constraint -region "right:$band_bottom-$band_top" -pin_names [concat 
 # The spans stop 2 um short of the corners, so no pin reads as lying on a side edge.
 set corner 2.0
 set span "[expr {$corner}]-[expr {$die_right - $corner}]"
-set north [get_ports {rst_n axi_rst_n test_clk test_mode scan_en scan_in* s_axi_* axi_clk_out shift_clk_out}]
+set north [get_ports {clk rst_n axi_rst_n test_clk test_mode scan_en scan_in* s_axi_* axi_clk_out shift_clk_out}]
 set_io_pin_constraint -region "top:$span" -pin_names [lmap port $north {get_name $port}]
-# clk enters above the clock generator's fence (macros.tcl), so its root wire stays short.
-set fence_property [odb::dbStringProperty_find $block clock_fence]
-if {$fence_property eq "NULL"} {
-  error "no clock_fence property in the floorplan"
-}
-lassign [$fence_property getValue] fence_x0 fence_y0 fence_x1 fence_y1
-set fence_west [format %.2f [expr {$fence_x0 / double($dbu) - 2.0}]]
-set fence_east [format %.2f [expr {$fence_x1 / double($dbu) + 2.0}]]
-set_io_pin_constraint -region "top:$fence_west-$fence_east" -pin_names clk
 set_io_pin_constraint -region "bottom:$span" -pin_names [lmap port [get_ports scan_out*] {get_name $port}]

@@ -57,30 +57,6 @@ foreach tile $tiles {
   dict set tile_bottom $lane $y
 }
 
-# CLOCK GENERATOR AND SCAN ENABLE
-# The plan puts the clock generator, the reset synchronizers and the scan enable staging in the north
-# strip, near clk and the register file; the reset synchronizers are left free (clock_fence.tcl). Left free, placement pulled the clock generator to the middle
-# of the column (82, 330 um in the seventh attempt): clk then ran 340 um south through wire buffers
-# (0.39 ns) and the register file's branch 340 um back north, and its registers were clocked 1.1 ns
-# after the AXI clock (hold -1.05 ns from the shadow to the active pose sets, -1.16 ns from the scan
-# enable staging in capture mode). A fence of 21.6 x 8.64 um in the north strip, above the column's
-# west half, holds them from global placement on (clock_fence.tcl); clk enters above it (io.tcl).
-# Global placement with the fence as a region diverged (GPL-0307), so only its box is kept here, as a
-# property of the block.
-set fence_width 21.6
-set fence_height 8.64
-set core_top [expr {[$core yMax] / double($dbu)}]
-set tile0_top [expr {[dict get $tile_bottom 0] + $tile_height}]
-set fence_bottom [expr {$tile0_top + $strap_period}]
-if {$fence_bottom + $fence_height > $core_top - 2.0} {
-  error "no room for the clock generator's fence above tile 0"
-}
-set fence_left [expr {$core_left + round(($::env(TILE_WEST_STRIP) + 25.0) / $site_width) * $site_width}]
-set fence_box [list [expr {round($fence_left * $dbu)}] [expr {round($fence_bottom * $dbu)}] \
-  [expr {round(($fence_left + $fence_width) * $dbu)}] [expr {round(($fence_bottom + $fence_height) * $dbu)}]]
-odb::dbStringProperty_create $block clock_fence $fence_box
-puts "Clock generator fence: ($fence_left, $fence_bottom) + $fence_width x $fence_height um"
-
 # HISTORY SRAMS
 # West strip, level with the tile of the same lane. Mirrored about the y axis, so the pins on the
 # master's left edge face east towards the fill and issue logic.
