@@ -75,9 +75,6 @@ export PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn_joins.tcl
 
 # PLACEMENT
-# After global placement the core reset synchronizer moves between the handshake pins, then the chains
-# are stitched (post_global_place.tcl).
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/rpu/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/io.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
