@@ -26,3 +26,8 @@ rpu-cts-5,rpu,cts_repair,-0.346,-43.045,-0.267,,,,14e2433
 rpu-route-6,rpu,finish,-0.433,-185.3,-0.569,61070 tracks after 3 iterations,132999,,14e2433
 rpu-place-11,rpu,place,-0.065,-2.95,,7746 tracks after 3 iterations,,21306,9325009
 rpu-route-7,rpu,finish,-1.008,-1828,-1.046,17418 tracks after 10 iterations,23352,23991,6746ddf
+rpu-place-12,rpu,place,-0.128,-0.51,0.011,,,21841,524bba6
+rpu-cts-12,rpu,cts,-0.984,-1846,-1.701,,,,524bba6
+rpu-place-13,rpu,place,-0.098,-0.36,0.011,,,,df8c491
+rpu-place-14,rpu,place,-0.099,-0.67,0.011,,,,bef6ced
+rpu-place-15,rpu,place,-0.339,-3.94,0.011,,,,f449b09

@@ -21,20 +21,25 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 **Status: not signed off.** The tile is signed off: `signoff run signoff/rpu_tile.toml` gives
 SIGNOFF PASS at the functional and the shift workload on the fifth routed tile, a clean rebuild from
 synthesis with the same figures as the fourth (runs/rpu_tile-route-5.rst, runs/rpu_tile-route-4.rst).
-The top has a new floorplan: the tile column stands 12.42 um from the west edge, so the east strip
-holds the lane FIFOs, crossbar, banks and output that the old, centred column had spread over both
-strips (runs/rpu-place-11.rst). Placed on it, the top passes every floorplan and scan target at 52.1%
-utilization, with setup at -65 ps at SS on a scan input from `scan_in` and -44.7 ps (5.0%) at the worst
-data endpoint. Global routing of the seventh attempt left 17,418 tracks of overflow against 61,070 before, and
-detailed routing left 23,352 violations after five passes, against 132,999 after two before
-(runs/rpu-route-7.rst). After the tree, functional setup misses by 182 ps, and hold misses in every mode:
-the shift pass brought shift hold to -88 ps, a capture pass ran out of buffers, and functional hold
-repair was not run. The seventh routed top's sign-off run, without drc and mutants, passes structure, crossings,
-equiv, gatesim and rtl, and fails slack (func SS setup -1.008 ns, hold -1.046 ns), electrical and lvs
-(144 shorts from the router's violations). IR drop is 3.54% VDD and 4.30% VSS in the functional
-workload and 2.37% and 2.15% in shift, against 2% for the top, after the grid's M8 joins and the SRAMs'
-specified power (runs/signoff-4.rst, runs/signoff-3.rst). Flat timing across both levels at SS misses
-hold in every mode (signoff/pending).
+The top's floorplan puts the tile column 12.42 um from the west edge, so the east strip
+holds the lane FIFOs, crossbar, banks and output (runs/rpu-place-11.rst). The seventh routed top
+(runs/rpu-route-7.rst: global route 17,418 tracks of overflow, 23,352 detailed-routing violations)
+had a whole sign-off run, drc and mutants included (runs/signoff-5.rst): SIGNOFF FAIL with 19 checks
+passing (structure, crossings, equiv, gatesim, rtl, bench, coverage, mutants, power among them) and
+slack (func SS setup -1.008 ns, hold -1.046 ns, capture hold -1.161 ns), electrical, clocks, sdc,
+routing, drc, lvs and IR failing. The IR sum of both levels at 1.25 times the power is 4.68% VDD and
+5.60% VSS in the functional workload and 3.00% and 2.71% in shift, against 3% (`scripts/ir_sum.py`).
+That run's reports showed the worst setup miss to come from synthesis merging the eight pose stages
+into one flop (now kept apart), and the worst hold misses from the clock generator standing in the
+middle of the column and the scan enable staging flop clocking 720 ps early (now delayed to the core's
+test-mode arrival). A fence for the clock generator in the north strip, as the plan has it, left the
+tile clocks 1.2 ns apart after the tree and was taken out again (runs/rpu-place-12.rst).
+Placed with the pose stages kept apart, the side delay line's last stage copied per lane and the
+chains stitched below their `scan_in` pins, the top reads -99.1 ps (11.1%) at SS, at `rr_valid` and
+`out_valid`, whose reset gate comes from the core reset synchronizer that placement puts at the
+north-west corner, and -70.6 ps at the fill's header queue; no scan input is among the worst
+endpoints (runs/rpu-place-12.rst, fourteenth run).
+Flat timing across both levels of the seventh routed top misses hold in every mode (signoff/pending).
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -48,21 +53,21 @@ or a failing test.
 | both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
-| top setup at SS, placed | 889 ps (within about 5% after placement) | -65.0 ps (7.3%) at a scan input, -44.7 ps (5.0%) at the worst data endpoint, TNS -2.95 ns (estimate: ideal clocks, typical-only SRAM view); the eleventh placed top, on the RTL before the output ring, read -45.6 ps | runs/rpu-route-7.rst (commit 52a9365), runs/rpu-place-11.rst |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -99.1 ps (11.1%) at `rr_valid`, -90.4 ps at `out_valid` (core reset gate), -70.6 ps at the fill's header queue, TNS -0.67 ns (estimate: ideal clocks, typical-only SRAM view); the seventh attempt read -65.0 ps at a scan input and -44.7 ps at data | runs/rpu-place-12.rst (fourteenth run, flow of commit bef6ced), runs/rpu-route-7.rst |
 | top hold, after the clock tree | closed | after the shift hold pass: func FF -224.5 ps, shift FF -88.4 ps (TNS -36.7 ns), capture FF -299.7 ps (estimate: placement parasitics) | runs/rpu-route-7.rst |
 | top setup at SS, after the clock tree | 889 ps | -182.0 ps (TNS -27.0 ns) after electrical repair, at the fill header queue's clock gate enables; -232.2 ps at `out_data` after the shift hold pass | runs/rpu-route-7.rst |
-| FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, sign-off: func SS setup -1.008 ns, hold -1.046 ns; 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-4.rst |
+| FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 52.1% on 164.92 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-7.rst |
 | top routing | no violations | global route 17,418 tracks of overflow (61,070 on the old floorplan); 23,352 detailed-routing violations after five passes | runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
-| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile at most 0.4%, top at most 2%) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS (func), 2.37% and 2.15% at 96.15 mW (shift) (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-4.rst |
+| static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile at most 0.4%, top at most 2%) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum at 1.25 x: func 4.68% and 5.60%, shift 3.00% and 2.71% (IR SUM FAIL) (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
 | top own size | limit 48,000 synthesized | about 111,000 in the flow's synthesis | flow/rpu synthesis, signoff/pending |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.5% branches, 30 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit bfe398c |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.8% lines, 99.6% branches, 30 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit eff2bcf (RTL of the pose stage and side delay changes) |
 
 Figures that rest on the SRAMs' typical-only Liberty view or on the tile views written from a
 placed (not routed) tile are estimates.
