@@ -88,7 +88,8 @@ What the figures show, read from the path reports (``timing/func/SS/hold.rpt`` a
   (47.6, 670.6) on the north edge: clk ran 340 um south through three wire buffers (0.39 ns) and the
   register file's branch of the core tree ran 340 um back north (1.92 ns at ``active[452]``, against
   0.79 ns at the AXI register that launches into it). The plan puts the clock generator in the north
-  strip; the flow now holds it in a fence there (flow/rpu/clock_fence.tcl).
+  strip; a fence there was tried and taken out again, since the tree then left the tile clocks 1.2 ns
+  apart (runs/rpu-place-12.rst).
 - The scan enable staging flop takes shift_clk0 straight from its gate (0.72 ns at FF against the
   registers' mean of 1.44 ns), so in capture mode it launches the enable long before the registers
   capture; clock_fix.tcl now delays its clock to the core's test-mode arrival.
