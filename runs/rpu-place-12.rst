@@ -11,7 +11,7 @@ threads, with these changes to the flow:
   the north had left the southern chains' first flop up to 600 um from their pin (-65.0 ps at a scan
   input in runs/rpu-route-7.rst).
 - A fence of 21.6 x 8.64 um in the north strip for the clock generator and the scan enable staging
-  (flow/rpu/clock_fence.tcl), with ``clk`` entering above it: the seventh routed top had its clock
+  (flow/rpu/clock_fence.tcl at commit 524bba6, since removed), with ``clk`` entering above it: the seventh routed top had its clock
   generator at (82, 330) um, in the middle of the column (runs/signoff-5.rst). As a region in global
   placement the fence stopped the placer (GPL-0307, divergence), so the cells move into it after global
   placement and detailed placement legalizes them there.
@@ -33,7 +33,9 @@ FF (TNS -6,289 ns), against -182 ps setup before. The worst paths run between ti
 chain (tile 6 to tile 7's ``scan_in``, lockup latch 5 to tile 6): with the tile clock muxes in the
 north strip, each tile's clock net is a tree of its own from the north edge, and the builder does not
 balance one mux output against another, so tile 6's clock pin arrived at about 0.64 ns and tile 7's at
-about 1.88 ns at FF. The repair passes were stopped. Before a clock generator in the north strip can
+about 1.88 ns at FF. The new chain ahead of the scan enable staging flop's clock (clock_fix.tcl) took 36 buffers and
+brought its test-mode arrival from 679.4 to 1,597.6 ps against the core registers' 1,605.2 ps. The
+repair passes were stopped. Before a clock generator in the north strip can
 serve, the eight tile clocks need balancing to one arrival (delay chains on the muxes' functional
 inputs, as clock_fix.tcl builds for their test inputs, or the muxes placed at their tiles).
 
