@@ -75,6 +75,8 @@ export PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn.tcl
 export POST_PDN_TCL = $(FLOW_LIBRARY)/rpu/pdn_joins.tcl
 
 # PLACEMENT
+# The core reset synchronizer is made firm between the handshake pins before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/rpu/pre_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/io.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

@@ -39,8 +39,6 @@ dict for {lane box} $tiles {
   lassign $box bottom top
   dict set lane_span $lane [list [expr {$bottom - $channel / 2}] [expr {$top + $channel / 2}]]
 }
-lassign [dict get $tiles 0] tile0_bottom tile0_top
-set handshake_bottom [expr {$tile0_top + $channel / 2}]
 
 # EAST HANDSHAKE BAND
 # The output and re-raster handshakes sit in the middle of the east edge, on the channel between tiles
@@ -56,16 +54,19 @@ foreach side {west east} master {fakeregfile_64x64 fakeregfile_128x64} bus {fill
   dict for {lane box} [lane_boxes $block $master] {
     lassign $box sram_bottom sram_top
     lassign [dict get $lane_span $lane] span_bottom span_top
-    if {$side eq "east"} {
-      set span_bottom [expr {$span_bottom < $band_top && $span_top > $band_top ? $band_top : $span_bottom}]
-      set span_top [expr {$span_top > $band_bottom && $span_bottom < $band_bottom ? $band_bottom : $span_top}]
-    }
+    # The lane spans on both edges stop at the handshake bands.
+    set span_bottom [expr {$span_bottom < $band_top && $span_top > $band_top ? $band_top : $span_bottom}]
+    set span_top [expr {$span_top > $band_bottom && $span_bottom < $band_bottom ? $band_bottom : $span_top}]
     set low [expr {64 * $lane}]
     set_io_pin_constraint -region "$edge:$span_bottom-$sram_bottom" -pin_names [bus_bits $bus $low [expr {$low + 31}]]
     set_io_pin_constraint -region "$edge:$sram_top-$span_top" -pin_names [bus_bits $bus [expr {$low + 32}] [expr {$low + 63}]]
   }
 }
-set_io_pin_constraint -region "left:$handshake_bottom-$die_top" -pin_names {fill_valid fill_ready}
+# The fill handshake stands level with the output and re-raster handshakes on the east edge, so that
+# the core reset's last synchronizer stage, which gates fill_ready, out_valid and rr_valid, can stand
+# between them: with fill_ready at the north-west corner the synchronizer was placed there, 480 um from
+# out_valid and rr_valid (placed setup -99 ps at rr_valid, runs/rpu-place-12.rst).
+set_io_pin_constraint -region "left:$band_bottom-$band_top" -pin_names {fill_valid fill_ready}
 
 # EAST EDGE
 set_io_pin_constraint -region "right:$band_bottom-$band_top" -pin_names [concat {out_valid out_ready rr_valid rr_ready} [bus_bits rr_data 0 31]]
