@@ -1,7 +1,7 @@
 # AXI divider and forwarded clocks after the tree is built. The tree builder balances the divider, the
 # only register on the clock's own root, with the core registers, so the AXI tree that follows it
 # clocks the register file about 400 ps after the core. The divider is moved up its delay chain by
-# that much. The forwarded clocks would leave their trees at the root, while the registers behind their
+# that much, less the register file's own lateness on the core tree. The forwarded clocks would leave their trees at the root, while the registers behind their
 # ports sit at the leaves, so each forwarded clock is brought to the registers' arrival: axi_clk_out by
 # a buffer chain, shift_clk_out from a leaf near its mux.
 
@@ -99,10 +99,23 @@ set axi_mean [mean_arrival $axi_pins]
 puts [format "Clock arrival before: core %.1f ps, AXI %.1f ps" $core_mean $axi_mean]
 
 # AXI DIVIDER
+# The AXI registers meet the core clock only in the register file, where the shadow pose sets feed the
+# active ones and the core side's status feeds the read data. The AXI tree is aligned with the register
+# file's own core registers: aligned with the mean of every core register, it left the shadow sets 160
+# ps ahead of the active sets at FF, which the register file's branch reaches late (hold -210 ps on
+# the sixteenth placed top's tree, runs/rpu-place-16.rst).
+set regs_core_pins {}
+foreach pin $core_pins {
+  if {[string match u_regs.* [get_full_name $pin]]} {
+    lappend regs_core_pins $pin
+  }
+}
+set regs_core_mean [mean_arrival $regs_core_pins]
+puts [format "Register file core registers: %d, clock arrival %.1f ps" [llength $regs_core_pins] $regs_core_mean]
 set divider [$block findInst u_clkgen.u_axi_divider.u_cell]
 set divider_clock [$divider findITerm CLK]
 set divider_arrival [pin_arrival $divider_clock]
-set target [expr {$divider_arrival - ($axi_mean - $core_mean)}]
+set target [expr {$divider_arrival - ($axi_mean - $regs_core_mean)}]
 set chain {}
 set net [$divider_clock getNet]
 while {$net ne "NULL"} {
