@@ -696,8 +696,8 @@ and the regions around it are these:
 +-------------+-----------------------------+---------------------------------------------+
 | region      | size                        | contents                                    |
 +=============+=============================+=============================================+
-| north strip | 17.28 um tall               | register file, clock generator, reset       |
-|             |                             | synchronizers (planned; see below)          |
+| north strip | 17.28 um tall               | register file; the clock generator and the  |
+|             |                             | AXI reset synchronizer are left free        |
 +-------------+-----------------------------+---------------------------------------------+
 | tile column | 110.16 um wide, pitch       | tiles 0 (north) to 7 (south)                |
 |             | 82.08 um                    |                                             |
@@ -715,16 +715,26 @@ and the regions around it are these:
 |             |                             | scheduler                                   |
 +-------------+-----------------------------+---------------------------------------------+
 
-The plan puts the clock generator and the reset synchronizers in the north strip, but the
-flow leaves them free, and placement puts the clock generator in the middle of the column
-(82, 330 um in the seventh attempt), where clk arrives through 340 um of wire and the register
-file's branch of the core tree runs 340 um back north (hold -1.05 ns from the shadow to the
-active pose sets, ``runs/signoff-5.rst``). A fence in the north strip was tried
-(``runs/rpu-place-12.rst``): with the tile clock muxes there, each tile's clock net ran from the
-north edge and the tree builder left the tile clock pins 1.2 ns apart (hold -1.24 ns at FF between
-tiles 6 and 7), and with the reset synchronizers there ``rr_valid`` and ``out_valid`` missed setup
-at placement by up to 128 ps. The fence returns once the eight tile clocks are balanced to one
-arrival and the port gates' reset is near their pins.
+The plan puts the clock generator and the reset synchronizers in the north strip. Left free,
+placement put the clock generator in the middle of the column (82, 330 um in the seventh
+attempt), where clk arrives through 340 um of wire and the register file's branch of the core
+tree runs 340 um back north (hold -1.05 ns from the shadow to the active pose sets,
+``runs/signoff-5.rst``). A fence in the north strip that held the whole clock generator and
+the reset synchronizers was tried (``runs/rpu-place-12.rst``): with the tile clock muxes
+there, each tile's clock net ran from the north edge and the tree builder left the tile clock
+pins 1.2 ns apart (hold -1.24 ns at FF between tiles 6 and 7), and with the reset
+synchronizers there ``rr_valid`` and ``out_valid`` missed setup at placement by up to 128 ps.
+
+The flow therefore leaves the clock generator and the AXI reset synchronizer free, and makes the core reset synchronizer firm
+before global placement (``flow/rpu/pre_global_place.tcl``): its last stage gates
+``fill_ready``, ``out_valid`` and ``rr_valid`` (Ports in reset in :doc:`interface`), so it stands
+in the middle of the channel between tiles 3 and 4, level with the fill handshake pins on the
+west edge and the output and re-raster handshake pins on the east edge. Each of the three ports
+leaves 417 to 462 ps of the period to the path from that stage; the reset copies that the
+synchronizer feeds are registered and have a whole period. A run that also made the clock
+generator firm beside the ``clk`` pin, with the tile clock muxes left beside their tiles, gave
+a deeper tree (core registers' mean clock arrival 1,241 ps against 946 ps, functional setup at
+SS -337 ps against -197 ps after the tree) and was taken back (``runs/rpu-place-16.rst``).
 
 The strips are sized by the logic that each holds. On the sixth routed top the east
 strip's units took about 18,400 um2 and the west strip's about 1,050 um2; with strips of
@@ -753,7 +763,8 @@ M4, north and south pins on M5.
 | ``fill_data`` lane k                          | west  | lane k's span, 32 bits below and   |
 |                                               |       | 32 above history SRAM k            |
 +-----------------------------------------------+-------+------------------------------------+
-| ``fill_valid``, ``fill_ready``                | west  | north of tile 0                    |
+| ``fill_valid``, ``fill_ready``                | west  | 18 um band centred on the channel  |
+|                                               |       | between tiles 3 and 4              |
 +-----------------------------------------------+-------+------------------------------------+
 | ``out_data`` slot k                           | east  | lane k's span, 32 bits below and   |
 |                                               |       | 32 above resolve bank k            |

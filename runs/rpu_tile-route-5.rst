@@ -42,3 +42,13 @@ fourth tile's figures to the last digit:
 Detailed routing needed four optimisation passes (3,666, 3,280, 125 and 0 violations). The LEF
 abstract written from the routed tile is byte for byte the one written from its placement, which the
 top's synthesis and placement in this session used.
+
+Sign-off repeated after the top's RTL changes
+---------------------------------------------
+
+The top's RTL changed after this tile's sign-off (the pose stages kept apart, the side delay line's
+last stage copied per lane); the tile's RTL did not. The top's whole sign-off (runs/signoff-5.rst)
+therefore failed 'levels', since the tile's report was older than that RTL. Both tile runs were
+repeated on the same routed tile at 4 jobs: ``signoff run signoff/rpu_tile.toml`` gave SIGNOFF PASS,
+27 checks, in about 20 minutes, setup +12.7 ps, hold +4.8 ps, 15.681 mW; the shift variant gave
+SIGNOFF PASS, 27 checks, 3.357 mW. Its bench runs are the top's bench on the present RTL.

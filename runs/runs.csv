@@ -31,3 +31,7 @@ rpu-cts-12,rpu,cts,-0.984,-1846,-1.701,,,,524bba6
 rpu-place-13,rpu,place,-0.098,-0.36,0.011,,,,df8c491
 rpu-place-14,rpu,place,-0.099,-0.67,0.011,,,,bef6ced
 rpu-place-15,rpu,place,-0.339,-3.94,0.011,,,,f449b09
+rpu-place-16,rpu,place,-0.036,-2.00,0.011,,,21819,d94fc98
+rpu-cts-16,rpu,cts,-0.197,-37.9,-0.224,,,,d94fc98
+rpu-place-17,rpu,place,-0.079,-1.09,0.011,,,21841,671e245
+rpu-cts-17,rpu,cts,-0.337,-39.6,-0.253,,,,671e245

@@ -34,11 +34,13 @@ into one flop (now kept apart), and the worst hold misses from the clock generat
 middle of the column and the scan enable staging flop clocking 720 ps early (now delayed to the core's
 test-mode arrival). A fence for the clock generator in the north strip, as the plan has it, left the
 tile clocks 1.2 ns apart after the tree and was taken out again (runs/rpu-place-12.rst).
-Placed with the pose stages kept apart, the side delay line's last stage copied per lane and the
-chains stitched below their `scan_in` pins, the top reads -99.1 ps (11.1%) at SS, at `rr_valid` and
-`out_valid`, whose reset gate comes from the core reset synchronizer that placement puts at the
-north-west corner, and -70.6 ps at the fill's header queue; no scan input is among the worst
-endpoints (runs/rpu-place-12.rst, fourteenth run).
+Placed with the pose stages kept apart, the side delay line's last stage copied per lane, the
+chains stitched below their `scan_in` pins, and the core reset synchronizer made firm between the
+fill handshake pins (now in the middle of the west edge) and the output handshake pins, the top
+reads -35.9 ps (4.0%) at SS at lane FIFO 1 (runs/rpu-place-16.rst, sixteenth run); the port gates
+pass. The paths from `fill_valid` have little margin: -5.0 ps in that run and -79.1 ps in the
+seventeenth, which differed only in the clock generator's place (signoff/pending). The tree of the
+sixteenth placement, before repair, reads -197.3 ps setup at SS and -229.3 ps hold at FF.
 Flat timing across both levels of the seventh routed top misses hold in every mode (signoff/pending).
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
@@ -53,7 +55,7 @@ or a failing test.
 | both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
-| top setup at SS, placed | 889 ps (within about 5% after placement) | -99.1 ps (11.1%) at `rr_valid`, -90.4 ps at `out_valid` (core reset gate), -70.6 ps at the fill's header queue, TNS -0.67 ns (estimate: ideal clocks, typical-only SRAM view); the seventh attempt read -65.0 ps at a scan input and -44.7 ps at data | runs/rpu-place-12.rst (fourteenth run, flow of commit bef6ced), runs/rpu-route-7.rst |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -35.9 ps (4.0%) at lane FIFO 1, TNS -2.00 ns; port gates pass (`rr_valid` +29.9 ps); `fill_valid` paths -5.0 ps (-79.1 ps in the seventeenth run) (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-16.rst (sixteenth run, flow of commit d94fc98) |
 | top hold, after the clock tree | closed | after the shift hold pass: func FF -224.5 ps, shift FF -88.4 ps (TNS -36.7 ns), capture FF -299.7 ps (estimate: placement parasitics) | runs/rpu-route-7.rst |
 | top setup at SS, after the clock tree | 889 ps | -182.0 ps (TNS -27.0 ns) after electrical repair, at the fill header queue's clock gate enables; -232.2 ps at `out_data` after the shift hold pass | runs/rpu-route-7.rst |
 | FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
