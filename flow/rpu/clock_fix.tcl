@@ -453,3 +453,53 @@ if {abs($target - $after) > 2 * $per_buffer} {
   error "u_scan_enable.u_stage0 clock arrives at $after ps, more than two buffers off its target of $target ps"
 }
 unset_case_analysis [get_ports test_mode]
+
+# SRAM CLOCK LEAD
+# Each SRAM hung on the leaf of the registers that drive it, and its inputs need about 50 ps of hold
+# after the edge: on the sixteenth placed top's tree every history SRAM's write data missed hold by up
+# to 95 ps at FF (482 pins), and the hold buffers that the shift pass put there did not fit beside the
+# SRAMs in the west strip (DPL-0036, runs/rpu-place-16.rst). Each SRAM clock pin moves up its leaf's
+# buffer chain to the net that arrives SRAM_CLOCK_LEAD ps earlier (at the session's slow corner). The
+# writes lose that much of a whole period from a register beside the macro, and the reads gain it.
+set lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 150.0}]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set moved 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin root
+  set term [[$block findInst $name] findITerm $pin]
+  set leaf [$term getNet]
+  set driver [driver_of $leaf]
+  if {$driver eq "NULL"} {
+    error "$name/$pin: its clock net has no driver"
+  }
+  set leaf_arrival [pin_arrival $driver]
+  set target [expr {$leaf_arrival - $lead}]
+  set best $leaf
+  set best_arrival $leaf_arrival
+  set net $leaf
+  for {set level 0} {$level < 20} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL" || [driver_of $net] eq "NULL"} {
+      break
+    }
+    set arrival [pin_arrival [driver_of $net]]
+    if {abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne $leaf} {
+    disconnect_pin [$leaf getName] [get_pins $name/$pin]
+    connect_pin [$best getName] [get_pins $name/$pin]
+    incr moved
+  }
+  puts [format "%s/%s: leaf %.1f ps, now %.1f ps on %s" $name $pin $leaf_arrival $best_arrival [$best getName]]
+}
+estimate_parasitics -placement
+puts "SRAM clock pins moved ahead of their leaves: $moved of [llength $::sram_clock_pins]"
+unset_case_analysis [get_ports test_mode]
