@@ -92,10 +92,6 @@ export TNS_END_PERCENT = 5
 # figure that no fresh session on the same database reproduces (-1.15 ns there), so repair runs in a
 # stage of its own (make cts_repair).
 export CTS_REPAIR = none
-# Levels are balanced across clock gates: on the sixteenth placed top's tree the lane FIFO entries,
-# each behind its own gate, missed hold by up to 72 ps from one entry to the next at FF (6,483 shift
-# paths, runs/rpu-place-16.rst). The other arguments are the stock stage's.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export PRE_CTS_TCL = $(FLOW_LIBRARY)/rpu/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_LIBRARY)/rpu/post_cts.tcl
 
