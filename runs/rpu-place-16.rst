@@ -70,6 +70,70 @@ The tree with the clock generator at the north edge was deeper: core registers' 
 hold at SS -253.4 ps, hold at FF -257.4 ps (TNS -684 ns) in functional mode, -156.2 ps in shift mode
 and -288.4 ps in capture mode. The change was reverted; the clock generator stays free.
 
+Trees of the sixteenth placement after it
+-----------------------------------------
+
+Both trees were built on the sixteenth run's placed database (3_place.odb copied into a fresh build
+folder), at 8 and 6 threads.
+
+**Eighteenth tree** (flow files of commit 2e896ea: the AXI divider aligned with the register file's
+own core registers). clock_fix.tcl reported the register file's 880 core registers at 1,028.4 ps
+(slow corner, in the tree's session) against 946.3 ps for all core registers, and moved the divider
+12 buffers up its chain (15 before); the AXI registers' mean arrival went to 1,001.9 ps. At 4_1_cts:
+
+- func SS setup -197.3 ps (as before), AXI setup +94.6 ps (+26.1 before); hold at FF -190.3 ps
+  (TNS -508 ns), the register file's shadow to active sets now -167.7 ps (-210.2 before), but AXI
+  hold at SS -203.8 ps (-126.8 before): the core registers that feed the AXI side arrive earlier than
+  the register file's mean.
+- Clock arrivals at FF in functional mode (``probe``: mean, least and greatest by group): all 35,956
+  core registers 636.7 ps; lane FIFO words 600.5 to 666.0 ps; history write registers 610.0 to
+  716.0 ps; the issue 598.4 to 714.1 ps; output entries 585.5 to 668.6 ps; the crossbar 599.1 to
+  748.7 ps; the register file's active sets 696.6 to 737.5 ps. The tree spreads the core registers
+  over about 165 ps at FF, and most hold misses are that spread: 6,483 shift paths from one lane FIFO
+  entry to the next (-72.4 ps), 512 ``fill_data`` inputs to the history write registers (-190.3 ps),
+  482 history SRAM write inputs from those registers (-95.5 ps), 810 output entries (-64.3 ps).
+
+Repair after the tree (``make cts_repair``, one pass a session, each from the database that the last
+successful pass wrote):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - result
+   * - flow (electrical)
+     - written; func SS setup -306.3 ps before it
+   * - setup-func
+     - written, 4 minutes: func SS setup -196.6 to -43.0 ps, TNS -37.6 to -6.3 ns
+   * - hold-shift
+     - 3,634 endpoints, 7,205 hold buffers, then detailed placement failed (DPL-0036) on buffers and
+       history write registers of lane 3 in the west strip; not written
+   * - hold-capture
+     - 27,415 endpoints, 9,608 buffers, DPL-0036; not written
+   * - hold-func
+     - 27,679 endpoints, stopped at the resizer's buffer limit (RSZ-0060, 27,220 buffers); not
+       written
+
+After the setup pass (4_cts.odb, no hold pass): func SS setup -43.0 ps (TNS -6.3 ns), func FF hold
+-190.0 ps (TNS -507 ns), shift FF hold -121.9 ps, capture FF hold -375.2 ps, AXI hold at SS -203.8 ps.
+
+Global routing of that database (``make do-grt``, 8 threads, ten overflow iterations, 24 minutes)
+left 13,346 tracks of overflow: M6 7,869, M4 2,444, M2 2,139, M7 446, M5 330, M3 118, at 40.4% of
+the routing resource used and 1.94 m of wire. The seventh attempt's route stage had left 17,418
+after the tree and 4,533 hold buffers (runs/rpu-route-7.rst); this database has no hold buffers.
+Detailed routing was not started.
+
+**Nineteenth tree** (commit 437fb43, reverted by 3fa21c9): ``-balance_levels`` added to the tree
+builder's arguments and each SRAM clock pin moved 150 ps up its leaf's buffer chain. The tree
+builder reported the option as obsolete (CTS-0132) and the core registers' mean arrival stayed at
+946.3 ps. The SRAM pins on upper tree nets loaded them, and the leaves below came later (the fill and
+issue and lane FIFO registers' mean went from 636.2 to 666.2 ps at FF): func SS setup -284.0 ps (TNS -94 ns), func FF hold
+-346.3 ps (TNS -1,063 ns), output entries from the banks' records -324.7 ps. Both were reverted.
+
+What the next tree needs is a tighter spread of the core registers before any hold repair: at about
+165 ps at FF the hold passes need 7,000 to 27,000 buffers a mode, which do not fit beside the history
+SRAMs in the west strip.
+
 Summary
 -------
 
@@ -93,4 +157,4 @@ Summary
      - -79.1 ps (8.9%), the fill from ``fill_valid``
      - -336.8 ps; -257.4, -156.2, -288.4 ps
 
-The flow on main is that of the sixteenth run, with the AXI divider's new target.
+The flow on main is that of the sixteenth run, with the AXI divider's new target (eighteenth tree).

@@ -35,3 +35,5 @@ rpu-place-16,rpu,place,-0.036,-2.00,0.011,,,21819,d94fc98
 rpu-cts-16,rpu,cts,-0.197,-37.9,-0.224,,,,d94fc98
 rpu-place-17,rpu,place,-0.079,-1.09,0.011,,,21841,671e245
 rpu-cts-17,rpu,cts,-0.337,-39.6,-0.253,,,,671e245
+rpu-cts-18,rpu,cts,-0.043,-6.29,-0.224,,,,2e896ea
+rpu-cts-19,rpu,cts,-0.284,-94.1,-0.401,,,,437fb43

@@ -40,7 +40,10 @@ fill handshake pins (now in the middle of the west edge) and the output handshak
 reads -35.9 ps (4.0%) at SS at lane FIFO 1 (runs/rpu-place-16.rst, sixteenth run); the port gates
 pass. The paths from `fill_valid` have little margin: -5.0 ps in that run and -79.1 ps in the
 seventeenth, which differed only in the clock generator's place (signoff/pending). The tree of the
-sixteenth placement, before repair, reads -197.3 ps setup at SS and -229.3 ps hold at FF.
+sixteenth placement reads -43.0 ps setup at SS after the setup pass, but it spreads the core
+registers over about 165 ps at FF, so hold misses by up to 375 ps (capture) and the hold passes
+stopped without a result (runs/rpu-place-16.rst); no routed top of this flow exists yet, and the
+routed figures below are the seventh attempt's.
 Flat timing across both levels of the seventh routed top misses hold in every mode (signoff/pending).
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
@@ -56,13 +59,13 @@ or a failing test.
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -35.9 ps (4.0%) at lane FIFO 1, TNS -2.00 ns; port gates pass (`rr_valid` +29.9 ps); `fill_valid` paths -5.0 ps (-79.1 ps in the seventeenth run) (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-16.rst (sixteenth run, flow of commit d94fc98) |
-| top hold, after the clock tree | closed | after the shift hold pass: func FF -224.5 ps, shift FF -88.4 ps (TNS -36.7 ns), capture FF -299.7 ps (estimate: placement parasitics) | runs/rpu-route-7.rst |
-| top setup at SS, after the clock tree | 889 ps | -182.0 ps (TNS -27.0 ns) after electrical repair, at the fill header queue's clock gate enables; -232.2 ps at `out_data` after the shift hold pass | runs/rpu-route-7.rst |
+| top hold, after the clock tree | closed | present flow, no hold pass written: func FF -190.0 ps (TNS -507 ns), shift FF -121.9 ps, capture FF -375.2 ps; the core registers spread over about 165 ps at FF, and the hold passes stopped (DPL-0036 in the west strip, RSZ-0060) (estimate: placement parasitics); the seventh attempt read func FF -224.5 ps, shift -88.4 ps, capture -299.7 ps after its shift pass | runs/rpu-place-16.rst (eighteenth tree, commit 2e896ea), runs/rpu-route-7.rst |
+| top setup at SS, after the clock tree | 889 ps | -43.0 ps (TNS -6.3 ns) after the setup pass, -197.3 ps before it (estimate: placement parasitics); the seventh attempt read -232.2 ps at `out_data` after its shift hold pass | runs/rpu-place-16.rst (eighteenth tree, commit 2e896ea), runs/rpu-route-7.rst |
 | FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 52.1% on 164.92 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-7.rst |
-| top routing | no violations | global route 17,418 tracks of overflow (61,070 on the old floorplan); 23,352 detailed-routing violations after five passes | runs/rpu-route-7.rst |
+| top routing | no violations | seventh attempt: global route 17,418 tracks of overflow, 23,352 detailed-routing violations after five passes; present flow: global route 13,346 tracks (M6 7,869) before hold repair, detailed routing not run | runs/rpu-route-7.rst, runs/rpu-place-16.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile at most 0.4%, top at most 2%) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum at 1.25 x: func 4.68% and 5.60%, shift 3.00% and 2.71% (IR SUM FAIL) (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
