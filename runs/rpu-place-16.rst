@@ -130,6 +130,14 @@ builder reported the option as obsolete (CTS-0132) and the core registers' mean 
 issue and lane FIFO registers' mean went from 636.2 to 666.2 ps at FF): func SS setup -284.0 ps (TNS -94 ns), func FF hold
 -346.3 ps (TNS -1,063 ns), output entries from the banks' records -324.7 ps. Both were reverted.
 
+Where the spread comes from (eighteenth tree, FF, functional mode, a probe that follows each core
+register's clock net up through buffers and inverters to a clock gate or the tree): the 330 clock
+gates' inputs arrive at 496.6 to 595.6 ps (5th to 95th percentile 527.3 to 582.3 ps) and add 13.8 to
+31.9 ps to their leaves; the 25,170 registers behind a gate arrive at 606.7 to 650.9 ps (5th to 95th
+percentile, mean 629.9 ps), the 10,786 registers without one at 606.0 to 724.4 ps (mean 652.6 ps,
+449.4 to 748.7 ps in all). The ungated registers (register file, history write and read registers,
+issue, crossbar) carry the spread, not the gated branches.
+
 What the next tree needs is a tighter spread of the core registers before any hold repair: at about
 165 ps at FF the hold passes need 7,000 to 27,000 buffers a mode, which do not fit beside the history
 SRAMs in the west strip.
