@@ -20,7 +20,8 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 
 **Status: not signed off.** The tile is signed off: `signoff run signoff/rpu_tile.toml` gives
 SIGNOFF PASS at the functional and the shift workload on the fifth routed tile, a clean rebuild from
-synthesis with the same figures as the fourth (runs/rpu_tile-route-5.rst, runs/rpu_tile-route-4.rst).
+synthesis with the same figures as the fourth, repeated with the same figures after the top's RTL
+changes (runs/rpu_tile-route-5.rst, runs/rpu_tile-route-4.rst).
 The top's floorplan puts the tile column 12.42 um from the west edge, so the east strip
 holds the lane FIFOs, crossbar, banks and output (runs/rpu-place-11.rst). The seventh routed top
 (runs/rpu-route-7.rst: global route 17,418 tracks of overflow, 23,352 detailed-routing violations)
