@@ -136,7 +136,11 @@ gates' inputs arrive at 496.6 to 595.6 ps (5th to 95th percentile 527.3 to 582.3
 31.9 ps to their leaves; the 25,170 registers behind a gate arrive at 606.7 to 650.9 ps (5th to 95th
 percentile, mean 629.9 ps), the 10,786 registers without one at 606.0 to 724.4 ps (mean 652.6 ps,
 449.4 to 748.7 ps in all). The ungated registers (register file, history write and read registers,
-issue, crossbar) carry the spread, not the gated branches.
+issue, crossbar) carry the spread, not the gated branches. By region (north strip above 655 um, the
+west strip, the channels and column, the east strip), the registers that arrive at 680 ps or later
+are 916 in the north strip (of 1,032 there), 852 in the channels, 746 in the west strip (of 3,853)
+and 380 in the east strip (of 24,093): the late ones stand in the narrow regions, the register file
+above tile 0, the channels between tiles and the strip beside the history SRAMs.
 
 What the next tree needs is a tighter spread of the core registers before any hold repair: at about
 165 ps at FF the hold passes need 7,000 to 27,000 buffers a mode, which do not fit beside the history
