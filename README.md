@@ -65,7 +65,7 @@ or a failing test.
 | FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
-| top utilization | 54% (targets: within 3 points when placed) | 52.1% on 164.92 x 670.68 um (placed, `scripts/check_targets.tcl`) | runs/rpu-route-7.rst |
+| top utilization | 54% (targets: within 3 points when placed) | 53.4% on 164.92 x 670.68 um (sixteenth placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-place-16.rst, runs/rpu-route-7.rst |
 | top routing | no violations | seventh attempt: global route 17,418 tracks of overflow, 23,352 detailed-routing violations after five passes; present flow: global route 13,346 tracks (M6 7,869) before hold repair, detailed routing not run | runs/rpu-route-7.rst, runs/rpu-place-16.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail at 1.25 x workload power (tile at most 0.4%, top at most 2%) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum at 1.25 x: func 4.68% and 5.60%, shift 3.00% and 2.71% (IR SUM FAIL) (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
