@@ -140,7 +140,10 @@ issue, crossbar) carry the spread, not the gated branches. By region (north stri
 west strip, the channels and column, the east strip), the registers that arrive at 680 ps or later
 are 916 in the north strip (of 1,032 there), 852 in the channels, 746 in the west strip (of 3,853)
 and 380 in the east strip (of 24,093): the late ones stand in the narrow regions, the register file
-above tile 0, the channels between tiles and the strip beside the history SRAMs.
+above tile 0, the channels between tiles and the strip beside the history SRAMs. The tree builder's
+log shows how the core clock was split: ``core_clk`` for macros with 330 sinks (the clock gates'
+inputs) and ``core_clk_regs`` for registers with 10,185 sinks, two trees joined by its latency
+balancing (CTS-0033); the spread lies inside the register tree.
 
 What the next tree needs is a tighter spread of the core registers before any hold repair: at about
 165 ps at FF the hold passes need 7,000 to 27,000 buffers a mode, which do not fit beside the history
