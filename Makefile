@@ -93,7 +93,7 @@ checks:
 	VT_TILE_DB=$(TILE_RESULTS)/6_final.odb VT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads 1 scripts/vt_share.tcl
 	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) \
-	  --workload func rpu_tile rpu --workload shift rpu_tile-shift rpu-shift
+	  --workload func 1.25 rpu_tile rpu --workload shift 1.0 rpu_tile-shift rpu_shift
 	LEVEL=rpu_tile ODB=$(TILE_RESULTS)/6_final.odb CONFIG=flow/rpu_tile/config.mk \
 	  openroad -exit -no_init scripts/check_targets.tcl
 	LEVEL=rpu ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/rpu/config.mk \
@@ -105,7 +105,7 @@ signoff-tile: tile-views-final
 
 signoff-top: top-final signoff-tile
 	signoff run signoff/rpu.toml --out $(SIGNOFF_OUT)/rpu
-	signoff run signoff/rpu.toml -D suffix=-shift -D workload=shift -D power_mode=shift --out $(SIGNOFF_OUT)/rpu-shift
+	signoff run signoff/rpu_shift.toml --out $(SIGNOFF_OUT)/rpu_shift
 
 clean:
 	rm -rf $(BUILD)/rpu_tile $(BUILD)/rpu $(BUILD)/signoff

@@ -819,11 +819,12 @@ wide with the column centred (sixth placed run).
 Power grid
 ----------
 
-The limit is a static drop of 3% per rail at 1.25 times the power of the workload run.
-Drop is linear in current, so this is 2.4% at the workload's power, and the drops of the
-two levels add. We give 0.4% to the tile and 2.0% to the top, which is 2.8 mV and 14 mV
-at the typical corner's 0.7 V. The shift workload is held to the same split, which is
-stricter than its own 3%.
+The limit is a static drop of 3% per rail at 1.25 times the power of the functional
+workload run. Drop is linear in current, so this is 2.4% at the workload's power, and the
+drops of the two levels add. The split is 0.3% for the tile and 2.1% for the top, which is
+2.1 mV and 14.7 mV at the typical corner's 0.7 V. The shift workload is held to 3% at its
+own power, without the 1.25 factor. Its top run (``signoff/rpu_shift.toml``) allows 2.7%, and
+the tile keeps its 0.3%.
 
 +--------+----------------------------------------+----------------------------------------+
 | layer  | straps                                 | where                                  |

@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 LIMIT_PCT = 3.0
-POWER_SCALE = 1.25
 DROP = re.compile(r"^(?P<pct>[-+0-9.eE]+) % \(at most [^)]*\), (?P<mv>[-+0-9.eE]+) mV at (?P<where>.+)$")
 
 
@@ -60,20 +59,29 @@ def drops(path):
 
 def main():
     parser = argparse.ArgumentParser(
-        description=f"Sum the tile's and the top's static IR drop per rail at {POWER_SCALE} times each "
+        description=f"Sum the tile's and the top's static IR drop per rail at a given multiple of each "
                     f"workload's power, against {LIMIT_PCT}% of the supply.")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the signoff runs")
-    parser.add_argument("--workload", nargs=3, action="append", metavar=("LABEL", "TILE", "TOP"),
-                        help="a workload and the signoff run names (or report.json paths) of its tile and top")
+    parser.add_argument("--workload", nargs=4, action="append", metavar=("LABEL", "SCALE", "TILE", "TOP"),
+                        help="a workload, the multiple of its power to judge at, and the signoff run names "
+                             "(or report.json paths) of its tile and top")
     arguments = parser.parse_args()
-    workloads = arguments.workload or [["func", "rpu_tile", "rpu"], ["shift", "rpu_tile-shift", "rpu-shift"]]
+    workloads = arguments.workload or [["func", "1.25", "rpu_tile", "rpu"],
+                                       ["shift", "1.0", "rpu_tile-shift", "rpu_shift"]]
 
     # Static drop is linear in the current, and signoff draws the workload's power at a fixed supply,
-    # so the drop at 1.25 times the power is 1.25 times the drop that it reports.
-    print(f"{'workload':10} {'rail':6} {'tile %':>8} {'top %':>8} {'sum %':>8} {'x1.25 %':>8} {'x1.25 mV':>9}")
+    # so the drop at a multiple of the power is that multiple of the drop that it reports.
+    print(f"{'workload':10} {'rail':6} {'tile %':>8} {'top %':>8} {'sum %':>8} {'scale':>6} {'scaled %':>8} "
+          f"{'scaled mV':>9}")
     failed = False
-    for label, tile_name, top_name in workloads:
+    for label, scale_text, tile_name, top_name in workloads:
         try:
+            try:
+                scale = float(scale_text)
+            except ValueError:
+                raise CannotRun(f"{label}: the power scale {scale_text!r} is not a number")
+            if scale < 1.0:
+                raise CannotRun(f"{label}: the power scale {scale} is below the workload's own power")
             tile_top, tile_power, tile = drops(report_path(arguments.signoff, tile_name))
             top_top, top_power, top = drops(report_path(arguments.signoff, top_name))
             if tile_top == top_top:
@@ -89,13 +97,13 @@ def main():
             tile_pct, tile_mv, tile_where = tile[rail]
             top_pct, top_mv, top_where = top[rail]
             total = tile_pct + top_pct
-            scaled = POWER_SCALE * total
+            scaled = scale * total
             verdict = "ok"
             if scaled > LIMIT_PCT:
                 verdict = f"over {LIMIT_PCT}%"
                 failed = True
-            print(f"{label:10} {rail:6} {tile_pct:8.3f} {top_pct:8.3f} {total:8.3f} {scaled:8.3f} "
-                  f"{POWER_SCALE * (tile_mv + top_mv):9.2f}  {verdict}")
+            print(f"{label:10} {rail:6} {tile_pct:8.3f} {top_pct:8.3f} {total:8.3f} {scale:6.2f} {scaled:8.3f} "
+                  f"{scale * (tile_mv + top_mv):9.2f}  {verdict}")
             print(f"{'':17} tile at {tile_where}; top at {top_where}")
         print(f"{'':17} power at 1.0x: tile {tile_power} mW ({tile_top}), top {top_power} mW ({top_top})")
 

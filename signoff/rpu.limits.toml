@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 154000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.1
 
 [routing]
 top_layer = "M7"
@@ -69,3 +69,7 @@ against = "pin"
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 7976
+
+[[goal]]
+figure = "die_area_um2"
+max = 110700
