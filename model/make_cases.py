@@ -1,8 +1,10 @@
 """Write the top testbench's vectors into tests/cases/.
 
-Run from the repository root as ``python3 -m model.make_cases [--width W] [NAME ...]``,
-which writes both legal source tile widths unless one is given. The testbench reads the
-set of its own width from tests/cases/wW/ with $readmemh, for every run NAME:
+Run from the repository root as
+``python3 -m model.make_cases [--width W] [--out DIR] [NAME ...]``, which writes both
+legal source tile widths unless one is given. The testbench reads the set of its own
+width from tests/cases/wW/ (or DIR/wW/ with ``+cases=DIR``) with $readmemh, for every
+run NAME:
 
 - NAME.param.hex: 32-bit words, counts and settings (see ``Case.write``)
 - NAME.blocks.hex: one 256-bit word per block, header, pixel source and fill pauses
@@ -16,6 +18,9 @@ source with ``pixel_value`` below, so the two must stay equal bit for bit. Each
 expected region carries the count of its records, a 1024-bit map of the bank entries
 that leave, and the sum of ``mix64`` over its records, which the testbench forms the
 same way from the output beats.
+
+The ``both_eyes`` run is written only when named. Its vectors take about 3.3 MB a width
+and its model about three minutes, so it is written under build/ for runs outside CI.
 """
 
 import math
@@ -203,7 +208,7 @@ class Case:
         self.expected.append(self.model.run(blocks, self.threshold)[0])
         return number
 
-    def write(self):
+    def write(self, root=CASES):
         keys = set()
         region_lines = []
         rr_lines = []
@@ -232,7 +237,8 @@ class Case:
         ] + self.extra
         assert len(self.passes) <= 64
         for eye, aborted, first, count in self.passes:
-            params.append(eye | aborted << 1 | first << 8 | count << 24)
+            assert first < 1 << 15 and count < 1 << 15
+            params.append(eye | aborted << 1 | first << 2 | count << 17)
 
         block_lines = [
             block.header() | index << 48 | number << 56 | scene.word() << 64
@@ -241,13 +247,14 @@ class Case:
         ]
         pose_lines = [pack(coeffs) for coeffs in self.poses]
 
-        stem = "w%d/%s" % (self.width, self.name)
-        write_hex(stem + ".param", params, 32)
-        write_hex(stem + ".blocks", block_lines, 256)
-        write_hex(stem + ".poses", pose_lines, 288)
-        write_hex(stem + ".regions", region_lines, 1152)
-        write_hex(stem + ".rr", rr_lines, 64)
-        write_hex(stem + ".axi", self.axi, 160)
+        stem = Path(root) / ("w%d" % self.width) / self.name
+        stem.parent.mkdir(parents=True, exist_ok=True)
+        write_hex(stem, ".param", params, 32)
+        write_hex(stem, ".blocks", block_lines, 256)
+        write_hex(stem, ".poses", pose_lines, 288)
+        write_hex(stem, ".regions", region_lines, 1152)
+        write_hex(stem, ".rr", rr_lines, 64)
+        write_hex(stem, ".axi", self.axi, 160)
 
         records = sum(len(r.records) for p in self.expected for r in p.regions)
         queued = len(rr_lines) - sum(1 for p in self.passes if not p[1])
@@ -277,12 +284,12 @@ def pack(coeffs):
     return word
 
 
-def write_hex(stem, lines, bits):
+def write_hex(stem, kind, lines, bits):
     digits = (bits + 3) // 4
     text = BANNER + "".join("%0*x\n" % (digits, line) for line in lines)
     if not lines:
         text += "%0*x\n" % (digits, 0)
-    (CASES / (stem + ".hex")).write_text(text)
+    stem.with_name(stem.name + kind + ".hex").write_text(text)
 
 
 def shifted(a, b):
@@ -840,23 +847,44 @@ def eye_end(width):
     return case
 
 
+def both_eyes(width):
+    case = Case("both_eyes", width, seed=21)
+    scene = Scene(seed=0x9009, depth=0x3000, noise=0x00FF, conf_base=0x40, conf_mask=0xFF)
+
+    # Both eyes in the order of the specification: the full regions in raster order, then
+    # the edge column, the edge row and the corner. The eyes move in different directions.
+    full = [(rx, ry) for ry in range(67) for rx in range(67)]
+    column = [(67, ry) for ry in range(67)]
+    row = [(rx, 67) for rx in range(67)]
+    order = full + column + row + [(67, 67)]
+    case.add_pass(0, order, scene, translation(3, -2), shifted(3, -2))
+    case.add_pass(1, order, scene, translation(-2, 3), shifted(-2, 3))
+    return case
+
+
 RUNS = [workload, scale, depth_edge, backpressure, edge_blocks, eye_swap, resets, axi, shift,
         eye_end]
+NAMED_RUNS = [both_eyes]
 
 
 def main():
     arguments = sys.argv[1:]
     widths = WIDTHS
+    root = CASES
     if arguments[:1] == ["--width"]:
         widths = (int(arguments[1]),)
         arguments = arguments[2:]
         assert widths[0] in WIDTHS, "W must be 8 or 16"
+    if arguments[:1] == ["--out"]:
+        root = Path(arguments[1])
+        arguments = arguments[2:]
+    for name in arguments:
+        assert name in [run.__name__ for run in RUNS + NAMED_RUNS], "no run %s" % name
     for width in widths:
-        (CASES / ("w%d" % width)).mkdir(parents=True, exist_ok=True)
-        for run in RUNS:
-            if arguments and run.__name__ not in arguments:
+        for run in RUNS + NAMED_RUNS:
+            if run.__name__ not in arguments and (arguments or run in NAMED_RUNS):
                 continue
-            run(width).write()
+            run(width).write(root)
 
 
 if __name__ == "__main__":

@@ -4,9 +4,9 @@ module rpu_tb;
   import rpu_pkg::*;
 
   localparam int W = SOURCE_TILE_WIDTH;
-  localparam int MAX_BLOCKS = 128;
-  localparam int MAX_REGIONS = 128;
-  localparam int MAX_RR = 512;
+  localparam int MAX_BLOCKS = 2 * 68 * 68;
+  localparam int MAX_REGIONS = 2 * 68 * 68;
+  localparam int MAX_RR = 4096;
   localparam int MAX_PASSES = 64;
   localparam int MAX_POSES = 8;
   localparam int MAX_AXI = 256;
@@ -113,6 +113,7 @@ module rpu_tb;
 
   // RUN SETTINGS
   string test_name = "";
+  string case_folder = "tests/cases";
   real period_ns = 0.889;
   bit verbose = 1'b0;
   int errors = 0;
@@ -332,7 +333,7 @@ module rpu_tb;
 
   task automatic load_case();
     string stem;
-    stem = $sformatf("tests/cases/w%0d/%s", W, test_name);
+    stem = $sformatf("%s/w%0d/%s", case_folder, W, test_name);
     foreach (CASE_FILES[i]) begin
       if (!file_exists({stem, CASE_FILES[i]})) begin
         fail($sformatf("vector file %s%s is missing", stem, CASE_FILES[i]));
@@ -369,8 +370,8 @@ module rpu_tb;
     for (int p = 0; p < pass_count; p++) begin
       pass_eye[p] = int'(params[16 + p][0]);
       pass_cut[p] = params[16 + p][1];
-      pass_first[p] = int'(params[16 + p][23:8]);
-      pass_blocks[p] = int'(params[16 + p][31:24]);
+      pass_first[p] = int'(params[16 + p][16:2]);
+      pass_blocks[p] = int'(params[16 + p][31:17]);
       pass_state[p] = OPEN;
       pass_pushed[p] = 1'b0;
       pass_left[p] = 0;
@@ -1044,6 +1045,77 @@ module rpu_tb;
     end
   endtask
 
+  function automatic string block_kind(input int b);
+    return $sformatf("%0dx%0d", block_width(b), block_height(b));
+  endfunction
+
+  // Both eyes back to back, each in the order of the specification. The span runs from the
+  // first fill beat of the first eye to the end-of-eye entry of the second. A stall is put
+  // down to the boundary that ends the block in whose beats or boundary it fell.
+  task automatic run_both_eyes();
+    int first_cycle;
+    int last;
+    int beats;
+    int span;
+    int tail;
+    int boundaries [string];
+    int stalled [string];
+    int stall_cycles [string];
+    string stalls [$];
+    initial_reset();
+    setup_poses();
+    set_ready(READY_HIGH, 100, READY_HIGH, 100);
+    for (int p = 0; p < pass_count; p++) send_pass(p);
+    wait_all_done();
+    if (finished) return;
+
+    // Stalls by boundary kind
+    for (int b = 1; b < block_count; b++) begin
+      string kind;
+      int gap;
+      kind = {block_kind(b - 1), " to ", block_kind(b)};
+      if (block_pass(b) != block_pass(b - 1)) kind = {kind, " (next eye)"};
+      gap = header_cycle[b] - header_cycle[b - 1] - block_beats(b - 1);
+      if (!boundaries.exists(kind)) begin
+        boundaries[kind] = 0;
+        stalled[kind] = 0;
+        stall_cycles[kind] = 0;
+      end
+      boundaries[kind] += 1;
+      stall_cycles[kind] += gap;
+      if (gap != 0) begin
+        stalled[kind] += 1;
+        stalls.push_back($sformatf("%0d:%0d,%0d:%0d", block_pass(b - 1), blocks[b - 1][30:24],
+                                   blocks[b - 1][37:31], gap));
+      end
+    end
+    foreach (boundaries[kind]) begin
+      $display("boundaries %s: %0d, %0d with a stall, %0d cycles", kind, boundaries[kind], stalled[kind],
+               stall_cycles[kind]);
+    end
+    $display("fill stalls after region pass:rx,ry:cycles");
+    foreach (stalls[i]) $display("  %s", stalls[i]);
+
+    last = pass_count - 1;
+    first_cycle = header_cycle[pass_first[0]];
+    beats = fill_total_beats();
+    span = pass_done_cycle[last] - first_cycle;
+    tail = pass_done_cycle[last] - header_cycle[block_count - 1] - block_beats(block_count - 1);
+    $display("last block to end-of-eye entry: %0d cycles beyond its beats", tail);
+    for (int p = 0; p < pass_count; p++) begin
+      $display("pass %0d (eye %0d): %0d blocks, first beat at cycle %0d, last output beat at %0d, end-of-eye entry at %0d",
+               p, pass_eye[p], pass_blocks[p], header_cycle[pass_first[p]], pass_last_out_cycle[p],
+               pass_done_cycle[p]);
+    end
+    $display("FIGURE both_eyes_beats %0d", beats);
+    $display("FIGURE both_eyes_last_output_cycles %0d", pass_last_out_cycle[last] - first_cycle);
+    $display("FIGURE both_eyes_cycles %0d", span);
+    $display("FIGURE both_eyes_extra_cycles %0d", span - beats);
+    $display("FIGURE both_eyes_pixels_per_kcycle %0d", longint'(beats) * LANES * 1000 / span);
+    if (span > 1170000) fail($sformatf("both eyes take %0d cycles, above 1170000", span));
+    finish_checks();
+  endtask
+
   task automatic run_plain(input int gap, input int ready_percent);
     int start_cycle;
     initial_reset();
@@ -1479,6 +1551,7 @@ module rpu_tb;
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     verbose = $test$plusargs("verbose");
     load_case();
     #1;
@@ -1493,6 +1566,7 @@ module rpu_tb;
       "axi": run_axi();
       "shift": run_shift();
       "eye_end": run_eye_end();
+      "both_eyes": run_both_eyes();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -9,6 +9,7 @@ if [ "${1:-}" = "--width" ]; then
   shift 2
 fi
 out=${BENCH_OUT:-build/bench}
+cases=${BENCH_CASES:-tests/cases}
 package=rtl/rpu_pkg.sv
 if [ -n "$width" ]; then
   out=${BENCH_OUT:-build/bench}$width
@@ -39,11 +40,14 @@ design=("$package" $(printf '%s\n' "${design[@]}" | grep -vx 'rtl/rpu_pkg.sv'))
 mapfile -t models < <(ls sim/*.v sim/cells/*.v sim/cells/*.sv 2>/dev/null)
 
 # BUILD
+# Long runs outside CI build with BENCH_OPT=-O3 and fewer BENCH_JOBS.
+optimize=${BENCH_OPT:--O1}
+jobs=${BENCH_JOBS:-4}
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   -DFUNCTIONAL -DUNIT_DELAY= \
-  --x-initial unique --x-assign unique --threads 1 --build-jobs 4 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --x-initial unique --x-assign unique --threads 1 --build-jobs "$jobs" \
+  -MAKEFLAGS "OPT_FAST=$optimize OPT_GLOBAL=$optimize" \
   --top-module rpu_tb --Mdir "$out/obj" -o bench \
   "${models[@]}" "${design[@]}" tb/rpu_tb.sv > "$out/build.log" 2>&1 || {
   grep -m 5 '%Error' "$out/build.log" || tail -20 "$out/build.log"
@@ -61,7 +65,7 @@ total=0
 printf '%-14s %-7s %8s\n' run verdict seconds
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
-  "$out/obj/bench" "+test=$test" "+period_ns=0.889" > "$out/$test.log" 2>&1 || true
+  "$out/obj/bench" "+test=$test" "+period_ns=0.889" "+cases=$cases" > "$out/$test.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=FAIL
