@@ -80,9 +80,12 @@ The testbench's workload run measures the order on a pass of 14 full regions, 8 
 of the edge column, 8 of the edge row and the corner. It costs 182 cycles beyond one a
 beat (``FIGURE eye_order_extra_cycles``), against 378 when each row of regions is
 closed by its edge region (``FIGURE row_order_extra_cycles``), and the run fails above
-1,800 cycles. A whole eye has not been simulated, so the whole-eye figure rests on
-boundaries between regions of one shape costing nothing, which the workload window
-shows for full regions only (``eye_order_whole_eye`` in ``signoff/pending``).
+1,800 cycles. The ``both_eyes`` run sends both whole eyes in this order, under
+translations that uncover the left edge of eye 0 and the top edge of eye 1. At W = 8
+they take 1,167,495 cycles from the first beat to the end-of-eye entry of eye 1, which
+is 1,095 beyond one a beat, and the run fails above 1,170,000. Most of the excess comes
+from the regions along the uncovered edge, whose re-raster entries hold the next
+boundary while the scheduler's queue is full (12 cycles a row in eye 0).
 
 Lane tile
 ---------
@@ -952,9 +955,11 @@ against its own counts. It is meant to build once for each width, but since
 Since commit 405dbf5 the bench runs with assertions, and the output's overflow check
 fails on a stall threshold one entry late.
 
-The top testbench (``tb/rpu_tb.sv``, built with Verilator) has ten runs:
+The top testbench (``tb/rpu_tb.sv``, built with Verilator) has ten runs in CI:
 ``workload``, ``scale``, ``depth_edge``, ``backpressure``, ``edge_blocks``,
-``eye_swap``, ``resets``, ``axi``, ``shift`` and ``eye_end``. Two of them also check
+``eye_swap``, ``resets``, ``axi``, ``shift`` and ``eye_end``. An eleventh, ``both_eyes``,
+runs outside CI on vectors that ``python3 -m model.make_cases --out build/cases both_eyes``
+writes under build/, and takes about five minutes with the model. Two of the ten also check
 the tile's line buffer and arithmetic at the ports:
 
 - ``depth_edge`` pauses the fill for one or two cycles before a chosen beat inside a

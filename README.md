@@ -56,7 +56,7 @@ or a failing test.
 |---|---|---|---|
 | throughput | at least 7,976 pixels per 1,000 cycles | 8,000 | bench `test=workload`, RTL, W = 8 and 16, commit 1cdcf7a |
 | tile latency | fixed, at most 20 cycles | 20 | `python3 tests/tile/run.py`, 14 of 14 streams bit-exact |
-| both eyes, specified region order | 1.17 M cycles | 1,166,400 + 182 per pass measured (estimate for a whole eye) | bench `test=workload`, `eye_order_extra_cycles` |
+| both eyes, specified region order | 1.17 M cycles | 1,167,495 for both whole eyes (1,095 beyond one a beat), all records checked; 1,167,284 at W = 16 | bench `test=both_eyes`, RTL, W = 8, commit 860b06b, runs/rpu-bench-both-eyes.rst |
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -35.9 ps (4.0%) at lane FIFO 1, TNS -2.00 ns; port gates pass (`rr_valid` +29.9 ps); `fill_valid` paths -5.0 ps (-79.1 ps in the seventeenth run) (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-16.rst (sixteenth run, flow of commit d94fc98) |
