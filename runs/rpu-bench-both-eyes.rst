@@ -95,6 +95,12 @@ against the model's multiset, the end-of-eye entry of each pass after its last o
 last entry, and the output and re-raster data held while not taken. The run fails above 1,170,000
 cycles.
 
+Both checks were seen to fail once on bad input, on the same build and vectors. One flipped bit in
+the expected sum of region (21, 65) of eye 1 gave ``ERROR cycle 1144787: region 9000 (rx 21 ry 65
+eye 1): 1024 records with wrong contents``, and a scratch copy of the bench with its limit at
+1,167,000 cycles (the message text left at 1170000) gave ``BENCH FAIL: 1 errors, first at cycle
+1167743: both eyes take 1167495 cycles``.
+
 Not covered: random ready patterns and fill gaps over a whole eye, netlists, and poses other than
 translations. A pose that makes most regions queue entries was not run. Here a region that queued
 eight entries cost up to 12 cycles at the next boundary, so such a pose could take more than the
