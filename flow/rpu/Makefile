@@ -11,6 +11,21 @@ timing:
 	SIGNOFF_MODE=$(MODE) TIMING_STAGE=$(STAGE) TIMING_CORNER=$(CORNER_NAME) $(ORFS) run \
 	  RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/placed_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_timing_$(MODE)_$(CORNER_NAME)
 
+# CONGESTION
+# Overflow of the global route by layer, region and net group, and the tracks that each channel mouth and
+# the east strip offer against the nets that cross them (congestion.py). It reads the route stage's
+# database, guides, congestion report and log, and stops on a file that is missing or a line that it
+# cannot read.
+GRT_RESULTS ?= $(BUILD)/results/asap7/rpu/base
+GRT_REPORTS ?= $(BUILD)/reports/asap7/rpu/base
+CONGESTION_SUMMARY ?= $(GRT_REPORTS)/congestion_summary.txt
+
+congestion:
+	CONGESTION_ODB=$(GRT_RESULTS)/5_1_grt.odb CONGESTION_GUIDES=$(GRT_RESULTS)/route.guide \
+	  CONGESTION_REPORT=$(GRT_REPORTS)/congestion.rpt CONGESTION_LOG=$(BUILD)/logs/asap7/rpu/base/5_1_grt.log \
+	  CONGESTION_SUMMARY=$(CONGESTION_SUMMARY) \
+	  openroad -python -threads 2 -exit $(FLOW_LIBRARY)/rpu/congestion.py
+
 # LAYOUT PICTURE
 # The placed top, one colour per unit, tiles light and SRAMs dark, drawn as SVG and converted to PNG.
 top_picture:
