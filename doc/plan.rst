@@ -901,6 +901,136 @@ mW for the sixteen. The kit's SRAM views give every macro 6.05 mW of clock pin p
 besides, which sign-off would add to these figures, so sign-off reads copies of the
 views without their internal power (``flow/rpu/sram_power_view.awk``).
 
+Routing
+-------
+
+Signals route on M2 to M7, with M2, M4 and M6 horizontal and M3, M5 and M7 vertical. The tiles
+block M1 to M6 over their whole outline, so over the column only M7 is open, and it runs north to
+south. A net between the column and the east strip can therefore turn east only where a horizontal
+layer is open: in a channel, in the north strip or in the south strip. The mouth of each channel at
+the tiles' east side (x = 123.12 um) and the east strip itself are the two boundaries that the
+budget below counts.
+
+``make -C flow/rpu congestion`` (``flow/rpu/congestion.py``) reads the route stage's database,
+guides, congestion report and log. It takes each layer's overflow from the gcell grid that the
+router stores in the database, where blockage counts as usage, and gives each overflowed gcell to
+the nets whose guides run through it on that layer. Each net is classed by the units at its ends,
+traced through buffers and inverters, and anonymous gates take the unit of their neighbours. The
+figures below come from the global route of the eighteenth tree after its setup pass
+(``runs/rpu-congestion-18.rst``).
+
+Tracks at a boundary
+~~~~~~~~~~~~~~~~~~~~
+
+Tracks are the layer's track grid across the boundary. Straps and macro obstructions take the
+tracks that lie within a wire's half width and one spacing of them. The router then derates each
+layer by its adjustment in ``flow/rpu/pre_global_route.tcl`` (25% on M2 and M3, 15% above). The
+"router" column is what the router's own gcell grid left to nets there, and it is the figure the
+route was held to.
+
+Channel mouth, 8.64 um tall (channel 1, the other six within a few tracks):
+
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| layer | pitch  | tracks | straps                        | adjusted | router  | routed |
++=======+========+========+===============================+==========+=========+========+
+| M2    | 39 nm  | 224    | 28, the row rails             | 147      | 108     | 106    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| M4    | 48 nm  | 180    | none                          | 153      | 162     | 159    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| M6    | 64 nm  | 135    | 12, one VDD and one VSS strap | 105      | 122     | 119    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| total |        | 539    | 40                            | 405      | 392     | 384    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+
+East strip, 41.26 um wide, across the middle of a tile (tile 4, the busiest):
+
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| layer | pitch  | tracks | straps and blockage           | adjusted | router  | routed |
++=======+========+========+===============================+==========+=========+========+
+| M3    | 36 nm  | 1,161  | 234 under the resolve bank    | 695      | 615     | 508    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| M5    | 48 nm  | 871    | 144, pairs every 2.16 um      | 618      | 542     | 448    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| M7    | 64 nm  | 653    | 60, pairs every 8.64 um       | 504      | 470     | 225    |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+| total |        | 2,685  | 438                           | 1,817    | 1,627   | 1,181  |
++-------+--------+--------+-------------------------------+----------+---------+--------+
+
+M7 over a tile offers 1,719 tracks, 144 of them under straps, which leaves 1,339 after the
+adjustment. The router's grid, however, holds six of the nine M7 tracks of every gcell over the
+tiles before any net is routed, against two in the channels and strips, and leaves 492 over a whole
+tile row. We have not found what the router counts there, since the tiles have no M7 shape.
+
+Demand
+~~~~~~
+
+A net needs a mouth when it has pins on both sides of the tiles' east side, with the tiles' own
+result pins counted as east. It is given the mouth nearest its western pins. A net runs along the
+east strip past a tile when its pins in the strip lie both above and below the tile's middle.
+
++-----------+--------+-------------+---------+-----------+----------+----------+
+| mouth     | needed | lane FIFOs, | clock   | pose      | routed   | router's |
+|           |        | crossbar,   | nets    | broadcast | crossing | tracks   |
+|           |        | results     |         | routed    |          |          |
++===========+========+=============+=========+===========+==========+==========+
+| north     | 213    | 6           | 2       | 159       | 378      | 763      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 0 | 264    | 181         | 59      | 149       | 396      | 393      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 1 | 215    | 130         | 69      | 149       | 384      | 392      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 2 | 176    | 156         | 7       | 187       | 386      | 402      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 3 | 204    | 175         | 10      | 190       | 391      | 412      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 4 | 274    | 170         | 60      | 152       | 360      | 379      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 5 | 209    | 99          | 92      | 146       | 350      | 377      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+| channel 6 | 252    | 124         | 79      | 96        | 306      | 378      |
++-----------+--------+-------------+---------+-----------+----------+----------+
+
+The third column counts the lane FIFOs' internal nets and outputs, the crossbar and the tile
+result bus among the needed nets. The netlist asks for 176 to 274 nets at a channel mouth, which
+the 377 to 412 tracks that the router leaves would carry with a margin of 105 or more. The route put 306
+to 396 guides there, because 96 to 190 pose broadcast nets cross each mouth where the netlist asks
+for 5 to 42. The pose source sits in the north strip and the pose stages in the channels, so the
+broadcast belongs on M7 over the column. With the cfg_pose pins over the eastern 65 um of each
+tile, about 290 of the 492 M7 tracks that the router leaves over a tile lie where the 288 bits
+must run, so the router sent the rest east at the north strip (159 crossings), down the east strip
+and back west through the mouths.
+
+Past each tile the east strip needs 555 to 1,003 nets (the crossbar's lane heads 687 and the banks
+169 at tile 4) against 1,627 tracks, and the route used at most 1,181. The strip has a margin of
+about 450 tracks and overflowed by 33 in all.
+
+Fixes
+~~~~~
+
+The budget calls for these, ranked by the tracks that each returns at the channel mouths:
+
+- Keep the pose broadcast over the column. It takes 96 to 190 tracks at each mouth and 159 at the
+  north one, and it carries 45% of the overflow. The router's M7 holding over the tiles has to be
+  found first, since 492 tracks over a tile row cannot take 288 pose bits beside the other
+  vertical nets. Lowering the M7 adjustment from 15% to 5% gives about 170 of them back at once.
+  Spreading the cfg_pose pins over the whole north edge of the tile would let the bits use the
+  whole row.
+- Keep the lane FIFOs and the crossbar out of the channels and the west strip. Placement left
+  1,649 um2 of lane FIFO and 352 um2 of crossbar in the channels and 906 um2 of lane FIFO in the
+  west strip, and their nets need 99 to 181 tracks at each mouth. A partial placement blockage
+  over each channel, at the density that the pose stage and lockup latches need (about 14% of a
+  channel's 952 um2), would keep them east.
+- The clock nets to the gated FIFO entries in the channels need 59 to 92 tracks at the mouths of
+  channels 0, 1 and 4 to 6. They leave with the FIFOs.
+- Thin the M7 straps over the tiles to one pair every 17.28 um, which returns 72 tracks over each
+  tile row, once the IR drop allows it.
+- The M6 straps take 12 of a mouth's 135 M6 tracks and the row rails 28 of its 224 M2 tracks.
+  Neither is worth moving.
+
+The overflow over the tiles (6,935 tracks, 52%, in gcells where every layer of the direction is
+blocked) is where the router went when the mouths were full, mostly M6 in the last 10 um of each
+tile. It needs no fix of its own.
+
 Verification
 ------------
 
