@@ -37,3 +37,4 @@ rpu-place-17,rpu,place,-0.079,-1.09,0.011,,,21841,671e245
 rpu-cts-17,rpu,cts,-0.337,-39.6,-0.253,,,,671e245
 rpu-cts-18,rpu,cts,-0.043,-6.29,-0.224,,,,2e896ea
 rpu-cts-19,rpu,cts,-0.284,-94.1,-0.401,,,,437fb43
+rpu-congestion-18,rpu,groute,,,,13346 tracks after 10 iterations,,,2e896ea
