@@ -6,7 +6,8 @@ THREADS ?= 8
 
 .PHONY: ci lock function function-tile early early-tile early-top targets targets-top \
         bench tile-check tile-place tile-views top-synth top-place place clean \
-        tile-final tile-views-final top-final signoff signoff-tile signoff-top checks
+        tile-final tile-views-final top-final top-views-final views views-tile views-top \
+        signoff signoff-tile signoff-top checks
 
 # CONTINUOUS INTEGRATION
 ci: lock function tile-place early targets
@@ -68,23 +69,37 @@ top-place:
 
 place: tile-place top-place
 
+# HAND-OFF VIEWS
+# Each level's views from its final database, one corner and mode per session, in build/views/LEVEL:
+# GDS, abstract, netlist, SPEF at each corner, and the SDC and timing views of each mode. The top
+# reads the tile's from there.
+views: views-tile views-top
+
+views-tile:
+	$(MAKE) -C flow/rpu_tile views VIEW_STAGE=6_final VIEW_RESULTS=$(abspath $(TILE_RESULTS))
+
+views-top: views-tile
+	$(MAKE) -C flow/rpu views VIEW_STAGE=6_final VIEW_RESULTS=$(abspath $(TOP_RESULTS))
+
 # FULL FLOW AND SIGN-OFF
-# Both levels from synthesis to GDS: the top is built on the routed tile's abstract and on its timing
-# views, written one corner per session from the final database.
+# Both levels from synthesis to GDS: the top is built on the routed tile's views.
 tile-final:
 	$(MAKE) -C flow/rpu_tile finish NUM_CORES=$(THREADS)
 
 tile-views-final: tile-final
-	$(MAKE) -C flow/rpu_tile views VIEW_STAGE=6_final
+	$(MAKE) views-tile
 
 top-final: tile-views-final
 	$(MAKE) -C flow/rpu cts NUM_CORES=$(THREADS)
 	$(MAKE) -C flow/rpu cts_repair NUM_CORES=$(THREADS)
 	$(MAKE) -C flow/rpu finish NUM_CORES=$(THREADS)
 
+top-views-final: top-final
+	$(MAKE) views-top
+
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: signoff-tile signoff-top checks
+signoff: signoff-tile signoff-top top-views-final checks
 
 # The project's own checks of what the sign-off does not measure.
 checks:
@@ -108,4 +123,4 @@ signoff-top: top-final signoff-tile
 	signoff run signoff/rpu_shift.toml --out $(SIGNOFF_OUT)/rpu_shift
 
 clean:
-	rm -rf $(BUILD)/rpu_tile $(BUILD)/rpu $(BUILD)/signoff
+	rm -rf $(BUILD)/rpu_tile $(BUILD)/rpu $(BUILD)/views $(BUILD)/signoff

@@ -88,8 +88,13 @@ set data_inputs [all_inputs -no_clocks]
 set data_outputs [get_ports {fill_ready out_valid out_data* rr_valid rr_data* s_axi_*ready s_axi_bvalid s_axi_bresp* s_axi_rvalid s_axi_rdata* s_axi_rresp* scan_out*}]
 set clock_outputs [get_ports {axi_clk_out shift_clk_out}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+# Timing views are written without drivers, because write_timing_model would add the driver's delay to
+# every arc, and the integrator times its own driver.
+if {![info exists ::env(VIEW_LIB)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+}
+
 set_load 10 $data_outputs
 set_load 10 $clock_outputs
 

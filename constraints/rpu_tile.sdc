@@ -39,7 +39,7 @@ if {$mode eq "flow"} {
 
 # Timing views are written without drivers, because write_timing_model would add the driver's delay to
 # every arc and the top already times its own driver.
-if {![info exists ::env(VIEW_NAME)]} {
+if {![info exists ::env(VIEW_LIB)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 }

@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   REPO=$(REPO) \
   DONT_USE_CELLS="$(DONT_USE_LIST)"
 
-.PHONY: synth floorplan place cts route finish picture clean clean_floorplan clean_place
+.PHONY: synth floorplan place cts route finish picture views clean clean_floorplan clean_place
 
 synth:
 	$(ORFS) synth
@@ -63,3 +63,55 @@ clean:
 # A stage on the database already built, without remaking the stages before it (do-cts, do-route, ...).
 do-%:
 	$(ORFS) do-$*
+
+# VIEWS
+# The abstract and timing views of the block, and from its final database the hand-off files, in
+# build/views/BLOCK. Each session loads one corner and reads the SDC in one mode; the mode "flow" is
+# the SDC as the flow reads it, with every mode's arcs. The first mode's session at each corner also
+# writes that corner's SPEF, and at the slow corner the abstract and the netlist. The other modes
+# and the SDC of each mode are written only from the final database.
+VIEW_STAGE ?= 4_cts
+VIEW_RESULTS ?= $(BUILD)/results/asap7/$(BLOCK)/base
+VIEWS ?= $(REPO)/build/views/$(BLOCK)
+VIEW_MODES ?= func shift capture
+VIEW_CORNERS ?= slow fast
+VIEW_THREADS ?= 2
+VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb
+HANDOFF = $(filter 6_final,$(VIEW_STAGE))
+VIEW_ENV = VIEW_DB=$(VIEW_DB) SDC_FILE=$(REPO)/constraints/$(BLOCK).sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+VIEW_RUN = openroad -threads $(VIEW_THREADS) -no_init -exit $(FLOW_LIBRARY)/common/views.tcl
+
+view_lib = $(VIEWS)/$(BLOCK)_$(if $(filter flow,$1),,$1_)$2.lib
+view_corner = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
+view_extras = $(if $(filter $(firstword $(VIEW_MODES)),$1),$(if $(filter slow,$2),VIEW_LEF=$(VIEWS)/$(BLOCK).lef \
+  $(if $(HANDOFF),VIEW_NETLIST=$(VIEWS)/$(BLOCK).v)) $(if $(HANDOFF),VIEW_SPEF=$(VIEWS)/$(BLOCK)_$2.spef))
+view_files = $(foreach extra,$1,$(lastword $(subst =, ,$(extra))))
+
+# One session: the timing view of a mode at a corner, with its side products. VIEW_LIBS_CORNER names
+# the views of the macros inside the block.
+define view_session
+$(call view_lib,$1,$2) $(call view_files,$(call view_extras,$1,$2)) &: $(VIEW_DB)
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW_CORNER=$(call view_corner,$2) VIEW_LIBS="$$(VIEW_LIBS_$2)" $(if $(filter-out flow,$1),SIGNOFF_MODE=$1) \
+	  VIEW_LIB=$(call view_lib,$1,$2) $(call view_extras,$1,$2) $(VIEW_RUN)
+endef
+
+define sdc_session
+$(VIEWS)/$(BLOCK)_$1.sdc: $(VIEW_DB)
+	mkdir -p $(VIEWS)
+	$(VIEW_ENV) VIEW_CORNER=SS VIEW_LIBS="$$(VIEW_LIBS_slow)" SIGNOFF_MODE=$1 VIEW_SDC=$$@ $(VIEW_RUN)
+endef
+
+FIRST_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(call view_lib,$(firstword $(VIEW_MODES)),$(corner)))
+MODE_VIEWS = $(foreach mode,$(wordlist 2,9,$(VIEW_MODES)),$(foreach corner,slow fast,$(call view_lib,$(mode),$(corner))))
+SDC_VIEWS = $(foreach mode,func shift capture,$(VIEWS)/$(BLOCK)_$(mode).sdc)
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_session,$(firstword $(VIEW_MODES)),$(corner))))
+$(foreach mode,$(wordlist 2,9,$(VIEW_MODES)),$(foreach corner,slow fast,$(eval $(call view_session,$(mode),$(corner)))))
+$(foreach mode,func shift capture,$(eval $(call sdc_session,$(mode))))
+
+$(VIEWS)/$(BLOCK).gds: $(VIEW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(FIRST_VIEWS) $(if $(HANDOFF),$(MODE_VIEWS) $(SDC_VIEWS) $(VIEWS)/$(BLOCK).gds)

@@ -39,3 +39,12 @@ cts_repair:
 # (eco_net_names.tcl); the GDS is unchanged.
 eco_names:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/eco_net_names.tcl RUN_LOG_NAME_STEM=6_eco_names
+
+# VIEWS
+# The top's views time each tile by the tile's view at the same corner and the SRAMs by their typical
+# view, which the SDC derates.
+SRAM_VIEWS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+TILE_VIEWS ?= $(REPO)/build/views/rpu_tile
+VIEW_LIBS_slow = $(SRAM_VIEWS) $(TILE_VIEWS)/rpu_tile_slow.lib
+VIEW_LIBS_fast = $(SRAM_VIEWS) $(TILE_VIEWS)/rpu_tile_fast.lib

@@ -1,0 +1,111 @@
+# One corner per session, because with several loaded the fast view takes the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set platform $::env(PLATFORM_DIR)
+
+# LIBRARIES
+foreach vt {L SL} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*] {
+    if {![string match "*FAKE*" $lib] && ![string match "*250407*" $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+if {[info exists ::env(VIEW_LIBS)]} {
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# DESIGN
+read_db $::env(VIEW_DB)
+set block [ord::get_db_block]
+set design [$block getName]
+source $platform/setRC.tcl
+
+# PARASITICS AND CONSTRAINTS
+# A routed block is extracted, a block with a built tree gives its real insertion delay, and one
+# without a tree an ideal clock. Parasitics come first, so that the port budgets count from the mean
+# register arrival of this corner, as in sign-off.
+if {[string match "*6_final*" $::env(VIEW_DB)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set ::clock_tree_built 1
+} elseif {[string match "*4_cts*" $::env(VIEW_DB)]} {
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+
+# HAND-OFF FILES
+if {[info exists ::env(VIEW_SPEF)]} {
+  write_spef $::env(VIEW_SPEF)
+}
+
+# Fill, tap and decap cells have only supply pins and stay out of the netlist.
+if {[info exists ::env(VIEW_NETLIST)]} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {!$signals} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(VIEW_NETLIST)
+}
+
+if {[info exists ::env(VIEW_SDC)]} {
+  write_sdc -no_timestamp $::env(VIEW_SDC)
+}
+
+# ABSTRACT
+if {[info exists ::env(VIEW_LEF)]} {
+  set lef_file $::env(VIEW_LEF)
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The blockage covers every layer and reaches past the edge, so the top's router found no access
+  # point for some M5 pins on the tile's north edge (DRT-0073). The M5 blockage leaves the strip of
+  # the north and south pins open.
+  set stream [open $lef_file]
+  set text [read $stream]
+  close $stream
+  set height [ord::dbu_to_microns [[$block getDieArea] dy]]
+  set start [string first "\n  OBS" $text]
+  set blockage [string range $text $start end]
+  if {$start < 0 || ![regsub {(LAYER M5 ;\s+RECT\s+\S+\s+)\S+(\s+\S+\s+)\S+} $blockage "\\1 0.26\\2 [format %.3f [expr {$height - 0.26}]]" blockage]} {
+    error "no M5 blockage in $lef_file"
+  }
+  set text [string range $text 0 [expr {$start - 1}]]$blockage
+  set stream [open $lef_file w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
+# TIMING VIEW
+# The SDC leaves out its drivers while VIEW_LIB is set, since write_timing_model would count the
+# clock driver's delay into every arc.
+if {[info exists ::env(VIEW_LIB)]} {
+  set view_file $::env(VIEW_LIB)
+  write_timing_model -library_name [file rootname [file tail $view_file]] $view_file
+
+  # The timing model carries no drive limits, and the top's clock tree builder stops without them,
+  # so the kit's own defaults are added to its header.
+  set stream [open $view_file]
+  set text [read $stream]
+  close $stream
+  regsub {\n} $text "\n  default_max_transition : 320;\n  default_max_capacitance : 500;\n  default_fanout_load : 1;\n" text
+  set stream [open $view_file w]
+  puts -nonewline $stream $text
+  close $stream
+}
