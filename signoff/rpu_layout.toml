@@ -527,9 +527,9 @@ lib = { typical = "build/rpu_sram_views/fakeregfile_128x64_power.lib" }
 
 [[macro]]
 name = "rpu_tile"
-lef = "build/rpu_tile/results/asap7/rpu_tile/base/rpu_tile.lef"
-gds = "build/rpu_tile/results/asap7/rpu_tile/base/6_final.gds"
-lib = { slow = "build/rpu_tile/views/rpu_tile_slow.lib", fast = "build/rpu_tile/views/rpu_tile_fast.lib", typical = "build/rpu_tile/views/rpu_tile_typical.lib" }
+lef = "build/views/rpu_tile/rpu_tile.lef"
+gds = "build/views/rpu_tile/rpu_tile.gds"
+lib = { slow = "build/views/rpu_tile/rpu_tile_slow.lib", fast = "build/views/rpu_tile/rpu_tile_fast.lib", typical = "build/views/rpu_tile/rpu_tile_typical.lib" }
 # Each tile counts with the power of its own run of the same workload. Without this entry the top's
 # functional run took the tile's shift-workload figure (3.36 mW against 15.68 mW).
 report = "build/signoff/rpu_tile$suffix/report.json"

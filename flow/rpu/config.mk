@@ -16,9 +16,8 @@ export ADDER_MAP_FILE =
 export BLOCK_SDC_FILE = $(SDC_FILE)
 
 # HARDENED TILE AND SRAMS
-TILE_RESULTS ?= $(REPO)/build/rpu_tile/results/asap7/rpu_tile/base
-TILE_VIEWS ?= $(REPO)/build/rpu_tile/views
-export TILE_LEF ?= $(TILE_RESULTS)/rpu_tile.lef
+TILE_VIEWS ?= $(REPO)/build/views/rpu_tile
+export TILE_LEF ?= $(TILE_VIEWS)/rpu_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_VIEWS)/rpu_tile_slow.lib
 export TILE_FAST_LIB ?= $(TILE_VIEWS)/rpu_tile_fast.lib
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -50,7 +49,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS) $(TILE_FAST_LIB)
-export ADDITIONAL_GDS = $(TILE_RESULTS)/6_final.gds
+export ADDITIONAL_GDS = $(TILE_VIEWS)/rpu_tile.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
