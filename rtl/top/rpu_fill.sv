@@ -30,53 +30,69 @@ module rpu_fill
   localparam int HEADER_TALL = 40;
 
   logic                   accept;
+  logic                   beat_valid;
   logic [HEADER_BITS-1:0] beat_header;
+  logic [5:0]             write_pointer;
   logic [6:0]             ring_count;
   logic [6:0]             ring_next;
-  logic                   ring_full;
   logic [6:0]             beat_index;
   logic [6:0]             block_last_index;
   logic                   first_beat;
   logic [6:0]             shape_last_index;
   logic [6:0]             last_index;
 
-  // HANDSHAKE
-  // The synchronized reset gates the ready, so no beat is taken at an edge
-  // where the ring pointers are cleared.
-  assign fill_ready = rst_n && !ring_full;
+  // PORT STAGE
+  // fill_valid reaches flop inputs only, through the accept gate: beat_valid here and the write
+  // enable register of every history SRAM wrapper. The wrappers' write data registers take fill_data
+  // in every cycle and serve as the port register of the beat, and beat_header takes its sideband.
   assign accept = fill_valid && fill_ready;
-
-  // RING WRITE
-  assign write_enable = accept;
-  assign write_data = fill_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_address <= '0;
-    end else if (accept) begin
-      write_address <= write_address + 1'b1;
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  // Header bit i sits in bit i mod 10 of lane i div 10's sideband.
+  for (genvar i = 0; i < HEADER_BITS; i++) begin : g_header_bit
+    always_ff @(posedge clk) begin
+      beat_header[i] <= fill_data[RESULT_BITS*(i/SIDEBAND_BITS) + SIDEBAND_LSB + i%SIDEBAND_BITS];
+    end
+  end
+
+  // RING WRITE
+  // A beat taken at an edge is written at the next free word, which is the pointer advanced by the
+  // beat taken at the edge before.
+  assign write_enable = accept;
+  assign write_data = fill_data;
+  assign write_address = write_pointer + 6'(beat_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_address;
     end
   end
 
   // RING OCCUPANCY
-  assign ring_next = ring_count + 7'(accept) - 7'(ring_read);
+  // ring_count holds the beats behind beat_valid that the issue has not read. The ready register
+  // looks one beat ahead: it rises only if the ring holds a free word for a beat taken while it is
+  // high, even when a beat is also taken at the edge where it loads and nothing is read.
+  assign ring_next = ring_count + 7'(beat_valid) - 7'(ring_read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_count <= '0;
-      ring_full <= 1'b0;
       ring_ready <= 1'b0;
+      fill_ready <= 1'b0;
     end else begin
       ring_count <= ring_next;
-      ring_full <= ring_next == 7'(RING_BEATS);
       ring_ready <= ring_next != '0;
+      fill_ready <= ring_next + 7'(fill_ready) < 7'(RING_BEATS);
     end
-  end
-
-  // HEADER FIELDS
-  // Header bit i sits in bit i mod 10 of lane i div 10's sideband.
-  for (genvar i = 0; i < HEADER_BITS; i++) begin : g_header_bit
-    assign beat_header[i] = fill_data[RESULT_BITS*(i/SIDEBAND_BITS) + SIDEBAND_LSB + i%SIDEBAND_BITS];
   end
 
   // BLOCK BOUNDARIES
@@ -96,13 +112,13 @@ module rpu_fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_index <= '0;
-    end else if (accept) begin
+    end else if (beat_valid) begin
       beat_index <= beat_index == last_index ? '0 : beat_index + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && first_beat) begin
+    if (beat_valid && first_beat) begin
       block_last_index <= last_index;
     end
   end
@@ -115,7 +131,7 @@ module rpu_fill
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (accept && first_beat),
+    .push       (beat_valid && first_beat),
     .push_data  (beat_header),
     .head_valid (header_valid),
     .head_data  (header),
@@ -139,6 +155,10 @@ module rpu_fill
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen && ring_read) begin
       read_check: assert (ring_count != '0);
+    end
+
+    if (rst_n && reset_seen) begin
+      space_check: assert (ring_count + 7'(beat_valid) <= 7'(RING_BEATS));
     end
   end
 
