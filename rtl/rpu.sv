@@ -109,6 +109,7 @@ module rpu
   logic                 current_eye;
   logic                 column_busy;
   logic [POSE_BITS-1:0] pose_active;
+  logic                 pose_load;
   logic [8:0]           hole_threshold;
 
   rpu_reset_stage u_regs_reset (
@@ -139,11 +140,13 @@ module rpu
     .s_axi_rresp    (s_axi_rresp),
     .clk            (core_clk),
     .rst_n          (regs_reset_n),
+    .scan_en        (scan_enable[0]),
     .eye_start      (eye_start),
     .eye_start_eye  (eye_start_eye),
     .current_eye    (current_eye),
     .column_busy    (column_busy),
     .pose_active    (pose_active),
+    .pose_load      (pose_load),
     .hole_threshold (hole_threshold)
   );
 
@@ -218,6 +221,8 @@ module rpu
 
     rpu_pose_stage u_pose_stage (
       .clk      (core_clk),
+      .scan_en  (scan_enable[0]),
+      .load_in  (pose_load),
       .pose_in  (pose_active),
       .pose_out (tile_pose)
     );

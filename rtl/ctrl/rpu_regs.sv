@@ -26,11 +26,13 @@ module rpu_regs
   // CORE CLOCK DOMAIN
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 eye_start,
   input  logic                 eye_start_eye,
   input  logic                 current_eye,
   input  logic                 column_busy,
   output logic [POSE_BITS-1:0] pose_active,
+  output logic                 pose_load,
   output logic [8:0]           hole_threshold
 );
 
@@ -272,17 +274,37 @@ module rpu_regs
     end
   end
 
-  // CORE SIDE OUTPUTS
-  // The pose register keeps the complement, like the pose stages it feeds, so
-  // the broadcast needs no inverters between the kit's inverting flops.
+  // POSE BROADCAST
+  // The current eye's set changes only at an eye start, which switches the eye and applies the
+  // swap one edge later, and in a core reset. The pose register therefore loads through a clock
+  // gate that opens in the cycle after eye_start and while the reset lasts, and the pose stages
+  // follow one edge behind it on pose_load.
+  logic                 pose_clk;
   logic [POSE_BITS-1:0] pose_active_n;
 
   always_ff @(posedge clk) begin
+    pose_load <= eye_start || !rst_n;
+  end
+
+  rpu_clock_gate u_pose_gate (
+    .clk         (clk),
+    .enable      (pose_load),
+    .test_enable (scan_en),
+    .gated_clk   (pose_clk)
+  );
+
+  // The pose register keeps the complement, like the pose stages it feeds, so
+  // the broadcast needs no inverters between the kit's inverting flops.
+  always_ff @(posedge pose_clk) begin
     pose_active_n <= ~(current_eye ? active[POSE_BITS +: POSE_BITS] : active[0 +: POSE_BITS]);
-    hole_threshold <= threshold;
   end
 
   assign pose_active = ~pose_active_n;
+
+  // THRESHOLD
+  always_ff @(posedge clk) begin
+    hole_threshold <= threshold;
+  end
 
   // STATUS SAMPLING
   always_ff @(posedge clk) begin

@@ -45,6 +45,8 @@ module tb_regs;
   logic current_eye = 1'b0;
   logic column_busy = 1'b0;
   logic [POSE_BITS-1:0] pose_active;
+  logic pose_load;
+  logic [POSE_BITS-1:0] tile_pose;
   logic [8:0] hole_threshold;
 
   int errors = 0;
@@ -100,12 +102,22 @@ module tb_regs;
     .s_axi_rresp    (s_axi_rresp),
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (1'b0),
     .eye_start      (eye_start),
     .eye_start_eye  (eye_start_eye),
     .current_eye    (current_eye),
     .column_busy    (column_busy),
     .pose_active    (pose_active),
+    .pose_load      (pose_load),
     .hole_threshold (hole_threshold)
+  );
+
+  rpu_pose_stage u_pose_stage (
+    .clk      (core_clk),
+    .scan_en  (1'b0),
+    .load_in  (pose_load),
+    .pose_in  (pose_active),
+    .pose_out (tile_pose)
   );
 
   // CHECK HELPERS
@@ -253,23 +265,29 @@ module tb_regs;
   endtask
 
   // CORE SIDE STIMULUS
+  // The issue switches current_eye at the edge where it raises eye_start, and at no other time
+  // outside a core reset.
   task automatic start_eye(input logic eye);
     @(posedge core_clk);
     #0.1;
     eye_start = 1'b1;
     eye_start_eye = eye;
+    current_eye = eye;
     @(posedge core_clk);
     #0.1;
     eye_start = 1'b0;
   endtask
 
+  // The pose stage loads one edge after pose_active, three edges after eye_start falls.
   task automatic expect_pose(input logic eye, input string what);
-    current_eye = eye;
+    check(current_eye === eye, $sformatf("%s: current eye is %0d", what, current_eye));
     repeat (3) @(posedge core_clk);
     #0.1;
     for (int i = 0; i < POSE_COEFFS; i++) begin
       check(pose_active[i*COEFF_BITS +: COEFF_BITS] === expected_active[eye][i],
             $sformatf("%s: pose_active coefficient %0d differs from active set %0d", what, i, eye));
+      check(tile_pose[i*COEFF_BITS +: COEFF_BITS] === expected_active[eye][i],
+            $sformatf("%s: pose stage coefficient %0d differs from active set %0d", what, i, eye));
     end
   endtask
 
@@ -385,11 +403,11 @@ module tb_regs;
 
     // Status inputs
     column_busy = 1'b1;
-    current_eye = 1'b1;
+    start_eye(1'b1);
     repeat (4) @(posedge core_clk);
     expect_read(8'h0C, 32'hC, "STATUS busy and eye 1");
     column_busy = 1'b0;
-    current_eye = 1'b0;
+    start_eye(1'b0);
 
     // Read at the edge where a write takes effect
     @(posedge axi_clk);
@@ -450,6 +468,7 @@ module tb_regs;
     @(posedge clk);
     #0.1;
     rst_n = 1'b0;
+    current_eye = 1'b0;
     repeat (16) @(posedge clk);
     #0.1;
     rst_n = 1'b1;
@@ -457,6 +476,7 @@ module tb_regs;
     clear_expected(0, 0);
     clear_expected(1, 0);
     expect_pose(1'b0, "active set 0 cleared by core reset");
+    start_eye(1'b1);
     expect_pose(1'b1, "active set 1 cleared by core reset");
     expect_read(pose_address(0, 5), 32'h00777777, "POSE0_5 kept through core reset");
     expect_read(8'h08, 32'h1, "SWAP kept through core reset");
