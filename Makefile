@@ -5,7 +5,7 @@ BUILD := build
 THREADS ?= 8
 
 .PHONY: ci lock function function-tile early early-tile early-top targets targets-top \
-        bench tile-check tile-place tile-views top-synth top-place place clean \
+        bench tile-check formal tile-place tile-views top-synth top-place place clean \
         tile-final tile-views-final top-final signoff signoff-tile signoff-top checks
 
 # CONTINUOUS INTEGRATION
@@ -47,6 +47,9 @@ bench:
 
 tile-check:
 	python3 tests/tile/run.py
+
+formal:
+	tests/formal/run.sh
 
 # FLOW
 tile-place:

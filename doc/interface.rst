@@ -388,8 +388,9 @@ it are low from the edge at which the synchronized reset is asserted until the f
 edge after the logic behind them has left reset, so no transfer completes at an edge
 where that logic resets. On ``clk`` every unit clears from its own registered copy of
 the synchronized reset, one edge later, so ``fill_ready``, ``out_valid`` and
-``rr_valid`` stay low until the first edge after the copies are released. The AXI
-outputs follow the synchronized ``axi_rst_n`` without a copy.
+``rr_valid`` stay low until the first edge after the copies are released.
+``fill_ready`` is a register of the fill and rises one edge later still, at the
+earliest. The AXI outputs follow the synchronized ``axi_rst_n`` without a copy.
 
 +---------------+-----------------------------------------------+----------------------+
 | reset         | outputs held low                              | minimum length       |

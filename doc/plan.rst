@@ -141,13 +141,34 @@ History fill and issue
 writes lane word k into history SRAM k (``rpu_sram_64x64``, 1R1W, 64 words of 64 bits).
 The eight SRAMs form one ring of 64 beats. The header in the sideband of a block's
 first beat gives the block's origin, region, eye and shape, and the fill counts the
-block's beats from the shape. ``fill_ready`` is low while the ring is full or the core
-is in reset.
+block's beats from the shape.
+
+The port lands in registers. ``fill_data`` goes straight to the write data registers of
+the eight SRAM wrappers and to a register of the 43 header bits, and ``fill_valid`` passes
+one gate (the accept, ``fill_valid`` and ``fill_ready``) to the wrappers' write enable
+registers and to ``beat_valid``, the fill's own record of the beat. The ring counters, the
+beat index and the header queue work from ``beat_valid`` and the header register one cycle
+later. ``fill_ready`` is a register. It loads high only if the ring has room for the beats
+that it counts, a beat that may be taken at the same edge, and one more, with no read
+assumed in between, so it falls one beat early. It is cleared by the fill's reset copy and
+gated at the port by the synchronizer output (see the resets below).
+
+We use this input register with an early ready rather than a skid buffer. A skid buffer
+needs two entries of 512 bits in front of the wrappers, because the wrappers' write port
+takes a beat in every cycle and cannot hold one back. The early ready needs none, since the
+wrappers' write data registers already take ``fill_data`` at every edge and the beat is
+written in the next cycle whatever the issue does. Only 43 header bits and ``beat_valid``
+are added. The header register loads the same port bits on the same edge as the wrappers'
+write data registers of those bits, so synthesis merges the two, and the fill reads the
+header from those flops.
 
 The header goes into a queue of four entries that the issue reads. At most three
 headers are live, because a block in the ring behind the one being issued holds at
-least 32 beats. The wrapper registers its write port, so a beat accepted in cycle c
-can be read from cycle c + 1 on.
+least 32 beats. The wrapper registers its write port at the edge where the beat is
+taken, and the ring counters see the beat one edge later, so a beat accepted in cycle c
+can be read from cycle c + 2 on. The ring never holds more than 64 beats that the issue
+has not read (``space_check``), and the issue sees ``ring_ready`` only for beats that the
+ring counts, as before.
 
 ``rpu_issue`` reads one beat a cycle from the ring, forms each lane's pixel position
 from the block origin and the lane's sub-block, and drives the tiles' west ports from
@@ -158,7 +179,9 @@ registers, which apply a pending pose swap for that eye, and switches the curren
 The first beat is issued four cycles after the eye start at the earliest, and reaches
 the issue output registers eight cycles after it. A swap at edge n changes the active
 set at n, the registered ``pose_active`` at n + 1, the pose stage above each tile at n
-+ 2 and the tile's own pose register at n + 3.
++ 2 and the tile's own pose register at n + 3. An eye start without a swap changes the
+current eye one edge before n, and the broadcast follows on the same edges n + 1 to
+n + 3.
 
 Side delay line
 ~~~~~~~~~~~~~~~
@@ -379,6 +402,34 @@ writes to that shadow set are refused. The active set of the current eye is broa
 through a 288-bit register (``rpu_pose_stage``) above each tile into the tile's
 ``cfg_pose``, so the pose needs no multicycle path.
 
+The broadcast register in ``rpu_regs`` (``pose_active``) and the pose stages load through
+clock gates, because their value changes only at an eye start and in a core reset. The
+register file raises ``pose_load``, a flop, in the cycle after ``eye_start`` and in every
+cycle after one with its reset copy low, and it enables the gate of ``pose_active``. By
+then the issue has switched the current eye and the swap has reached the active set, so
+the register takes the final value at its only load. Each pose stage registers
+``pose_load`` beside its own gate and loads one edge later, from the new ``pose_active``.
+The tiles read ``cfg_pose`` only for pixels, and the column is empty from the eye start
+until the first beat reaches the tiles eight cycles later. The ungated registers passed
+an intermediate value (the new eye with its old set) for one cycle after an eye start
+with a swap, which no tile read.
+
++-----------------------------------+-------+---------------+---------------------------+
+| register                          | flops | gate          | enable                    |
++===================================+=======+===============+===========================+
+| ``u_regs.pose_active_n``          | 288   | ``u_regs.     | ``pose_load``             |
+|                                   |       | u_pose_gate`` |                           |
++-----------------------------------+-------+---------------+---------------------------+
+| ``g_lane[k].u_pose_stage.pose_n`` | 288   | one per stage | the stage's ``load``,     |
+|                                   | each  |               | ``pose_load`` one edge    |
+|                                   |       |               | later                     |
++-----------------------------------+-------+---------------+---------------------------+
+
+The stages keep their keep attribute, their place above each tile, and a copy of the
+enable each, so no gate enable crosses the column. A gate drives 288 flops, which the
+flow splits by location like every gate above 128 sinks. The test enable of every gate is
+the first ``scan_en`` copy, as for the other top gates.
+
 Clock generator
 ~~~~~~~~~~~~~~~
 
@@ -447,6 +498,15 @@ cycles at depths 27 and 28 and 7,744 at depth 26, which fails the 7,976 needed. 
 lane FIFOs are the largest item in the top. Their entries are 8 x 28 x 65 = 14,560
 flops, and with pointers and counts they hold 15,040 of the top's 28,294 flops (see
 the measured figures).
+
+The fill's port stage (see the changes after the freeze) moves no register of this loop.
+The loop starts where the issue sees a credit and drives the read, and runs through the
+wrapper's read port, the tiles, the lane FIFO and the credit counter. The port stage lies
+ahead of the ring's write side, so it changes only when a beat can first be read (cycle
+c + 2 after its acceptance instead of c + 1) and not how long a credit is out. The table
+and ``FIFO_DEPTH`` of 28 stand. A read in cycle c still lets ``fill_ready`` rise at the
+next edge, as it let ``ring_full`` fall before, so a full ring refills at the issue's rate.
+The gated pose registers are outside the loop.
 
 Clocks
 ------
@@ -534,13 +594,22 @@ Resets
 
 Every flop that needs a reset resets synchronously from a synchronized reset, because
 the ASAP7 scan flop has no asynchronous reset. Valid bits, state machines, counters
-and handshake outputs reset, and data registers do not. ``fill_ready``, ``out_valid``
-and ``rr_valid`` are gated by both the core synchronizer output and their unit's copy,
-and the AXI ready and valid outputs by the synchronized AXI reset, so no transfer
-completes at an edge where the logic behind it resets. The synchronizer output makes
-the core ports fall at the edge where the synchronized reset asserts, one edge before
-the copies, and the copy keeps them low until its unit has left reset. The top bench's
-``resets`` run failed while the ports were gated by the copies alone.
+and handshake outputs reset, and data registers do not. ``out_valid`` and ``rr_valid``
+are gated by both the core synchronizer output and their unit's copy, ``fill_ready`` by
+the synchronizer output and its own register, which the fill's copy clears, and the AXI
+ready and valid outputs by the synchronized AXI reset, so no transfer completes at an
+edge where the logic behind it resets. The synchronizer output makes the core ports fall
+at the edge where the synchronized reset asserts, one edge before the copies, and the
+copy keeps them low until its unit has left reset. The top bench's ``resets`` run failed
+while the ports were gated by the copies alone.
+
+The ``fill_ready`` register is cleared at the second edge after the synchronized reset
+asserts, while the synchronizer output holds the port low from the first. It loads again
+at the second edge after the fill's copy is released, so the port rises one edge after
+``out_valid`` and ``rr_valid`` may. While the port is low but the register is still high
+(the two cycles after the assertion), the fill may take a beat that the master does not
+count as sent. The reset then clears the ring and the header queue, as it clears a beat
+accepted before it.
 
 +----------------+-----------------------------------------+-------------------------------------+
 | reset          | clears when asserted alone              | keeps                               |
@@ -920,7 +989,27 @@ The control units and wrappers also have unit benches, run by
   flight, which fails on a wrapper without the hold.
 
 These four pass on Verilator 5.046 and on Icarus, and each failed once on a wrong
-expectation. A four-state Icarus run of the clock generator, reset synchronizers and
+expectation. Since the pose registers load through clock gates, ``tb_regs`` switches
+``current_eye`` with ``eye_start``, as the issue does, and checks a pose stage beside
+``pose_active``.
+
+``tests/formal/run.sh`` proves the gated pose registers with SymbiYosys (k-induction,
+``smtbmc`` with Yices, 16 steps of a clock that toggles every step). The harness holds
+``rpu_issue``, ``rpu_regs`` and the eight pose stages with the kit's gate model, the
+ungated registers as they stood before the gates, and the tiles and lane FIFOs as a
+delay of the issue's ``pix_valid`` into lane counters that a pop may only decrement. The
+AXI side and the issue's inputs are free, and the AXI side runs on ``clk``. From three
+edges after the first core reset it proves:
+
+- each lane's credits, its FIFO count and the beats in flight add up to ``FIFO_DEPTH``,
+- ``pose_active`` equals the ungated register except in the cycle after ``eye_start``,
+  and every stage equals its ungated register except in the second cycle after it,
+- every stage equals its ungated register in every cycle in which ``pix_valid`` was
+  high in that cycle or one of the 19 before it, which is every cycle in which a tile
+  takes ``cfg_pose`` for a pixel.
+
+Its cover run reaches a tile reading a swapped set, also after an eye start with a swap
+of eye 1. The proof takes about two minutes. A four-state Icarus run of the clock generator, reset synchronizers and
 scan enable staging with ``test_clk`` idle gave known outputs after reset.
 
 The front's unit bench (``tests/units/front/run.sh``) runs the fill, issue, side delay
@@ -1147,6 +1236,48 @@ Changes after the freeze:
   same edge, so each lane sees the marker in the same cycle as before. ``last_copy_check`` asserts
   that the copies agree; with lane 7's copy held at 0 in a scratch copy it failed in the front unit
   bench (``tests/units/front/run.sh``).
+- ``rpu_fill``: the fill port lands in registers, and ``fill_ready`` is a register that
+  looks one beat ahead at ring space (see history fill and issue). On the sixteenth and
+  seventeenth placed tops (``runs/rpu-place-16.rst``) the paths from ``fill_valid`` to the
+  ring counters, the beat index and the header queue's clock gate enables took about
+  430 ps of logic and wire against the 417 ps that the 445 ps input budget leaves at
+  889 ps, and read -5.0 to -79.1 ps placed and -180.7 ps at the header queue's gates after
+  the tree (``top_fill_input_margin`` in ``signoff/pending``). ``fill_valid`` now reaches
+  only flop inputs, through the one accept gate, and no input reaches ``fill_ready``. The
+  port keeps its handshake and one beat a cycle, a beat becomes readable one cycle later,
+  and ``fill_ready`` rises one edge later after a core reset. ``space_check`` asserts that
+  the ring never holds more than 64 unread beats; with a ready that did not look ahead, in
+  a scratch copy, it failed in the front unit bench's random runs.
+- ``rpu_regs`` and ``rpu_pose_stage``: the broadcast pose register and the eight pose
+  stages load through clock gates enabled after an eye start and through a core reset
+  (see registers and pose). These 2,592 registers loaded in every cycle in the north
+  strip and the channels, where the core tree reached its ungated registers latest (95th
+  percentile 724.4 ps at FF, against 650.9 ps for the registers behind gates,
+  ``runs/rpu-place-16.rst``), and the spread of the ungated registers left the hold passes
+  more buffers than fit. Behind gates they join the gated branches and stop taking clock
+  power in every cycle. ``tests/formal/run.sh``
+  proves by k-induction that every stage equals the ungated register wherever a tile reads
+  its pose. The proof failed in scratch copies with ``pose_load`` set by the reset alone
+  and with a stage gate enabled by ``pose_load`` instead of its copy, and the control unit
+  bench (``tb_regs``) failed on the second.
+
+The flow's synthesis of the top (``make -C flow/rpu synth``, on the tile views of the main
+build) gave 113,741 cells, 35,872 flops and 261 clock gates before these two changes, and
+113,499 cells, 35,882 flops and 270 clock gates after them. The fill adds 44 flops in the
+RTL, of which synthesis keeps one, since the header register merges with the wrappers'
+write data registers. The pose gating adds nine gates and nine enable flops. No placed run
+has been made with them.
+
+On the RTL of commit 5c8add9, ``signoff run signoff/rpu.toml --only
+lock,design,bench,coverage,mutants`` passed: all ten bench runs, 99.8% of lines and 99.6%
+of branches (the two points in ``rpu_sched`` named below), 30 of 30 mutants and 19 of 20
+control mutants, each draw with one more proved equivalent. The survivor is the known
+``first_row`` mutant of ``rpu_disocclusion``. ``tests/bench/run.sh`` passes all ten runs at
+W = 8 and W = 16. The workload run still gives 8,000 pixels per 1,000 cycles, and the two
+region orders cost 183 and 379 cycles beyond one a beat (182 and 378 before), since each
+pass waits one cycle more for its first beat. The front unit bench passes its ten runs,
+the control unit benches, the reset check and the formal proof pass. With ``pose_load``
+set by the reset alone, in a scratch copy, every run of the top bench failed.
 
 The routed tile (``runs/rpu_tile-route-3.rst``) holds 5,189 um2 of standard cells, 64.6% of its
 8,031 um2 core, against 59.8% when placed. At 60% the core would be 8,648 um2, which is 113.9 x 75.9 um
