@@ -993,12 +993,31 @@ expectation. Since the pose registers load through clock gates, ``tb_regs`` swit
 ``current_eye`` with ``eye_start``, as the issue does, and checks a pose stage beside
 ``pose_active``.
 
-``tests/formal/run.sh`` proves the gated pose registers with SymbiYosys (k-induction,
-``smtbmc`` with Yices, 16 steps of a clock that toggles every step). The harness holds
-``rpu_issue``, ``rpu_regs`` and the eight pose stages with the kit's gate model, the
-ungated registers as they stood before the gates, and the tiles and lane FIFOs as a
-delay of the issue's ``pix_valid`` into lane counters that a pop may only decrement. The
-AXI side and the issue's inputs are free, and the AXI side runs on ``clk``. From three
+``tests/formal/run.sh`` (``make formal``) runs two proofs with SymbiYosys (k-induction,
+``smtbmc`` with Yices, 16 steps of a clock that toggles every step), about three minutes
+together. The fill's harness (``fill_check.sv``) holds ``rpu_fill``, its header queue and
+``rpu_issue``, with the tiles and lane FIFOs as in the pose harness below, and a flag for every ring
+word that holds an unread beat, set by the wrapper's write and cleared by its read. From
+the first core reset it proves:
+
+- a beat is never written to a word that holds an unread beat, not even one read at the
+  same edge, and the issue never reads a word without one,
+- the ring counts exactly the words that hold unread beats (``ring_count`` and
+  ``beat_valid``), so ``space_check`` and ``read_check`` hold and ``ring_ready`` is high
+  exactly when ``ring_count`` is not zero,
+- the unread beats are those of the queued headers (the rest of the head block, the
+  blocks behind it and the beats so far of the block arriving), so at most three headers
+  are queued and the queue's overflow and underflow checks hold.
+
+With a ready that did not look ahead, in a scratch copy, the first property failed. Its
+cover run reaches a beat written while one is read. A full ring and three queued headers
+lie more than 64 cycles deep, beyond a cover run, and the benches reach them instead.
+
+The pose harness (``pose_check.sv``) holds ``rpu_issue``, ``rpu_regs`` and the eight
+pose stages with the kit's gate model, the ungated registers as they stood before the
+gates, and the tiles and lane FIFOs as a delay of the issue's ``pix_valid`` into lane
+counters that a pop may only decrement. The AXI side and the issue's inputs are free, and
+the AXI side runs on ``clk``. From three
 edges after the first core reset it proves:
 
 - each lane's credits, its FIFO count and the beats in flight add up to ``FIFO_DEPTH``,
@@ -1009,7 +1028,9 @@ edges after the first core reset it proves:
   takes ``cfg_pose`` for a pixel.
 
 Its cover run reaches a tile reading a swapped set, also after an eye start with a swap
-of eye 1. The proof takes about two minutes. A four-state Icarus run of the clock generator, reset synchronizers and
+of eye 1.
+
+A four-state Icarus run of the clock generator, reset synchronizers and
 scan enable staging with ``test_clk`` idle gave known outputs after reset.
 
 The front's unit bench (``tests/units/front/run.sh``) runs the fill, issue, side delay
@@ -1247,7 +1268,9 @@ Changes after the freeze:
   port keeps its handshake and one beat a cycle, a beat becomes readable one cycle later,
   and ``fill_ready`` rises one edge later after a core reset. ``space_check`` asserts that
   the ring never holds more than 64 unread beats; with a ready that did not look ahead, in
-  a scratch copy, it failed in the front unit bench's random runs.
+  a scratch copy, it failed in the front unit bench's random runs. ``tests/formal/run.sh``
+  proves that no beat overwrites an unread one and that the header queue holds at most
+  three headers (see the verification).
 - ``rpu_regs`` and ``rpu_pose_stage``: the broadcast pose register and the eight pose
   stages load through clock gates enabled after an eye start and through a core reset
   (see registers and pose). These 2,592 registers loaded in every cycle in the north
