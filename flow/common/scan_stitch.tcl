@@ -1,9 +1,9 @@
 # SCAN STITCHING
 # Chains are cut from the globally placed scan flops by location. In the tile, chain i takes the i-th
 # band of flops from the west and runs north to south, from scan_in[i] to scan_out[i]. At the top,
-# the scan_in ports and tile 0 are at the north edge: chain i takes the band of the top's flops below
-# its scan_in pin (bands from the west, matched to the pins in order of x), runs south along the band's
-# west half and back north along its east half, then through the tiles in lane order, with a lockup
+# the scan_in ports and tile 0 are at the north edge: chain i takes an equal share of the top's flops
+# in clock groups ordered by x (matched to the pins in order of x), runs through its groups south and
+# back north, then through the tiles in lane order, with a lockup
 # latch after tiles 1, 3, 5 and 7 and a tail flop on the core clock before scan_out[i]. Every scan
 # flop has only an inverted output, so the data inverts at each flop.
 set block [ord::get_db_block]
@@ -178,16 +178,64 @@ if {[llength $tiles] == 0} {
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
   set tail_master [$db findMaster DFFHQNx1_ASAP7_75t_L]
 
-  # Each tile's scan_in[i] is driven by the buffered port; the chain's head is that net. Bands were
-  # once stripes from the north, which left the southern chains' first flop up to 600 um from their
-  # scan_in pin (placed setup -65 ps at a scan input).
+  # CLOCK GROUPS
+  # A scan hop between flops on different clock branches sees their skew, which on the tree of the
+  # sixteenth placement left 5,394 hops between lane FIFO entries short of hold by up to 87 ps at FF.
+  # The chains therefore take the flops group by group: each clock gate's registers, and the ungated
+  # ones, split by region and by location into groups of at most 128, as the tree stage later copies
+  # the gates and adds the core clock's taps. The groups, in order of x, are dealt out to the chains
+  # in equal shares, so a chain leaves a group only at a group's end or at its own.
+  source $::env(FLOW_LIBRARY)/rpu/clock_groups.tcl
+  set column [tile_column $block]
+  set keyed [dict create]
+  set key_of_net [dict create]
+  set axi_flops [dict create]
+  foreach item $flops {
+    set inst [$block findInst [lindex $item 0]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $key_of_net $clock_net]} {
+      set driver [$clock_net getFirstOutput]
+      if {[on_axi_clock $inst $axi_net]} {
+        dict set key_of_net $clock_net axi
+      } elseif {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict set key_of_net $clock_net [[$driver getInst] getName]
+      } else {
+        dict set key_of_net $clock_net core
+      }
+    }
+    set key [dict get $key_of_net $clock_net]
+    if {$key eq "axi"} {
+      dict set axi_flops [lindex $item 0] 1
+    }
+    dict lappend keyed $key $item
+  }
+  set groups {}
+  dict for {key items} $keyed {
+    foreach group [clock_groups $column $items 128] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      lappend groups [list $x $group]
+    }
+  }
+  set sequence {}
+  set index 0
+  foreach group [lsort -real -index 0 $groups] {
+    foreach item [lindex $group 1] {
+      lappend sequence [list {*}$item $index]
+    }
+    incr index
+  }
+
+  # Each tile's scan_in[i] is driven by the buffered port; the chain's head is that net. Chains are
+  # matched to the scan_in pins in order of x.
   set ports {}
   for {set i 0} {$i < $chains} {incr i} {
     lappend ports [list $i {*}[center [$block findBTerm "scan_in\[$i\]"]]]
   }
-  set band_of [dict create]
-  foreach port [lsort -real -index 1 $ports] band [deal $flops 1 increasing [even_sizes [llength $flops] $chains]] {
-    dict set band_of [lindex $port 0] $band
+  set share_of [dict create]
+  set start 0
+  foreach port [lsort -real -index 1 $ports] size [even_sizes [llength $sequence] $chains] {
+    dict set share_of [lindex $port 0] [lrange $sequence $start [expr {$start + $size - 1}]]
+    incr start $size
   }
   for {set i 0} {$i < $chains} {incr i} {
     set first [[lindex $tiles 0] findITerm "scan_in\[$i\]"]
@@ -198,13 +246,15 @@ if {[llength $tiles] == 0} {
       lappend old_nets [$term getNet]
       $term disconnect
     }
-    # Flops on the AXI clock lead their stripe. Their clock comes later than the core clock, so a core
+    # Flops on the AXI clock lead their chain. Their clock comes later than the core clock, so a core
     # flop before an AXI flop would need hold buffers on its scan path in functional timing, where the
     # scan path is never used; an AXI flop before a core flop launches late, which hold does not mind.
+    # The chain's groups, each in one piece, run south from the northern one through the northern half
+    # and come back north through the southern half, towards tile 0 at the north edge.
     set axi_part {}
     set core_part {}
-    foreach item [dict get $band_of $i] {
-      if {[on_axi_clock [$block findInst [lindex $item 0]] $axi_net]} {
+    foreach item [dict get $share_of $i] {
+      if {[dict exists $axi_flops [lindex $item 0]]} {
         lappend axi_part $item
       } else {
         lappend core_part $item
@@ -212,9 +262,22 @@ if {[llength $tiles] == 0} {
     }
     incr axi_count [llength $axi_part]
     set axi_part [lsort -real -decreasing -index 2 $axi_part]
-    set halves [deal $core_part 1 increasing [even_sizes [llength $core_part] 2]]
-    set south [lsort -real -decreasing -index 2 [lindex $halves 0]]
-    set north [lsort -real -increasing -index 2 [lindex $halves 1]]
+    set parts [dict create]
+    foreach item $core_part {
+      dict lappend parts [lindex $item 3] $item
+    }
+    set parts [lsort -real -decreasing -index 0 [lmap {index part} $parts {
+      list [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}] $part
+    }]]
+    set south {}
+    set north {}
+    set half [expr {([llength $parts] + 1) / 2}]
+    foreach part [lrange $parts 0 [expr {$half - 1}]] {
+      lappend south {*}[lsort -real -decreasing -index 2 [lindex $part 1]]
+    }
+    foreach part [lreverse [lrange $parts $half end]] {
+      lappend north {*}[lsort -real -increasing -index 2 [lindex $part 1]]
+    }
     set net [thread $head [concat $axi_part $south $north]]
     foreach old_net [lsort -unique $old_nets] {
       if {$old_net ne $head} {
@@ -253,7 +316,7 @@ if {[llength $tiles] == 0} {
   if {$axi_count == 0} {
     error "no scan flop found on the AXI clock"
   }
-  puts "Scan stitching: $axi_count flops on the AXI clock lead their stripes"
+  puts "Scan stitching: $axi_count flops on the AXI clock lead their chains"
 }
 
 # CHECK

@@ -11,6 +11,13 @@ timing:
 	SIGNOFF_MODE=$(MODE) TIMING_STAGE=$(STAGE) TIMING_CORNER=$(CORNER_NAME) $(ORFS) run \
 	  RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/placed_timing.tcl RUN_LOG_NAME_STEM=$(STAGE)_timing_$(MODE)_$(CORNER_NAME)
 
+# CLOCK ARRIVAL
+# Clock arrival at the registers by clock and region, in one mode at one corner, from a stage with a
+# built tree.
+clock_spread:
+	SIGNOFF_MODE=$(MODE) TIMING_STAGE=$(STAGE) TIMING_CORNER=$(CORNER_NAME) $(ORFS) run \
+	  RUN_SCRIPT=$(FLOW_LIBRARY)/rpu/clock_spread.tcl RUN_LOG_NAME_STEM=$(STAGE)_clock_$(MODE)_$(CORNER_NAME)
+
 # CONGESTION
 # Overflow of the global route by layer, region and net group, and the tracks that each channel mouth and
 # the east strip offer against the nets that cross them (congestion.py). It reads the route stage's
@@ -39,9 +46,11 @@ top_picture:
 # (cts_repair.tcl), rewriting 4_cts.odb for routing. REPAIR_HOLD_ITERATIONS goes to
 # repair_timing -max_iterations. A functional-mode hold pass with both corners loaded once inserted
 # 11,273 buffers in 8,090 iterations and spent them on an AXI output whose miss came from the two
-# corners loaded together (+34 ps hold with the fast corner alone).
+# corners loaded together (+34 ps hold with the fast corner alone). A hold pass sees only the fast
+# corner, so the last pass repairs setup again: the hold passes of the nineteenth tree took functional
+# setup at SS from -80 to -621 ps.
 REPAIR_HOLD_ITERATIONS ?= 6000
-REPAIR_PASSES ?= flow setup-func hold-shift hold-capture hold-func
+REPAIR_PASSES ?= flow setup-func hold-shift hold-capture hold-func setup-func
 
 cts_repair:
 	set -e; for mode in $(REPAIR_PASSES); do \

@@ -38,6 +38,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# HOLD DELAY CELLS
+# The platform's list bars every *xp* cell, and with it the HB delay cells, so hold repair built its
+# delay from plain buffers, several to a path. A hold pass may use them.
+if {$kind eq "hold"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+}
+
 # The clock definition gates and their input nets were held for placement and the tree, and may now be
 # buffered.
 foreach inst [[ord::get_db_block] getInsts] {
@@ -63,7 +70,9 @@ if {$kind eq "design"} {
 } else {
   repair_timing_helper -hold -max_iterations $::env(REPAIR_HOLD_ITERATIONS)
 }
-detailed_placement
+# The west strip is 13 um wide beside the history SRAMs, and the stock window of 27 um above and below
+# found no free site for some repair buffers there (DPL-0036).
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

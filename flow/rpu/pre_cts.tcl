@@ -30,27 +30,15 @@ proc repair_clock_inverters {args} {
 # A gate with hundreds of registers heads a deep branch of its own, so its clock pin runs far ahead of
 # the registers that drive its enable. With one gate for the 481 registers of a skid entry, the enable
 # missed setup by 580 ps after the tree. Such gates are copied, and each copy takes a group of at most
-# 128 registers, split by location, and stands at the group's centre.
+# 128 registers, split by region and location as the scan chains were, and stands at the group's centre.
 set block [ord::get_db_block]
 set max_gate_fanout 128
 
-proc split_by_location {iterms limit} {
-  if {[llength $iterms] <= $limit} {
-    return [list $iterms]
-  }
-  set points {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $iterm $x $y]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
-  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 0}]
-  set high [lmap point [lrange $sorted $half end] {lindex $point 0}]
-  return [concat [split_by_location $low $limit] [split_by_location $high $limit]]
+source $::env(FLOW_LIBRARY)/rpu/clock_groups.tcl
+set column [tile_column $block]
+
+proc located {iterms} {
+  lmap iterm $iterms {list $iterm {*}[[$iterm getInst] getLocation]}
 }
 
 set gates {}
@@ -72,7 +60,7 @@ foreach gate $gates {
       lappend loads $iterm
     }
   }
-  set groups [split_by_location $loads $max_gate_fanout]
+  set groups [lmap group [clock_groups $column [located $loads] $max_gate_fanout] {lmap item $group {lindex $item 0}}]
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set copy_name "${name}_copy$index"
     set copy_net "${name}_gclk_copy$index"
@@ -118,6 +106,58 @@ if {$copies > 0} {
   global_connect
   detailed_placement
 }
+
+# LEGALIZATION WINDOW
+# The west strip is 13 um wide beside the history SRAMs, and in its middle the stock window of 27 um
+# above and below found no free site for a few tree buffers (DPL-0036), so legalization after the tree
+# may look 60 um away.
+rename detailed_placement detailed_placement_stock
+proc detailed_placement {args} {
+  detailed_placement_stock -max_displacement {60 60} {*}$args
+}
+
+# REGISTER TAPS
+# The tree builder hangs the core clock's ungated registers on one register tree, whose H-tree leaves
+# in the narrow strips, the channels and the north strip reached them up to 100 ps after the rest,
+# while the gated registers, each group behind its own clock gate, stayed within 44 ps at FF. The
+# ungated registers are therefore grouped the same way: by region first, so that no group spans a
+# tile, then by location into groups of at most 128, each behind a tap buffer at its centre. The core
+# clock then drives only clock gates and taps, and each gate or tap gets a small tree of its own.
+set core_clock_net [$block findNet core_clk]
+if {$core_clock_net eq "NULL"} {
+  error "no core_clk net"
+}
+set registers {}
+foreach iterm [$core_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend registers $iterm
+  }
+}
+set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set taps 0
+foreach group [clock_groups $column [located $registers] $max_gate_fanout] {
+  set tap [odb::dbInst_create $block $tap_master core_clk_tap_$taps]
+  set net [odb::dbNet_create $block core_clk_tap_${taps}_clk]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $core_clock_net
+  [$tap findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    lassign $item iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $tap setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $tap setPlacementStatus PLACED
+  incr taps
+}
+puts "Register taps: $taps"
+global_connect
+detailed_placement
 
 # SRAM CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well ahead of the flops around

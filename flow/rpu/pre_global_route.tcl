@@ -13,9 +13,12 @@ set_routing_layers -signal M2-M8
 
 # ADJUSTMENTS
 # The lower layers keep the platform's 25% for pin access and vias. The upper layers run long and
-# straight over the tiles and the SRAMs, where 15% is enough.
+# straight over the tiles and the SRAMs, where 15% is enough. M7 is the only layer over the column,
+# where the router already holds most of its tracks, and the pose broadcast that found too few there
+# detoured through the channel mouths (runs/rpu-congestion-18.rst), so M7 keeps 5%.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4-M6 0.15
+set_global_routing_layer_adjustment M7 0.05
 
 # NON-DEFAULT RULES
 # The router drops the clock nets' wide rules one by one when it cannot remove overflow, and then
