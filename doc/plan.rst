@@ -592,6 +592,49 @@ must be kept through synthesis and buffer removal, or the generated clocks lose 
 pin. The clock mux is not glitch-free, so ``test_mode`` changes only at a mode change,
 as described in :doc:`integration`.
 
+Clock distribution and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget comes from the shortest hold paths at FF, where a scan flop (SDFHx1) takes 34 ps
+from its clock to QN and needs 4.5 ps of hold at SI, the hold uncertainty is 8 ps, and the
+flow keeps 10 ps of hold margin. Sign-off's 5% derate applies to the part of two clock paths
+that they do not share.
+
++----------------------------------------+----------------------+---------------------------+
+| path                                   | data delay at FF     | skew it tolerates         |
++========================================+======================+===========================+
+| scan hop between adjacent flops        | 34 to 40 ps          | about 10 ps               |
++----------------------------------------+----------------------+---------------------------+
+| lane FIFO entry to entry, output ring  | 34 ps and the wire   | about 10 ps (scan hop)    |
++----------------------------------------+----------------------+---------------------------+
+| tile result to lane FIFO word          | tile clock to output | about 40 ps               |
+|                                        | and wire, 60 ps      |                           |
++----------------------------------------+----------------------+---------------------------+
+| SRAM wrapper write data to macro       | 35 ps and the wire   | about 15 ps               |
++----------------------------------------+----------------------+---------------------------+
+| shadow to active pose set (AXI to core)| 35 ps                | about 15 ps               |
++----------------------------------------+----------------------+---------------------------+
+
+No tree spreads 36,000 registers over a 670 um column within 10 ps, so the short paths must
+stay inside one branch. The distribution is built for that.
+
+- Every core register sits behind a clock gate or a tap buffer, in groups of at most 128
+  that do not span a tile (by region, then by location). Each group gets a small tree of its
+  own, and the tree builder balances the groups against each other.
+- The scan chains take the flops group by group, in the same groups, so a chain crosses
+  between branches only at a group's end: 604 of 35,715 hops, against 20,584 with chains
+  cut by location alone.
+- Each SRAM clock pin hangs on the leaf of its wrapper's port gate or write data registers.
+- The tile clock pins are balanced against the tile's own insertion delay (66 to 75 ps at
+  FF, 106 to 135 ps at SS in the tile's view), so that the tiles' registers fall within the
+  core registers' spread.
+- The pose sets, which hold for a whole eye, are behind their own clock gates.
+
+The twentieth tree (``runs/rpu-cts-20.rst``) puts the core registers within 43 ps at FF from
+the 5th to the 95th percentile (611 to 654 ps), against 92 ps on the stock tree, and within
+82 ps at SS (898 to 980 ps). ``make -C flow/rpu clock_spread`` gives arrival by clock and
+region in one mode at one corner from a stage with a built tree.
+
 Resets
 ------
 

@@ -38,3 +38,6 @@ rpu-cts-17,rpu,cts,-0.337,-39.6,-0.253,,,,671e245
 rpu-cts-18,rpu,cts,-0.043,-6.29,-0.224,,,,2e896ea
 rpu-cts-19,rpu,cts,-0.284,-94.1,-0.401,,,,437fb43
 rpu-congestion-18,rpu,groute,,,,13346 tracks after 10 iterations,,,2e896ea
+rpu-cts-20,rpu,cts,-0.236,-21.3,-0.374,,,,98d7481
+rpu-cts-20-repaired,rpu,cts,-0.621,-270.0,-0.002,,,,98d7481
+rpu-cts-21,rpu,cts,-0.208,,-0.387,,,,98d7481

@@ -47,7 +47,7 @@ top_picture:
 # repair_timing -max_iterations. A functional-mode hold pass with both corners loaded once inserted
 # 11,273 buffers in 8,090 iterations and spent them on an AXI output whose miss came from the two
 # corners loaded together (+34 ps hold with the fast corner alone). A hold pass sees only the fast
-# corner, so the last pass repairs setup again: the hold passes of the nineteenth tree took functional
+# corner, so the last pass repairs setup again: the hold passes of the twentieth tree took functional
 # setup at SS from -80 to -621 ps.
 REPAIR_HOLD_ITERATIONS ?= 6000
 REPAIR_PASSES ?= flow setup-func hold-shift hold-capture hold-func setup-func
