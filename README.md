@@ -122,4 +122,4 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
   the channels (runs/rpu-route-7.rst).
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
   30,530 at W = 16 by the first synthesis); W = 8 was chosen as the nearer.
-- signoff/pending lists what the bench does not measure (a whole eye) and an equivalent mutant.
+- signoff/pending lists an equivalent mutant that the bench cannot catch.
