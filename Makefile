@@ -7,7 +7,7 @@ THREADS ?= 8
 .PHONY: ci lock function function-tile early early-tile early-top targets targets-top \
         bench tile-check formal tile-place tile-views top-synth top-place place clean \
         tile-final tile-views-final top-final top-views-final views views-tile views-top \
-        signoff signoff-tile signoff-top checks
+        signoff signoff-tile signoff-top checks drop-maps
 
 # CONTINUOUS INTEGRATION
 ci: lock function tile-place early targets
@@ -124,6 +124,21 @@ signoff-tile: tile-views-final
 signoff-top: top-final signoff-tile
 	signoff run signoff/rpu.toml --out $(SIGNOFF_OUT)/rpu
 	signoff run signoff/rpu_shift.toml --out $(SIGNOFF_OUT)/rpu_shift
+
+# Drop maps of doc/results.rst from the sign-off runs' own voltage files. The committed pictures of the
+# top came from the seventh routed top's runs: make drop-maps TOP_RUN=rpu-full TOP_SHIFT_RUN=rpu-shift
+TOP_RUN ?= rpu
+TOP_SHIFT_RUN ?= rpu_shift
+
+drop-maps:
+	python3 scripts/drop_map.py --run $(SIGNOFF_OUT)/rpu_tile --limits signoff/rpu_tile.limits.toml \
+	  --bins 80 --scale 4 --out doc/images/drop_rpu_tile_func.png
+	python3 scripts/drop_map.py --run $(SIGNOFF_OUT)/rpu_tile-shift --limits signoff/rpu_tile.limits.toml \
+	  --bins 80 --scale 4 --out doc/images/drop_rpu_tile_shift.png
+	python3 scripts/drop_map.py --run $(SIGNOFF_OUT)/$(TOP_RUN) --limits signoff/rpu.limits.toml \
+	  --bins 160 --scale 3 --out doc/images/drop_rpu_func.png
+	python3 scripts/drop_map.py --run $(SIGNOFF_OUT)/$(TOP_SHIFT_RUN) --limits signoff/rpu_shift.limits.toml \
+	  --bins 160 --scale 3 --out doc/images/drop_rpu_shift.png
 
 clean:
 	rm -rf $(BUILD)/rpu_tile $(BUILD)/rpu $(BUILD)/views $(BUILD)/signoff
