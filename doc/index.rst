@@ -12,5 +12,6 @@ head pose and resolves the splats into output pixels. It is one block in ASAP7 a
    tile
    interface
    integration
+   results
    scan_chains
    design_review

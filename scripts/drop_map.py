@@ -110,7 +110,7 @@ def main():
         limit = limit_pct(limits)
 
         # Rails
-        # The drop of a power rail is its supply less the pin's voltage; a ground rail's is the voltage.
+        # A power rail drops by its supply less the pin voltage, and a ground rail by the pin voltage.
         drops = {}
         reference = 0.0
         for rail in rails:
