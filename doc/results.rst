@@ -44,7 +44,7 @@ Timing
 ------
 
 The slack is the worst over every endpoint of a mode, with extracted parasitics and 5% OCV, in ps.
-The typical corner lies between SS and FF and is left out. The columns ``rpu`` and flat are
+The typical corner lies between SS and FF and is left out. The columns ``rpu-full`` and flat are
 estimates.
 
 Setup:
@@ -85,7 +85,7 @@ Hold:
 
 The worst paths, as the reports name them:
 
-- ``rpu_tile``: setup in func from the reciprocal's second stage into the depth multiplier. Hold
+- ``rpu_tile``: setup in func at SS from the reciprocal's second stage into the depth multiplier. Hold
   at SS from ``cfg_pose[278]`` into the input register, and at FF in the homography's scan path.
   The same paths are worst in every mode, so the hold figures repeat.
 - ``rpu-full``, func setup: pose stage 7 to tile 7's ``cfg_pose[89]``, 6,730 endpoints at SS.
