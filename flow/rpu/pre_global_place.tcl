@@ -95,22 +95,3 @@ foreach inst $cells {
 }
 puts [format "Core reset synchronizer: 2 flops firm at (%.3f, %.3f) um" [expr {($x + $site_width) / double($dbu)}] [expr {$row_y / double($dbu)}]]
 
-# CHANNEL BLOCKAGES
-# Placement left about 2,000 um2 of lane FIFO and crossbar logic in the channels, whose nets and gated
-# clocks then needed 99 to 181 tracks at each channel mouth (runs/rpu-congestion-18.rst). A partial
-# blockage holds each channel to 25% of its area, which leaves room for the pose stage above each
-# tile (about 14%), the lockup latches and the reset synchronizer.
-set tile_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rpu_tile"} {
-    lappend tile_boxes [$inst getBBox]
-  }
-}
-set tile_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $tile_boxes]
-for {set index 1} {$index < [llength $tile_boxes]} {incr index} {
-  set below [lindex $tile_boxes [expr {$index - 1}]]
-  set above [lindex $tile_boxes $index]
-  set blockage [odb::dbBlockage_create $block [$below xMin] [$below yMax] [$below xMax] [$above yMin]]
-  $blockage setMaxDensity 25
-}
-puts "Channel blockages: [expr {[llength $tile_boxes] - 1}] at 25%"
