@@ -4,9 +4,14 @@ Design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R11 came from
 that review. Cases C1 to C6 are faults found later in the scan, pose, scheduling and
-fill order rules, worked through in the same way. Each fault was fixed in the plan,
-and the specification (:doc:`plan`, :doc:`interface`) holds the fixed rule. Bench runs
-are named by their ``test`` argument.
+fill order rules, worked through in the same way. Each of those faults was fixed in the
+plan, and the specification (:doc:`plan`, :doc:`interface`) holds the fixed rule. Bench
+runs are named by their ``test`` argument.
+
+Rows D1 to D5 come from the review of the changes after the RTL freeze: the fill's port
+stage and early ready, the pose registers behind clock gates, the core clock's register
+taps and the chains stitched by clock group. D1 is a fault and is open. The others are
+risks or gaps in the checks.
 
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 | id  | severity | failing case                      | fix                               | test or run                 |
@@ -101,6 +106,64 @@ are named by their ``test`` argument.
 |     |          | 1.17 M cycle budget               |                                   | (378 in row order). A whole |
 |     |          |                                   |                                   | eye is not simulated        |
 |     |          |                                   |                                   | (``signoff/pending``)       |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| D1  | serious  | Each of the 144 chains takes an   | Not made, because it changes both | ``scripts/chain_map.tcl``   |
+|     |          | equal share of the top's 35,869   | levels. With SCAN_CHAINS = 150 a  | on the sixteenth placed top |
+|     |          | scan flops (249 or 250), stitched | chain holds at most 240 + 8 x 30  | and on the global placement |
+|     |          | by stripe or by clock group, then | + 1 = 481 flops. The plan should  | of commit 98d7481 gives 498 |
+|     |          | eight tile segments of 31 or 32   | derive the count from the flops   | to 507 flops and 31 errors. |
+|     |          | flops and its tail flop. The 31   | of both levels, tile segments     | CI does not cover it, since |
+|     |          | chains that take 32 flops in      | included.                         | ``check_targets.tcl``       |
+|     |          | every tile hold 505 to 507 flops, |                                   | counts only the top's flops |
+|     |          | against 500. The plan's 485       |                                   | of a chain and passed the   |
+|     |          | predates the eight kept pose      |                                   | sixteenth at 251. Adding    |
+|     |          | stages (2,016 flops).             |                                   | each tile's segment there   |
+|     |          |                                   |                                   | would.                      |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| D2  | minor    | The chain map, the README's scan  | The map and the flush are rerun   | ``tests/scan/run.sh``, with |
+|     |          | row and the tester protocol in    | on the next routed netlists, and  | and without ``--break``,    |
+|     |          | the integration notes (483 to 493 | the integration notes and README  | and                         |
+|     |          | flops, 493 shift cycles) come     | take the shift cycles from the    | ``scripts/chain_map.tcl``   |
+|     |          | from the seventh routed top, and  | new map.                          | on the next routed          |
+|     |          | the last flush was on a placed    |                                   | netlists. Not yet run.      |
+|     |          | top. None of them has seen the    |                                   |                             |
+|     |          | pose gates in the top's shift     |                                   |                             |
+|     |          | clock path, the register taps or  |                                   |                             |
+|     |          | the chains stitched by clock      |                                   |                             |
+|     |          | group, and no routed netlist has  |                                   |                             |
+|     |          | been flushed.                     |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| D3  | minor    | The bench's fill master dropped   | None needed. The reset clears the | ``resets``, whose master    |
+|     |          | ``fill_valid`` in the cycle in    | ring and the header queue, and    | now holds a beat through    |
+|     |          | which ``rst_n`` fell, so no beat  | the beat's SRAM write lands       | every core reset. 174       |
+|     |          | was offered while the port was    | before the reset ends, ahead of   | cycles offered with the     |
+|     |          | low in a core reset. A master     | every later write to that word.   | port low, 58 beats taken    |
+|     |          | that holds valid until the        |                                   | before the synchronized     |
+|     |          | transfer does that in every reset |                                   | reset and discarded, PASS.  |
+|     |          | in mid-traffic, and for two       |                                   | With the old master, in a   |
+|     |          | cycles the fill's own ready       |                                   | scratch copy, the run fails |
+|     |          | register is still high and takes  |                                   | on its new check.           |
+|     |          | the beat behind the gated port.   |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| D4  | minor    | Each group of up to 128 ungated   | None yet. Clock power and drop    | Not covered until           |
+|     |          | core registers now hangs from a   | are measured on the next routed   | ``signoff`` power and IR    |
+|     |          | BUFx4f tap with a tree of its own | top.                              | run in ``func`` on the next |
+|     |          | (130 taps on the sixteenth placed |                                   | routed top (``top_ir_func`` |
+|     |          | top), and these buffers switch in |                                   | in ``signoff/pending``).    |
+|     |          | every cycle. The worst static     |                                   |                             |
+|     |          | drop of the seventh routed top    |                                   |                             |
+|     |          | (3.54% VDD, 4.30% VSS against     |                                   |                             |
+|     |          | 2.1%) sat at the register tree's  |                                   |                             |
+|     |          | buffers in the west strip, where  |                                   |                             |
+|     |          | 1,880 ungated registers now get   |                                   |                             |
+|     |          | taps.                             |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| D5  | minor    | The interface gives the rise of   | Not made. The interface should    | ``resets`` gives 5 in each  |
+|     |          | ``fill_ready`` after a core reset | state it at the port. Measured,   | of its 29 resets in mid-run |
+|     |          | only against the internal reset   | the first beat is taken at the    | as a figure, but does not   |
+|     |          | copies, and as a lower bound, so  | fifth ``clk`` edge at which       | check it.                   |
+|     |          | a bench written from it cannot    | ``rst_n`` is high.                |                             |
+|     |          | check the edge.                   |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 
 Two runs were extended later to close gaps in the bench, not faults of the plan.

@@ -187,6 +187,12 @@ module rpu_tb;
   int fill_paused = 0;
   int fill_last_cycle = 0;
   bit fill_hold = 1'b0;
+  bit fill_offer = 1'b0;                   // valid held high through a core reset
+  int fill_reset_refused = 0;
+  int fill_reset_taken = 0;
+  int fill_release_cycle = -1;
+  int fill_ready_edge_low = 0;
+  int fill_ready_edge_high = 0;
   int header_count [MAX_BLOCKS];
   int header_cycle [MAX_BLOCKS];
 
@@ -606,8 +612,21 @@ module rpu_tb;
     end
 
     // FILL HANDSHAKE
+    // In a core reset the master keeps offering a beat, as a master that holds valid until the
+    // transfer does. Beats taken before the synchronized reset reaches the port are discarded by it.
     taken = fill_valid && fill_ready === 1'b1;
-    if (taken) begin
+    if (fill_release_cycle >= 0 && fill_ready === 1'b1) begin
+      // Edges are counted from the first one at which rst_n is high.
+      if (fill_ready_edge_low == 0 || cycle - fill_release_cycle < fill_ready_edge_low) begin
+        fill_ready_edge_low = cycle - fill_release_cycle;
+      end
+      if (cycle - fill_release_cycle > fill_ready_edge_high) fill_ready_edge_high = cycle - fill_release_cycle;
+      fill_release_cycle = -1;
+    end
+    if (fill_hold && fill_offer) begin
+      if (taken) fill_reset_taken++;
+      else if (fill_valid) fill_reset_refused++;
+    end else if (taken) begin
       if (fill_beat == 0) begin
         header_count[fill_block] = fill_accepted;
         header_cycle[fill_block] = cycle;
@@ -643,6 +662,7 @@ module rpu_tb;
       window_low = cycle + 3;
       window_high = cycle + core_reset_length + 2;
       fill_hold = 1'b1;
+      fill_offer = checking;
       fill_queue.delete();
       fill_block = -1;
       if (checking) abort_passes();
@@ -652,12 +672,15 @@ module rpu_tb;
       core_in_reset = 1'b0;
       core_reset_with_axi = 1'b0;
       fill_hold = 1'b0;
+      if (fill_offer) fill_valid <= #DRIVE 1'b0;
+      if (fill_offer) fill_release_cycle = cycle;
+      fill_offer = 1'b0;
       core_resets_done++;
     end
 
     // FILL DRIVE
     if (fill_hold) begin
-      fill_valid <= #DRIVE 1'b0;
+      fill_valid <= #DRIVE fill_offer;
     end else if (!(fill_valid && !taken)) begin
       if (fill_block < 0 && fill_queue.size() > 0) begin
         fill_block = fill_queue.pop_front();
@@ -1412,6 +1435,13 @@ module rpu_tb;
     send_pass(p);
     send_pass(p + 1);
     wait_all_done();
+
+    // Fill beats offered in reset
+    $display("FIGURE fill_refused_in_reset_cycles %0d", fill_reset_refused);
+    $display("FIGURE fill_taken_in_reset_beats %0d", fill_reset_taken);
+    $display("FIGURE fill_first_edge_after_reset_min %0d", fill_ready_edge_low);
+    $display("FIGURE fill_first_edge_after_reset_max %0d", fill_ready_edge_high);
+    if (fill_reset_refused == 0) fail("no fill beat was offered while fill_ready was low in a core reset");
     finish_checks();
   endtask
 
