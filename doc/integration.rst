@@ -29,7 +29,8 @@ Clocks
 |                     |     |          | clocks ``shift_clk0`` to ``shift_clk3``     |
 +---------------------+-----+----------+---------------------------------------------+
 | ``shift_clk_out``   | out | 10 ns    | ``shift_clk0``, the clock of the scan ports |
-|                     |     |          | and of every port in test, low in ``func``  |
+|                     |     |          | and of the data inputs in test, low in      |
+|                     |     |          | ``func``                                    |
 +---------------------+-----+----------+---------------------------------------------+
 
 Both output clocks are forwarded clocks. ``axi_clk_out`` is taken from the divider
@@ -52,7 +53,12 @@ a spread that failed that run's port skew check.
 
 The AXI and scan ports are budgeted at the pin of their forwarded clock instead, so the
 master's clock wire from ``axi_clk_out`` and the tester's from ``shift_clk_out`` count
-within the input budget.
+within the input budget. In ``shift`` and ``capture`` the data inputs are budgeted at the
+``shift_clk_out`` pin too, while the data outputs count from the mean arrival of
+``shift_clk0`` at the registers, as the functional outputs count from ``clk``'s. Against
+the forwarded edge, which reaches the pin after a mux and the port buffer, an output
+launched on the same edge missed hold at FF, and the delay that repair added there was
+taken from the 400 ps that ``out_data`` has in ``func``.
 
 Port budgets
 ------------
@@ -80,8 +86,11 @@ every input and 10 fF on every output.
 | scan             | ``scan_en``, ``scan_in`` in,      | shift,   | 4 ns in and out     | ``shift_clk_out``|
 |                  | ``scan_out`` out                  | capture  | (40% of 10 ns)      | pin              |
 +------------------+-----------------------------------+----------+---------------------+------------------+
-| data ports       | every fill, output, re-raster     | shift,   | 4 ns in and out     | ``shift_clk_out``|
-| in test          | and AXI port                      | capture  |                     | pin              |
+| data inputs      | every fill, output, re-raster     | shift,   | 4 ns in             | ``shift_clk_out``|
+| in test          | and AXI input                     | capture  |                     | pin              |
++------------------+-----------------------------------+----------+---------------------+------------------+
+| data outputs     | every fill, output, re-raster     | shift,   | 4 ns out            | ``shift_clk0``,  |
+| in test          | and AXI output                    | capture  |                     | mean arrival     |
 +------------------+-----------------------------------+----------+---------------------+------------------+
 | resets           | ``rst_n``, ``axi_rst_n``          | all      | asynchronous, 889   | none             |
 |                  |                                   |          | and 1,778 ps to the |                  |

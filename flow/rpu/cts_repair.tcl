@@ -31,9 +31,15 @@ if {$kind eq "design"} {
   read_db $::env(RESULTS_DIR)/4_cts.odb
   set ::env(SIGNOFF_MODE) $mode
 }
+source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
+
+# PARASITICS AHEAD OF THE SDC
+# at_mean_arrival picks its reference register when the SDC is read, and sign-off reads the SDC after
+# its SPEF. Read ahead of the parasitics, it picked a register 4.6 ps ahead of the mean of clk at FF
+# on the twentieth tree, and with them the register that sign-off's order picks, at the mean.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
-source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)

@@ -14,12 +14,15 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
+
+# The port budgets' reference registers are picked when the SDC is read, so the parasitics come
+# first, as sign-off reads its SPEF ahead of the SDC.
+estimate_parasitics -placement
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
