@@ -35,8 +35,8 @@ source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
 
 # PARASITICS AHEAD OF THE SDC
 # at_mean_arrival picks its reference register when the SDC is read, and sign-off reads the SDC after
-# its SPEF. Read ahead of the parasitics, it picked a register 4.6 ps ahead of the mean of clk at FF
-# on the twentieth tree, and with them the register that sign-off's order picks, at the mean.
+# its SPEF. Read before the parasitics, the SDC took a register 4.6 ps ahead of clk's mean at FF and
+# 6.4 ps at SS on the twentieth tree. Read after them, it takes sign-off's register, at the mean.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
