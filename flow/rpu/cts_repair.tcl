@@ -31,9 +31,15 @@ if {$kind eq "design"} {
   read_db $::env(RESULTS_DIR)/4_cts.odb
   set ::env(SIGNOFF_MODE) $mode
 }
+source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
+
+# PARASITICS AHEAD OF THE SDC
+# at_mean_arrival picks its reference register when the SDC is read, and sign-off reads the SDC after
+# its SPEF. Read before the parasitics, the SDC took a register 4.6 ps ahead of clk's mean at FF and
+# 6.4 ps at SS on the twentieth tree. Read after them, it takes sign-off's register, at the mean.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
-source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
