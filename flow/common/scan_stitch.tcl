@@ -231,9 +231,43 @@ if {[llength $tiles] == 0} {
   for {set i 0} {$i < $chains} {incr i} {
     lappend ports [list $i {*}[center [$block findBTerm "scan_in\[$i\]"]]]
   }
+  # CHAIN SHARES
+  # A chain holds at most 500 flops. Each tile deals its scan flops out to its chains in equal
+  # shares, in order of its scan_in pins' x, so a chain passes 31 or 32 flops in each tile; the top's
+  # share of each chain is sized to what the chain has left after its tile segments and the tail flop.
+  set max_chain 500
+  set netlist [open $::env(TILE_NETLIST)]
+  set tile_flops [regexp -all {\mSDFH\w*_ASAP7_75t_\w+\s} [read $netlist]]
+  close $netlist
+  if {$tile_flops == 0} {
+    error "no scan flops in $::env(TILE_NETLIST)"
+  }
+  set tile_pins {}
+  for {set i 0} {$i < $chains} {incr i} {
+    lappend tile_pins [list $i {*}[center [[[lindex $tiles 0] getMaster] findMTerm "scan_in\[$i\]"]]]
+  }
+  set segment_of [dict create]
+  foreach pin [lsort -real -index 1 $tile_pins] size [even_sizes $tile_flops $chains] {
+    dict set segment_of [lindex $pin 0] $size
+  }
+  set room [dict create]
+  set total_room 0
+  for {set i 0} {$i < $chains} {incr i} {
+    dict set room $i [expr {$max_chain - 1 - $lanes * [dict get $segment_of $i]}]
+    incr total_room [dict get $room $i]
+  }
+  if {$total_room < [llength $sequence]} {
+    error "[llength $sequence] top scan flops do not fit the $total_room places that $chains chains of $max_chain leave"
+  }
   set share_of [dict create]
   set start 0
-  foreach port [lsort -real -index 1 $ports] size [even_sizes [llength $sequence] $chains] {
+  set given 0
+  set room_before 0
+  foreach port [lsort -real -index 1 $ports] {
+    set i [lindex $port 0]
+    incr room_before [dict get $room $i]
+    set size [expr {(wide([llength $sequence]) * $room_before) / $total_room - $given}]
+    incr given $size
     dict set share_of [lindex $port 0] [lrange $sequence $start [expr {$start + $size - 1}]]
     incr start $size
   }

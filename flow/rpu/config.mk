@@ -20,6 +20,8 @@ TILE_VIEWS ?= $(REPO)/build/views/rpu_tile
 export TILE_LEF ?= $(TILE_VIEWS)/rpu_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_VIEWS)/rpu_tile_slow.lib
 export TILE_FAST_LIB ?= $(TILE_VIEWS)/rpu_tile_fast.lib
+# The top's scan stitching sizes each chain's share by the tile segments that it passes through.
+export TILE_NETLIST ?= $(TILE_VIEWS)/rpu_tile.v
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # The SRAMs have one typical view. The timer keeps only the first library of a name, so the fast corner
 # reads a run-time copy under its own name; without it the fast corner has no SRAM cells and the clock
