@@ -720,9 +720,11 @@ There are ``SCAN_CHAINS`` = 144 chains (``rtl/rpu_pkg.sv``).
   ``scan_in`` ports in the order of the ports' x positions, so no two chains cross.
   The last flop of a band drives ``scan_out[i]`` through its own buffer (``BUFx2``),
   which keeps the port's load off the flop's functional fanout.
-- At the top, the top's scan flops are dealt north to south into 144 stripes, each
-  run west to east. Chain i starts at ``scan_in[i]`` on the north edge, runs through
-  stripe i, then through tiles 0 to 7 in lane order, and ends in a tail flop
+- At the top, the scan flops are taken in clock groups, the registers of one clock
+  gate or one core clock tap (at most 128, within one region), ordered by x, and each
+  chain gets a consecutive share of them. Chain i starts at ``scan_in[i]`` on the north
+  edge, runs through its groups, the AXI flops first, then through tiles 0 to 7 in lane
+  order, and ends in a tail flop
   (``scan_tail_<i>``, ``DFFHQNx1`` on the top's core clock) whose QN drives
   ``scan_out[i]`` on the south edge.
 - A lockup latch (``scan_lockup_<k>_<i>``, ``DLLx1``, transparent while its clock is
@@ -733,7 +735,7 @@ There are ``SCAN_CHAINS`` = 144 chains (``rtl/rpu_pkg.sv``).
 +---------------------------+---------------------+--------------------+
 | chain i, in order         | cells               | clock in ``shift`` |
 +===========================+=====================+====================+
-| stripe i of the top       | 227 or 228 flops    | ``shift_clk0``     |
+| share i of the top        | 242 to 251 flops    | ``shift_clk0``     |
 +---------------------------+---------------------+--------------------+
 | tiles 0 and 1             | 31 or 32 flops each | ``shift_clk0``     |
 +---------------------------+---------------------+--------------------+
@@ -754,18 +756,20 @@ There are ``SCAN_CHAINS`` = 144 chains (``rtl/rpu_pkg.sv``).
 | tail flop                 | 1 flop              | ``shift_clk0``     |
 +---------------------------+---------------------+--------------------+
 
-The counts follow from 4,495 scan flops in a tile (``runs/rpu_tile-place-2.rst``)
-and 32,804 top scan flops in the latest placed run of the top, each divided by 144.
-The top's count changes with its RTL and placement. A chain therefore holds at most
-228 + 8 x 32 + 1 = 485 flops and 4 latches, against the limit of 500 flops. With these
-counts 140 chains would give exactly 500, so 144 leaves 15 flops for growth. Every scan
-port launches or captures on ``shift_clk0`` and is timed against ``shift_clk_out``.
+A tile deals its 4,495 scan flops (``runs/rpu_tile-place-2.rst``) to its 144 chains in
+equal shares of 31 or 32. The top's 35,869 scan flops (with the pose stages kept apart and
+the fill and pose changes) no longer fit in equal shares: those gave 498 to 507 flops a
+chain. Each chain's top share is therefore sized to what its tile segments and tail flop
+leave of the 500 allowed, which gives 499 or 500 flops and 4 latches a chain, with 27
+places spare in all. Growth of the top by more than that needs more chains, which changes
+both levels. Every scan port launches or captures on ``shift_clk0`` and is timed against
+``shift_clk_out``.
 
 A chain meets a later phase at four crossings, from tile 1 to 2, 3 to 4, 5 to 6 and
 from tile 7 to the tail flop. The latch at each crossing is on the launching phase.
 The capturing phase rises a quarter period after the launching one, while the latch
 still holds the old bit, so each bit moves one flop per shift cycle. The latches add
-no shift cycle. Hold within one phase, across tile seams and from the top stripe into
+no shift cycle. Hold within one phase, across tile seams and from the top share into
 tile 0, is closed by the flow at FF. The latches and tail flops are kit cells placed
 by the stitch script, so the ``rpu_lockup`` wrapper in ``rtl/lib`` is not used.
 
