@@ -41,3 +41,7 @@ rpu-congestion-18,rpu,groute,,,,13346 tracks after 10 iterations,,,2e896ea
 rpu-cts-20,rpu,cts,-0.236,-21.3,-0.374,,,,98d7481
 rpu-cts-20-repaired,rpu,cts,-0.621,-270.0,-0.002,,,,98d7481
 rpu-cts-21,rpu,cts,-0.208,,-0.387,,,,98d7481
+rpu-place-18,rpu,place,,,,,,,98d7481
+rpu-place-19,rpu,place,-0.036,,0.011,,,22119,98d7481
+rpu-cts-22,rpu,cts,-0.111,-46.7,-0.075,159491 tracks (groute),,,98d7481
+rpu-cts-23,rpu,cts,-0.122,-39.6,-0.069,,,,84619af

@@ -121,6 +121,14 @@ proc on_axi_clock {inst axi_net} {
   return 0
 }
 
+# Sorts items {name x y ...} along the longer side of their bounding box.
+proc along {items order} {
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set key [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  return [lsort -real -$order -index $key $items]
+}
+
 proc place_near {inst x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -303,14 +311,17 @@ if {[llength $tiles] == 0} {
     set parts [lsort -real -decreasing -index 0 [lmap {index part} $parts {
       list [expr {[tcl::mathop::+ {*}[lmap item $part {lindex $item 2}]] / [llength $part]}] $part
     }]]
+    # Inside a group the chain runs along the group's longer side: a channel group is wide and
+    # flat, and taken in order of y its hops crossed the channel back and forth (280 mm of horizontal
+    # scan wire on the nineteenth placement, against 23 mm, and 106,773 tracks of M6 overflow).
     set south {}
     set north {}
     set half [expr {([llength $parts] + 1) / 2}]
     foreach part [lrange $parts 0 [expr {$half - 1}]] {
-      lappend south {*}[lsort -real -decreasing -index 2 [lindex $part 1]]
+      lappend south {*}[along [lindex $part 1] decreasing]
     }
     foreach part [lreverse [lrange $parts $half end]] {
-      lappend north {*}[lsort -real -increasing -index 2 [lindex $part 1]]
+      lappend north {*}[along [lindex $part 1] increasing]
     }
     set net [thread $head [concat $axi_part $south $north]]
     foreach old_net [lsort -unique $old_nets] {

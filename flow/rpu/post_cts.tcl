@@ -53,6 +53,26 @@ foreach entry $::sram_clock_pins {
   if {$leaf eq "NULL"} {
     error "no clock leaf found for $name/$pin"
   }
+  # The macro's two clock pins loaded that leaf, which then reached the write data registers late
+  # (116.7 ps slew at FF on the nineteenth placement, runs/rpu-place-19.rst). They take a copy of
+  # the leaf's buffer on the same input net instead, so they keep the leaf's arrival without its load.
+  # Both pins of a macro share the copy.
+  set driver [$leaf getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set leaf_buffer [$driver getInst]
+    set copy_name "[regsub -all {[^A-Za-z0-9_]} $name _]_clock_buffer"
+    if {[$block findInst $copy_name] eq "NULL"} {
+      set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $copy_name]
+      set copy_net [odb::dbNet_create $block ${copy_name}_clk]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      lassign [$leaf_buffer getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    set leaf [[[$block findInst $copy_name] findITerm Y] getNet]
+  }
   connect_pin [$leaf getName] [get_pins $name/$pin]
 }
 
