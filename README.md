@@ -38,8 +38,10 @@ placement parasitics and the SRAMs' typical-only view):
   and skew budget). Hold misses before repair fell from 14,370 endpoints to 6,104 (func, FF), and
   the hold passes need 2,602, 3,536 and 3,219 cells in shift, capture and func, against 29,611 in
   all on the twentieth tree (runs/rpu-cts-20.rst).
-- After repair: func setup -110.7 ps at SS (TNS -46.7 ns), func hold -75.2 ps at FF at input
-  ports, shift and capture hold met. Detailed routing has not been started.
+- After repair: func setup -121.7 ps at SS (TNS -39.6 ns), func hold -68.7 ps at FF at input
+  ports, shift and capture hold met. Global routing overflowed by 159,491 tracks, most on M6, from
+  the chains stitched by clock group, whose hops crossed wide groups back and forth (fixed in the
+  stitching, not yet routed). Detailed routing has not been started.
 
 The remaining misses, each with its figure, stand in signoff/pending. Hold and IR figures of both
 levels are collected in [doc/results.rst](doc/results.rst).
@@ -57,13 +59,13 @@ or a failing test.
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -36.1 ps (4.1%) at a lane FIFO scan input; `rr_valid` -23.8 ps; the `fill_valid` paths no longer among the worst (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-19.rst (nineteenth run, RTL of 5e5f9a4) |
-| top hold, after the clock tree | closed | after the hold passes (2,602 shift, 3,536 capture, 3,219 func cells) and the last setup pass: func FF -75.2 ps at input ports (199 endpoints), shift +9.7 ps, capture +9.4 ps (estimate: placement parasitics) | runs/rpu-place-19.rst (twenty-second tree) |
-| top setup at SS, after the clock tree | 889 ps | -110.7 ps (TNS -46.7 ns) after repair, worst at `fill_data` into the history write data (estimate: placement parasitics) | runs/rpu-place-19.rst (twenty-second tree) |
+| top hold, after the clock tree | closed | after the hold passes (2,600 shift, 3,459 capture, 3,197 func cells) and the last setup pass: func FF -68.7 ps at input ports, shift +10.0 ps, capture +9.1 ps (estimate: placement parasitics) | runs/rpu-place-19.rst (twenty-third tree) |
+| top setup at SS, after the clock tree | 889 ps | -121.7 ps (TNS -39.6 ns) after repair, worst at `fill_data` into the history write data (estimate: placement parasitics) | runs/rpu-place-19.rst (twenty-third tree) |
 | FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.1% on 164.92 x 670.68 um (nineteenth placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-place-19.rst, runs/rpu-route-7.rst |
-| top routing | no violations | seventh attempt: global route 17,418 tracks of overflow, 23,352 detailed-routing violations after five passes; present flow: global route 13,346 tracks (M6 7,869) before hold repair, detailed routing not run | runs/rpu-route-7.rst, runs/rpu-place-16.rst |
+| top routing | no violations | present flow, nineteenth placement after repair: global route 159,491 tracks of overflow (M6 106,773), from the scan chains stitched by clock group (fix made, not yet routed); seventh attempt: 23,352 detailed-routing violations after five passes | runs/rpu-place-19.rst, runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum: func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 483 to 492 flops, 4 lockup latches each, no rule errors | doc/scan_chains.rst, both routed databases |
@@ -109,12 +111,12 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 Each open item stands in signoff/pending with its figure. In short:
 
 - The top has no routed database of the present RTL and flow. After repair on the nineteenth
-  placement it misses setup at SS by 110.7 ps, mostly at `fill_data` into the history write data,
-  whose clock leaf also carries the SRAM clock pins, and hold at FF by 75.2 ps at three input
+  placement it misses setup at SS by 121.7 ps, mostly at `fill_data` into the history write data,
+  and hold at FF by 68.7 ps at three input
   ports (runs/rpu-place-19.rst).
 - Routing: the channel mouths overflow in global routing, from the pose broadcast's detour and the
   lane FIFO logic in the channels (runs/rpu-congestion-18.rst); partial channel blockages stopped
-  placement (runs/rpu-place-19.rst).
+  placement, and the chains by clock group added M6 overflow (runs/rpu-place-19.rst).
 - The top's IR drop in the functional workload, flat timing across both levels and the whole
   sign-off with `--record` are of the seventh routed top only.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 27
