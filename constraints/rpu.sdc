@@ -143,8 +143,13 @@ if {$mode in $test_modes} {
 # the active set keeps its value, and after it pending_core is clear and request_seen equals
 # request_toggle, so swap_now stays low. The active set therefore never loads at an edge where its
 # shadow set changes. Setup on these paths, and every path through swap_now, stay timed.
-if {$mode in {func flow}} {
-  set_false_path -hold -from [get_cells u_regs.shadow*] -to [get_pins u_regs.active*/D]
+# The scan swap after the floorplan replaces these flops, and an exception on the synthesized cells
+# left an empty -from in the floorplan's written SDC, which stopped the next stage (STA-0560). It
+# therefore applies once they are scan flops, from the tree stage on.
+set shadow_cells [get_cells -quiet u_regs.shadow*]
+if {$mode in {func flow} && [llength $shadow_cells] > 0
+    && [string match SDFH* [get_property [lindex $shadow_cells 0] ref_name]]} {
+  set_false_path -hold -from $shadow_cells -to [get_pins u_regs.active*/D]
 }
 
 # PORT BUDGETS

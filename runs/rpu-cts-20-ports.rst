@@ -153,3 +153,13 @@ Not run, and open
   they count). Sign-off times those registers, and its mean may differ by about 5 ps.
 - No sign-off run was made with the new SDC, so its ``sdc`` check on the test-mode outputs against
   the mean is not yet seen.
+
+Later finding
+-------------
+
+With this exception the next top run stopped at the floorplan's macro placement (``STA-0560:
+set_false_path -from missing value``): the scan swap after the floorplan replaces the shadow flops,
+and the floorplan's written SDC kept an empty ``-from``. The exception now applies once the shadow
+flops are scan flops, that is from the tree stage on and at sign-off. The floorplan then passed,
+and on the twenty-third tree's repaired database no hold path from a shadow flop to an active set's
+D pin remains timed in functional mode.
