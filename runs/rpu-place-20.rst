@@ -238,7 +238,9 @@ the tile owns M6 there, so the halving holds back tracks that the detailed route
 A trial on the twenty-first run's repaired database raised M7 by a layer adjustment of -1.1 (applied
 after the halving, so a gcell over a tile gets floor(4 x 2.1) = 8) and asked for a 55% region
 adjustment on M7 over the strips and channels to bring them back to 8. The region adjustments did
-not take effect: the gcells outside the tiles kept 18 M7 tracks, twice what they have. The route
+not take effect: the gcells outside the tiles kept 18 M7 tracks, twice what they have.
+(Corrected in runs/rpu-route-8.rst: that 18 is capacity plus blockage as the router writes it;
+the region adjustments did take effect, and the 8,872 tracks are a valid figure.) The route
 reported 8,872 tracks of overflow (M6 6,611), but with M7 doubled outside the tiles that figure
 overstates what would route, and the trial is not taken into the flow. It does show that the held
 M7 over the tiles is what pushes the column's traffic into the channels and onto M6: with M7 open

@@ -11,6 +11,35 @@ set ::m8_obstruction [odb::dbObstruction_create $block [[ord::get_db_tech] findL
 set_routing_layers -clock M2-M8
 set_routing_layers -signal M2-M8
 
+# TRANSITION LAYERS
+# The global router takes a layer for a transition layer when the default via up from it is wider
+# than 0.8 of the layer's track pitch, and halves the layer's capacity wherever the layer below is
+# obstructed, to leave the detailed router room beside the fat vias. VIA78 is 54 nm wide on M7's
+# 64 nm pitch, and the tiles' abstract obstructs M6 over each whole tile, so every gcell over a tile
+# kept floor(floor(9 x 0.5) x 0.95) = 3 of its 9 M7 tracks, and the column's traffic went to the
+# channels and onto M6 (runs/rpu-place-20.rst). No signal takes a V7 via here, since M8 is closed
+# to signals by the obstruction above, so M7 is not handled as a transition layer. The router takes
+# its default vias from the vias tagged OR_DEFAULT when any is tagged, and otherwise the first via
+# of each bottom layer; the hook tags that same via for every layer but M7. The other layers keep
+# their transition handling. The post-route hook removes the tags before the database is written.
+set ::transition_tags {}
+set bottoms {}
+foreach via [[ord::get_db_tech] getVias] {
+  set bottom [$via getBottomLayer]
+  if {$bottom eq "NULL" || [$bottom getRoutingLevel] == 0} { continue }
+  if {[$bottom getName] in $bottoms} { continue }
+  lappend bottoms [$bottom getName]
+  if {[odb::dbStringProperty_find $via OR_DEFAULT] ne "NULL"} {
+    error "[$via getName] is already tagged OR_DEFAULT; the default vias are not the router's fallback"
+  }
+  if {[$bottom getName] eq "M7"} { continue }
+  lappend ::transition_tags [odb::dbStringProperty_create $via OR_DEFAULT 1]
+}
+if {"M7" ni $bottoms || [llength $::transition_tags] != [llength $bottoms] - 1} {
+  error "default vias: bottom layers $bottoms, [llength $::transition_tags] tagged"
+}
+puts "Default vias tagged for the global router on [lsearch -all -inline -not $bottoms M7]; none on M7"
+
 # ADJUSTMENTS
 # The lower layers keep the platform's 25% for pin access and vias. The upper layers run long and
 # straight over the tiles and the SRAMs, where 15% is enough. M7 is the only layer over the column,
