@@ -1023,12 +1023,39 @@ views without their internal power (``flow/rpu/sram_power_view.awk``).
 Routing
 -------
 
-Signals route on M2 to M7, with M2, M4 and M6 horizontal and M3, M5 and M7 vertical. The tiles
-block M1 to M6 over their whole outline, so over the column only M7 is open, and it runs north to
-south. A net between the column and the east strip can therefore turn east only where a horizontal
-layer is open: in a channel, in the north strip or in the south strip. The mouth of each channel at
-the tiles' east side (x = 123.12 um) and the east strip itself are the two boundaries that the
-budget below counts.
+Signals route on M2 to M7, with M2, M4 and M6 horizontal and M3, M5 and M7 vertical. The tiles'
+abstract blocks M1 to M5 over their whole outline. Up to the twenty-first placement it blocked M6
+whole as well, so over the column only M7 was open, and a net between the column and the east
+strip could turn east only where a horizontal layer is open: in a channel, in the north strip or in
+the south strip. The mouth of each channel at the tiles' east side (x = 123.12 um) and the east
+strip itself are the two boundaries that the budget below counts.
+
+Top signals over the tiles on M6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's own signals take 5.8% of M6's track length (1,114 segments, 7,334 um) and its M6 straps,
+which are its supply pins, 13.3% of its area (the sixth routed tile, ``6_final.def``). The tile's
+abstract therefore obstructs M6 shape by shape, each shape with its spacing, as ``write_abstract_lef``
+writes it without bloating (266 rectangles covering 37% of the outline), while M1 to M5 stay
+obstructed whole (``VIEW_LEF_OPEN_LAYERS = M6`` in ``flow/rpu_tile/Makefile``, ``flow/common/views.tcl``).
+The top then routes west to east over the tiles on M6 between the tile's own shapes, and the
+channel mouths are no longer the only way across the column. On the twenty-first placement after
+repair, global routing overflow fell from 8,623 to 544 tracks with this abstract alone
+(``runs/rpu-route-8.rst``).
+
+The tile itself is unchanged: its signals stay on M1 to M6 and its sign-off stands. What this
+adds, and how it is covered:
+
+- Spacing between a top wire and a tile shape on M6: the detailed router keeps to the abstract's
+  shapes, which carry their spacing, and the top's drc check runs on the merged GDS with the tile's
+  own layout.
+- Shorts between a top wire and a tile wire: the top's lvs check on the merged GDS.
+- Coupling between top wires on M6 and the tile's wires on M5 and M6 is not in the tile's SPEF,
+  nor in the top's, which sees the tile as its abstract; the flow has no crosstalk analysis at
+  either level. The timing of both levels leaves it out, and the figures are estimates in that
+  respect.
+- The tile's M6 supply pins keep their via stacks from the top's M7; the top's signal wires on M6
+  run between the straps, as the abstract obstructs the straps.
 
 ``make -C flow/rpu congestion`` (``flow/rpu/congestion.py``) reads the route stage's database,
 guides, congestion report and log. It takes each layer's overflow from the gcell grid that the
@@ -1076,9 +1103,13 @@ East strip, 41.26 um wide, across the middle of a tile (tile 4, the busiest):
 +-------+--------+--------+-------------------------------+----------+---------+--------+
 
 M7 over a tile offers 1,719 tracks, 144 of them under straps, which leaves 1,339 after the
-adjustment. The router's grid, however, holds six of the nine M7 tracks of every gcell over the
-tiles before any net is routed, against two in the channels and strips, and leaves 492 over a whole
-tile row. We have not found what the router counts there, since the tiles have no M7 shape.
+adjustment. The router's grid, however, held six of the nine M7 tracks of every gcell over the
+tiles before any net was routed, against two in the channels and strips, and left 492 over a whole
+tile row. The cause is the router's transition-layer rule: VIA78 is wider than 0.8 of M7's pitch,
+so the router halves M7 wherever M6 below it is obstructed, that is over every tile. No signal
+takes a V7 via, since M8 is closed to signals, and the routing model (``flow/rpu/routing_model.tcl``)
+takes M7 out of the rule, which leaves 8 of 9 tracks per gcell over the tiles
+(``runs/rpu-route-8.rst``).
 
 Demand
 ~~~~~~
@@ -1129,9 +1160,11 @@ Fixes
 The budget calls for these, ranked by the tracks that each returns at the channel mouths:
 
 - Keep the pose broadcast over the column. It takes 96 to 190 tracks at each mouth and 159 at the
-  north one, and it carries 45% of the overflow. The router's M7 holding over the tiles has to be
+  north one, and it carries 45% of the overflow. The router's M7 holding over the tiles had to be
   found first, since 492 tracks over a tile row cannot take 288 pose bits beside the other
-  vertical nets. Lowering the M7 adjustment from 15% to 5% gives about 170 of them back at once.
+  vertical nets. Lowering the M7 adjustment from 15% to 5% gave about 170 of them back, and
+  taking M7 out of the transition-layer rule the rest (done; overflow 38,987 to 8,623 tracks on
+  the twenty-first placement).
   Spreading the cfg_pose pins over the whole north edge of the tile would let the bits use the
   whole row.
 - Keep the lane FIFOs and the crossbar out of the channels and the west strip. Placement left

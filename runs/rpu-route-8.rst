@@ -80,3 +80,59 @@ and 115 M6 tracks to 563 nets that have pins on both sides of it. By group, the 
 the mouths are the result FIFO internals (650 in all, from lane FIFO logic placed in the channels),
 the clock nets (480), the scan chains (about 460) and the pose broadcast (about 420). The pose
 broadcast over the tiles now runs on M7 (263 to 287 guides over each tile's middle).
+
+M6 over the tiles
+-----------------
+
+The tile's own signals take 5.8% of M6's track length and its straps 13.3% of its area (sixth
+routed tile), yet its abstract obstructed M6 whole, so no horizontal layer crossed the column. A
+second trial on the same repaired database gave the tile an abstract that obstructs M6 shape by
+shape (``write_abstract_lef`` without bloating, 266 rectangles over 37% of the outline) and M1 to M5
+whole, as ``flow/common/views.tcl`` now writes it for the tile (``VIEW_LEF_OPEN_LAYERS = M6``). The
+database was carried to the new abstract by DEF (``write_def`` of ``4_cts.odb``, then ``read_lef``
+of the kit's and the new abstract's LEFs and ``read_def``), and global routing ran as above with
+the routing model. The detailed-routing run on this database is recorded separately.
+
++------------------------------+-----------------------------+-----------------------------+
+|                              | M6 obstructed whole         | M6 obstructed by shape      |
++==============================+=============================+=============================+
+| M6 resources, original /     | 1,135,562 / 878,419         | 1,578,186 / 1,208,523       |
+| derated                      |                             |                             |
++------------------------------+-----------------------------+-----------------------------+
+| overflow, tracks             | 8,623                       | 544                         |
++------------------------------+-----------------------------+-----------------------------+
+| M2 / M3 / M4 / M5 / M6 / M7  | 848 / 52 / 1,169 / 81 /     | 127 / 13 / 166 / 26 /       |
+|                              | 6,398 / 75                  | 202 / 10                    |
++------------------------------+-----------------------------+-----------------------------+
+| by region                    | tile east edges 4,403,      | channels 361, tile east     |
+|                              | channels 2,035, tile        | edges 88, tile middles 46,  |
+|                              | middles 1,374               | west strip 42               |
++------------------------------+-----------------------------+-----------------------------+
+
+The channel mouths still carry 83 to 110 M2 guides and 108 to 123 M4 guides each, so the rest of
+the overflow is at the mouths' M2 and M4 and comes from the lane FIFO logic and the clock leaves in
+the channels.
+
+A global route of each placed database alone (before the tree and repair, M6 obstructed whole, with
+the routing model) overflowed by only 72 to 80 tracks: the tree's 5,659 BUFx24 buffers and the
+8,700 hold cells of the repair passes bring the rest.
+
+Other trials of the same day
+----------------------------
+
+- Pose columns with M7 out of the transition rule (``POSE_COLUMNS=1``, full flow from the
+  twentieth run's floorplan): placed setup +1.7 ps, after repair func setup -88.4 ps at SS, hold
+  -63.3 ps func and -12.2 ps shift and capture at FF, but global routing overflowed by 21,962
+  tracks (M6 16,906). The pose flops in the channels pushed more lane FIFO logic out, and the
+  tile-side hold cells of the pose bits stood in the east strip, so the bits ran back west across
+  the tiles' east bands. Not taken.
+- A tree built from BUFx4 to BUFx24 with sink clusters of 32 (``CTS_BUF_LIST``,
+  ``CTS_CLUSTER_SIZE``) on the twenty-first placement: the tree builder still took BUFx24 as its
+  sink buffer (5,572 BUFx24 against 5,659), and the core registers' spread at FF grew from 51.6 to
+  73.8 ps (p95 less p5). Stopped after the tree, not taken.
+- Global placement's routability mode estimates congestion with the global router, which saw the
+  floorplan's settings (M2 to M7, 25% on every layer, M7 halved over the tiles): 57% of its gcells
+  overflowed in every routability iteration. With the routing model applied during global placement
+  (``flow/rpu/pre_global_place.tcl``) 4.4% did. A global route of each placed database gave 72
+  tracks with the model, 80 with the old settings and 80 with routability mode off, so the model
+  changes little at placement, and it is kept so that placement and routing see the same router.

@@ -56,3 +56,6 @@ rpu-cts-27,rpu,cts,-0.089,-31.6,-0.058,91197 tracks (groute),,,671c6b8 + PLACE_D
 rpu-place-24,rpu,place,0.002,0.000,0.011,,,,671c6b8 + POSE_COLUMNS 1
 rpu-cts-28,rpu,cts,-0.088,-32.0,-0.063,49193 tracks (groute),,,671c6b8 + POSE_COLUMNS 1
 rpu-route-8,rpu,groute,,,,8623 tracks (groute),,,66c6190 + M7 not a transition layer
+rpu-route-8b,rpu,groute,,,,544 tracks (groute),,,4bd2f6d + tile abstract with M6 by shape
+rpu-place-25,rpu,place,0.002,0.000,0.011,,,,4bd2f6d + POSE_COLUMNS 1
+rpu-cts-29,rpu,cts,-0.088,-32.0,-0.063,21962 tracks (groute),,,4bd2f6d + POSE_COLUMNS 1

@@ -78,7 +78,10 @@ VIEW_CORNERS ?= slow fast
 VIEW_THREADS ?= 2
 VIEW_DB = $(VIEW_RESULTS)/$(VIEW_STAGE).odb
 HANDOFF = $(filter 6_final,$(VIEW_STAGE))
-VIEW_ENV = VIEW_DB=$(VIEW_DB) SDC_FILE=$(REPO)/constraints/$(BLOCK).sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+# VIEW_LEF_OPEN_LAYERS names the layers that the abstract obstructs shape by shape (views.tcl).
+VIEW_LEF_OPEN_LAYERS ?=
+VIEW_ENV = VIEW_DB=$(VIEW_DB) SDC_FILE=$(REPO)/constraints/$(BLOCK).sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  VIEW_LEF_OPEN_LAYERS="$(VIEW_LEF_OPEN_LAYERS)"
 VIEW_RUN = openroad -threads $(VIEW_THREADS) -no_init -exit $(FLOW_LIBRARY)/common/views.tcl
 
 view_lib = $(VIEWS)/$(BLOCK)_$(if $(filter flow,$1),,$1_)$2.lib

@@ -87,6 +87,38 @@ if {[info exists ::env(VIEW_LEF)]} {
     error "no M5 blockage in $lef_file"
   }
   set text [string range $text 0 [expr {$start - 1}]]$blockage
+
+  # M6 OVER THE TILE
+  # The tile's own signals take 5.8% of M6's track length and its straps 13.3% of the area
+  # (sixth tile), so the top may route west to east over the tile on M6 between them. M6 is
+  # obstructed shape by shape, as the abstract without bloating writes it (each shape with its
+  # spacing), and every other layer stays obstructed whole.
+  if {[info exists ::env(VIEW_LEF_OPEN_LAYERS)] && $::env(VIEW_LEF_OPEN_LAYERS) ne ""} {
+    set detailed_file $lef_file.detailed
+    write_abstract_lef $detailed_file
+    set stream [open $detailed_file]
+    set detailed [read $stream]
+    close $stream
+    file delete $detailed_file
+    set detailed_start [string first "\n  OBS" $detailed]
+    if {$detailed_start < 0} {
+      error "no OBS in the detailed abstract"
+    }
+    foreach layer $::env(VIEW_LEF_OPEN_LAYERS) {
+      # The layer's rectangles in the detailed abstract's OBS, up to the next LAYER or the end.
+      if {![regexp "\n    LAYER $layer ;\n((?:\\s+RECT\[^\n\]*\n)+)" [string range $detailed $detailed_start end] -> rects]} {
+        error "no $layer shapes in the detailed abstract"
+      }
+      set whole "\n    LAYER $layer ;\n\\s+RECT\[^\n\]*\n"
+      set obs_start [string first "\n  OBS" $text]
+      set obs [string range $text $obs_start end]
+      if {[regsub $whole $obs "\n    LAYER $layer ;\n$rects" obs] != 1} {
+        error "no single $layer blockage in $lef_file"
+      }
+      set text [string range $text 0 [expr {$obs_start - 1}]]$obs
+      puts "Abstract: $layer obstructed by [regexp -all {RECT} $rects] shapes"
+    }
+  }
   set stream [open $lef_file w]
   puts -nonewline $stream $text
   close $stream

@@ -1,7 +1,9 @@
 # AFTER GLOBAL PLACEMENT
+# The routing model that routability mode used comes off (routing_model.tcl).
 # The scan chains are stitched by location (common/scan_stitch.tcl). With POSE_COLUMNS set, the pose
 # columns' flops were firm for global placement (pose_columns.tcl) and are released, so that resizing
 # and legalization may move them; the core reset synchronizer stays firm.
+rpu_routing_model_remove
 source $::env(FLOW_LIBRARY)/common/scan_stitch.tcl
 
 if {!$::env(POSE_COLUMNS)} {

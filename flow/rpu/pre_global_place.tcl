@@ -100,3 +100,10 @@ puts [format "Core reset synchronizer: 2 flops firm at (%.3f, %.3f) um" [expr {(
 if {$::env(POSE_COLUMNS)} {
   source $::env(FLOW_LIBRARY)/rpu/pose_columns.tcl
 }
+
+# ROUTING MODEL
+# Global placement's routability mode estimates congestion with the global router, which sees the
+# top through the same model as the routing stage (routing_model.tcl); the post-placement hook takes
+# it off again.
+source $::env(FLOW_LIBRARY)/rpu/routing_model.tcl
+rpu_routing_model_apply

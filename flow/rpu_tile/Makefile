@@ -4,5 +4,7 @@
 # until the routed tile exists. The functional view differs only in holding scan_en, as shift does too.
 VIEW_MODES = flow func
 VIEW_CORNERS = slow fast typical
+# The top routes west to east over the tile on M6, between the tile's own M6 shapes (views.tcl).
+VIEW_LEF_OPEN_LAYERS = M6
 
 include ../common/flow.mk
