@@ -107,6 +107,8 @@ signoff: signoff-tile signoff-top top-views-final checks
 # The project's own checks of what the sign-off does not measure.
 checks:
 	tests/reset/run.sh
+	python3 scripts/check_abstract.py --def $(TILE_RESULTS)/6_final.def --lef build/views/rpu_tile/rpu_tile.lef \
+	  --tech /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef --layer M6
 	scripts/flat_timing.sh
 	VT_TILE_DB=$(TILE_RESULTS)/6_final.odb VT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads 1 scripts/vt_share.tcl

@@ -166,6 +166,60 @@ risks or gaps in the checks.
 |     |          | check the edge.                   |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 
+Rows P1 to P6 come from the review of the top's routing over the tiles on M6 (the tile's abstract
+with M6 obstructed shape by shape, :doc:`plan`, Routing). P2 and P5 are open.
+
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| id  | severity | failing case                      | fix                               | test or run                 |
++=====+==========+===================================+===================================+=============================+
+| P1  | serious  | The abstract opened M6 from any   | Only the abstract of 6_final.odb  | views from 4_cts with       |
+|     |          | stage. From the tile's tree       | opens M6, an earlier one keeps M6 | VIEW_LEF_OPEN_LAYERS = M6   |
+|     |          | database it obstructs only the    | whole.                            | write one M6 rectangle (run |
+|     |          | strap pairs (17 rectangles,       |                                   | by hand).                   |
+|     |          | 15.6%), so a top built on it      |                                   |                             |
+|     |          | would route over the tile's 7,334 |                                   |                             |
+|     |          | um of M6 wiring, and only lvs     |                                   |                             |
+|     |          | would see it.                     |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| P2  | gap      | Coupling between the levels is in | Each M6 rectangle is one track    | Not covered: a tile timing  |
+|     |          | neither extraction. 637 um of the | wider on either side. Coupling to | run with the extra load on  |
+|     |          | tile's M6 signal wire had a free  | the tile's M5 remains.            | the exposed nets has not    |
+|     |          | track beside it, about 7 fF for a |                                   | been made                   |
+|     |          | top wire there on a net with 15.4 |                                   | (signoff/pending).          |
+|     |          | fF, against the tile's +12.7 ps   |                                   |                             |
+|     |          | setup and +4.8 ps hold margins.   |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| P3  | risk     | With M6 open the top could drop   | The tile's M5 shapes in the       | The views step reports the  |
+|     |          | VIA56 into the open M5 strips     | strips are obstructed, clipped to | count (50 pieces). Not      |
+|     |          | along the tile's north and south  | the strips, except those touching | checked by                  |
+|     |          | edges, where 29 M5 shapes of      | a pin (the pin's own wire).       | scripts/check_abstract.py.  |
+|     |          | internal nets lie outside the     |                                   |                             |
+|     |          | abstract, 13 of them one spacing  |                                   |                             |
+|     |          | from a pin.                       |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| P4  | gap      | Nothing held the abstract to the  | scripts/check_abstract.py holds   | PASS on the tile, FAIL (310 |
+|     |          | tile's layout. Sign-off's macros  | every M6 wire of the tile's final | wires) with every tenth M6  |
+|     |          | check compares the LEF with the   | DEF inside an obstruction or a    | rectangle dropped. drc with |
+|     |          | top database's copy, and the      | pin, run by make checks.          | further seeds not run.      |
+|     |          | top's drc samples about a fifth   |                                   |                             |
+|     |          | of the die.                       |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| P5  | risk     | The top's route now depends on    | None yet. Fixed M6 bands for the  | None.                       |
+|     |          | the tile's exact route. A new     | tile's signals would make the     |                             |
+|     |          | tile route or strap change gives  | abstract independent of the       |                             |
+|     |          | a new abstract and a new top      | tile's route.                     |                             |
+|     |          | route, from synthesis, since the  |                                   |                             |
+|     |          | stock flow makes synthesis depend |                                   |                             |
+|     |          | on the LEFs.                      |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| P6  | minor    | The plan said each shape carries  | Text corrected in the plan and    | None needed.                |
+|     |          | its spacing, cited the sixth      | the script.                       |                             |
+|     |          | tile, and did not say that the    |                                   |                             |
+|     |          | router halves M6 over the tiles,  |                                   |                             |
+|     |          | and routing_model.tcl said the    |                                   |                             |
+|     |          | tiles obstruct M6 whole.          |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+
 Two runs were extended later to close gaps in the bench, not faults of the plan.
 ``depth_edge`` also pauses the issue inside sub-block rows beside near and unprojected
 pixels, which catches a line buffer that moves its entries, split thresholds or

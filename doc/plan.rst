@@ -1034,28 +1034,35 @@ Top signals over the tiles on M6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tile's own signals take 5.8% of M6's track length (1,114 segments, 7,334 um) and its M6 straps,
-which are its supply pins, 13.3% of its area (the sixth routed tile, ``6_final.def``). The tile's
-abstract therefore obstructs M6 shape by shape, each shape with its spacing, as ``write_abstract_lef``
-writes it without bloating (266 rectangles covering 37% of the outline), while M1 to M5 stay
-obstructed whole (``VIEW_LEF_OPEN_LAYERS = M6`` in ``flow/rpu_tile/Makefile``, ``flow/common/views.tcl``).
-The top then routes west to east over the tiles on M6 between the tile's own shapes, and the
-channel mouths are no longer the only way across the column. On the twenty-first placement after
-repair, global routing overflow fell from 8,623 to 544 tracks with this abstract alone
-(``runs/rpu-route-8.rst``).
+which are its supply pins, 13.3% of its area (the routed tile of ``runs/rpu_tile-route-5.rst``,
+``6_final.def``). The tile's abstract therefore obstructs M6 shape by shape, as ``write_abstract_lef``
+writes it without bloating (266 rectangles), each rectangle one M6 track wider on either side, while
+M1 to M5 stay obstructed whole (``VIEW_LEF_OPEN_LAYERS = M6`` in ``flow/rpu_tile/Makefile``,
+``flow/common/views.tcl``). Only the abstract of the final tile database opens M6, since an earlier
+stage lacks the tile's M6 wiring. The top then routes west to east over the tiles on M6 between the
+tile's own shapes, and the channel mouths are no longer the only way across the column. On the
+twenty-first placement after repair, global routing overflow fell from 8,623 to 544 tracks with the
+abstract alone, before the one-track margin (``runs/rpu-route-8.rst``). The router still halves M6
+over the tiles as a transition layer, since M5 below it is obstructed, and that figure includes it.
 
 The tile itself is unchanged: its signals stay on M1 to M6 and its sign-off stands. What this
 adds, and how it is covered:
 
-- Spacing between a top wire and a tile shape on M6: the detailed router keeps to the abstract's
-  shapes, which carry their spacing, and the top's drc check runs on the merged GDS with the tile's
-  own layout.
+- Spacing between a top wire and a tile shape on M6: the detailed router keeps its spacing to the
+  abstract's rectangles, and ``scripts/check_abstract.py`` (run by ``make checks``) holds every M6
+  wire of the tile's final DEF inside them. The top's drc check on the merged GDS samples windows
+  only.
 - Shorts between a top wire and a tile wire: the top's lvs check on the merged GDS.
-- Coupling between top wires on M6 and the tile's wires on M5 and M6 is not in the tile's SPEF,
-  nor in the top's, which sees the tile as its abstract; the flow has no crosstalk analysis at
-  either level. The timing of both levels leaves it out, and the figures are estimates in that
-  respect.
+- Vias into the tile: M1 to M5 stay obstructed, and in the open M5 strips along the north and south
+  edges the tile's own M5 shapes are obstructed too, except the pins' own wires.
+- Coupling between top wires on M6 and the tile's wires is in neither level's extraction, and the
+  flow has no crosstalk analysis. The one-track margin keeps top wires off the track next to a tile
+  wire on M6; coupling to the tile's M5 below remains, and the timing of both levels leaves it out.
 - The tile's M6 supply pins keep their via stacks from the top's M7; the top's signal wires on M6
   run between the straps, as the abstract obstructs the straps.
+- The top's route now depends on the tile's exact route: any new tile route or strap change gives a
+  new abstract and needs a new top route, which ``make top-final`` does by building on the tile's
+  final views.
 
 ``make -C flow/rpu congestion`` (``flow/rpu/congestion.py``) reads the route stage's database,
 guides, congestion report and log. It takes each layer's overflow from the gcell grid that the

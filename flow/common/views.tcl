@@ -89,11 +89,15 @@ if {[info exists ::env(VIEW_LEF)]} {
   set text [string range $text 0 [expr {$start - 1}]]$blockage
 
   # M6 OVER THE TILE
-  # The tile's own signals take 5.8% of M6's track length and its straps 13.3% of the area
-  # (sixth tile), so the top may route west to east over the tile on M6 between them. M6 is
-  # obstructed shape by shape, as the abstract without bloating writes it (each shape with its
-  # spacing), and every other layer stays obstructed whole.
-  if {[info exists ::env(VIEW_LEF_OPEN_LAYERS)] && $::env(VIEW_LEF_OPEN_LAYERS) ne ""} {
+  # The tile's own signals take 5.8% of M6's track length and its straps 13.3% of the area, so the
+  # top may route west to east over the tile on M6 between them. Only the final database's abstract
+  # opens M6: an earlier stage lacks the tile's M6 wiring, and its abstract keeps M6 whole. Each M6
+  # shape is obstructed one track wider on either side, so that no top wire runs on the track next to
+  # a tile wire, whose coupling neither level extracts. With M6 open the top could also drop vias
+  # into the open M5 strips along the north and south edges, so the tile's M5 shapes there are
+  # obstructed too, clipped to the strips.
+  if {[info exists ::env(VIEW_LEF_OPEN_LAYERS)] && $::env(VIEW_LEF_OPEN_LAYERS) ne ""
+      && [string match *6_final.odb $::env(VIEW_DB)]} {
     set detailed_file $lef_file.detailed
     write_abstract_lef $detailed_file
     set stream [open $detailed_file]
@@ -104,20 +108,74 @@ if {[info exists ::env(VIEW_LEF)]} {
     if {$detailed_start < 0} {
       error "no OBS in the detailed abstract"
     }
+    set detailed [string range $detailed $detailed_start end]
+    set width [ord::dbu_to_microns [[$block getDieArea] dx]]
+
     foreach layer $::env(VIEW_LEF_OPEN_LAYERS) {
-      # The layer's rectangles in the detailed abstract's OBS, up to the next LAYER or the end.
-      if {![regexp "\n    LAYER $layer ;\n((?:\\s+RECT\[^\n\]*\n)+)" [string range $detailed $detailed_start end] -> rects]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
+      set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
+      if {![regexp "\n    LAYER $layer ;\n((?:\\s+RECT\[^\n\]*\n)+)" $detailed -> rects]} {
         error "no $layer shapes in the detailed abstract"
+      }
+      set widened ""
+      foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $rects] {
+        if {$horizontal} {
+          set y0 [expr {max(0, $y0 - $pitch)}]
+          set y1 [expr {min($height, $y1 + $pitch)}]
+        } else {
+          set x0 [expr {max(0, $x0 - $pitch)}]
+          set x1 [expr {min($width, $x1 + $pitch)}]
+        }
+        append widened [format "     RECT  %.3f %.3f %.3f %.3f ;\n" $x0 $y0 $x1 $y1]
       }
       set whole "\n    LAYER $layer ;\n\\s+RECT\[^\n\]*\n"
       set obs_start [string first "\n  OBS" $text]
       set obs [string range $text $obs_start end]
-      if {[regsub $whole $obs "\n    LAYER $layer ;\n$rects" obs] != 1} {
+      if {[regsub $whole $obs "\n    LAYER $layer ;\n$widened" obs] != 1} {
         error "no single $layer blockage in $lef_file"
       }
       set text [string range $text 0 [expr {$obs_start - 1}]]$obs
-      puts "Abstract: $layer obstructed by [regexp -all {RECT} $rects] shapes"
+      puts "Abstract: $layer obstructed by [regexp -all {RECT} $widened] shapes, one track wider"
     }
+
+    # M5 shapes in the pin strips
+    if {![regexp "\n    LAYER M5 ;\n((?:\\s+RECT\[^\n\]*\n)+)" $detailed -> rects]} {
+      error "no M5 shapes in the detailed abstract"
+    }
+    # A shape that touches an M5 pin is the pin's own wire, which the top may meet, and it stays open.
+    set pin_rects {}
+    foreach {pin_text} [regexp -all -inline {PIN [^\n]*\n(?:(?!  END )[^\n]*\n)*?\s+LAYER M5 ;\n\s+RECT[^\n]*} $text] {
+      regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $pin_text -> px0 py0 px1 py1
+      lappend pin_rects [list $px0 $py0 $px1 $py1]
+    }
+    if {[llength $pin_rects] == 0} {
+      error "no M5 pins in $lef_file"
+    }
+    set strip_shapes ""
+    set count 0
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $rects] {
+      foreach {low high} [list 0 0.26 [expr {$height - 0.26}] $height] {
+        set on_pin 0
+        foreach pin $pin_rects {
+          lassign $pin px0 py0 px1 py1
+          if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+            set on_pin 1
+          }
+        }
+        if {!$on_pin && $y0 < $high && $y1 > $low} {
+          append strip_shapes [format "     RECT  %s %.3f %s %.3f ;\n" $x0 [expr {max($y0, $low)}] $x1 [expr {min($y1, $high)}]]
+          incr count
+        }
+      }
+    }
+    set obs_start [string first "\n  OBS" $text]
+    set obs [string range $text $obs_start end]
+    if {[regsub {(\n    LAYER M5 ;\n\s+RECT[^\n]*\n)} $obs "\\1$strip_shapes" obs] != 1} {
+      error "no single M5 blockage in $lef_file"
+    }
+    set text [string range $text 0 [expr {$obs_start - 1}]]$obs
+    puts "Abstract: $count M5 shapes obstructed in the pin strips, [llength $pin_rects] M5 pins left open"
   }
   set stream [open $lef_file w]
   puts -nonewline $stream $text

@@ -16,9 +16,10 @@
 # The global router takes a layer for a transition layer when the default via up from it is wider
 # than 0.8 of the layer's track pitch, and halves the layer's capacity wherever the layer below is
 # obstructed, to leave the detailed router room beside the fat vias. VIA78 is 54 nm wide on M7's
-# 64 nm pitch, and the tiles' abstract obstructs M6 over each whole tile, so every gcell over a tile
+# 64 nm pitch, and the tiles' abstract obstructed M6 over each whole tile, so every gcell over a tile
 # kept floor(floor(9 x 0.5) x 0.95) = 3 of its 9 M7 tracks, and the column's traffic went to the
-# channels and onto M6 (runs/rpu-route-8.rst). No signal takes a V7 via here, since M8 is closed
+# channels (runs/rpu-route-8.rst). M6 over the tiles, now open between the tile's own shapes, keeps
+# the rule, since top wires there may take V6 vias up to M7. No signal takes a V7 via here, since M8 is closed
 # to signals by the obstruction, so M7 is not handled as a transition layer. The router takes its
 # default vias from the vias tagged OR_DEFAULT when any is tagged, and otherwise the first via of each
 # bottom layer; the model tags that same via for every layer but M7. The other layers keep their
