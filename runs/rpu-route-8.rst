@@ -136,3 +136,29 @@ Other trials of the same day
   (``flow/rpu/pre_global_place.tcl``) 4.4% did. A global route of each placed database gave 72
   tracks with the model, 80 with the old settings and 80 with routability mode off, so the model
   changes little at placement, and it is kept so that placement and routing see the same router.
+
+Routing model in global placement, whole flow
+---------------------------------------------
+
+A whole run with the routing model applied in global placement (flow of commit afaff48, the
+twentieth run's synthesis and a new floorplan) placed at -3.4 ps, TARGETS PASS. Its synthesis
+database came from the twentieth run, and that database already holds the tile's master from the
+LEF it was built with, so this run kept the whole-layer M6 abstract: the stock flow reads the LEFs
+when it builds the synthesis database, not at the floorplan. After all repair passes:
+
++--------------------------------+---------------------------+---------------------------+
+|                                | twenty-first run          | routing model in          |
+|                                |                           | placement                 |
++================================+===========================+===========================+
+| func setup at SS               | -114.4 ps (TNS -57.7 ns)  | -110.0 ps (TNS -59.3 ns)  |
++--------------------------------+---------------------------+---------------------------+
+| func hold at FF                | -84.8 ps                  | -46.9 ps                  |
++--------------------------------+---------------------------+---------------------------+
+| shift and capture hold at FF   | -81.6 ps                  | -23.1 ps                  |
++--------------------------------+---------------------------+---------------------------+
+| hold cells shift, capture,     | 2,673, 3,328, 3,289       | 3,590, 3,943, 2,445       |
+| func                           |                           |                           |
++--------------------------------+---------------------------+---------------------------+
+
+Its global route was killed by the kernel's out-of-memory killer beside the detailed route of
+runs/rpu-route-9.rst, so it has no overflow figure.

@@ -59,3 +59,6 @@ rpu-route-8,rpu,groute,,,,8623 tracks (groute),,,66c6190 + M7 not a transition l
 rpu-route-8b,rpu,groute,,,,544 tracks (groute),,,4bd2f6d + tile abstract with M6 by shape
 rpu-place-25,rpu,place,0.002,0.000,0.011,,,,4bd2f6d + POSE_COLUMNS 1
 rpu-cts-29,rpu,cts,-0.088,-32.0,-0.063,21962 tracks (groute),,,4bd2f6d + POSE_COLUMNS 1
+rpu-place-26,rpu,place,-0.003,-0.004,0.011,,,,afaff48 (synthesis database of the twentieth run)
+rpu-cts-30,rpu,cts,-0.110,-59.3,-0.047,global route killed (out of memory),,,afaff48 (synthesis database of the twentieth run)
+rpu-route-9,rpu,route,,,,544 tracks (groute),25746 (3 passes),,4bd2f6d + tile abstract with M6 by shape

@@ -40,9 +40,10 @@ placement parasitics and the SRAMs' typical-only view):
   and skew budget). The hold passes need 2,673, 3,328 and 3,289 cells in shift, capture and func.
 - After repair: func setup -114.4 ps at SS (TNS -57.7 ns), func hold -84.8 ps at FF at input
   ports, shift and capture hold -81.6 ps at one SRAM read address. Global routing overflows by
-  8,623 tracks with M7 out of the router's transition-layer rule (runs/rpu-route-8.rst; 38,987
-  before), on M6 across the tiles' east bands and at the channels' east mouths. Detailed routing has
-  not been started.
+  8,623 tracks with M7 out of the router's transition-layer rule (38,987 before), and by 544 once
+  the tile's abstract obstructs M6 shape by shape, so that the top routes over the tiles on M6
+  (runs/rpu-route-8.rst). A detailed route of that database stopped after three passes with
+  25,746 violations (runs/rpu-route-9.rst).
 - Trials recorded in the same file: a placement density of 0.80 and the pose flops placed in
   columns under their tile pins each improve setup after repair (to -94.3 and -88.4 ps) and make
   global routing worse (75,957 and 49,193 tracks), so neither is in the flow.
@@ -69,7 +70,7 @@ or a failing test.
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
-| top routing | no violations | present flow, twenty-first placement after repair: global route 8,623 tracks of overflow (M6 6,398), across the tiles' east bands and at the channels' east mouths; no detailed route; seventh attempt: 23,352 detailed-routing violations after five passes | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
+| top routing | no violations | present flow, twenty-first placement after repair, top over the tiles on M6: global route 544 tracks of overflow; detailed route 25,746 violations after three passes (30,136 after the second); seventh attempt: 23,352 after five passes | runs/rpu-route-8.rst, runs/rpu-route-9.rst, runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum: func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | present flow: 144 chains of 499 to 500 flops, 4 lockup latches each, no rule errors (routed tile, twenty-first placed top); doc/scan_chains.rst, from the seventh routed top: 483 to 492 flops | `scripts/chain_map.tcl`, runs/rpu-place-20.rst |
@@ -120,13 +121,12 @@ Each open item stands in signoff/pending with its figure. In short:
   81.6 ps in the test modes at one SRAM read address (runs/rpu-place-20.rst). The fill data's
   window between the 445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of clock
   insertion at SS.
-- Routing: global routing of the twenty-first placement overflows by 8,623 tracks (runs/rpu-route-8.rst),
-  on M6 across the tiles' east bands and in the channels, whose east mouths offer about 390 tracks to
-  up to 563 nets: lane FIFO logic placed in the channels, the clock nets, the scan chains and the pose
-  broadcast. The router's transition-layer rule had halved M7 over every tile (38,987 tracks); the
-  flow takes M7 out of that rule, since no signal uses V7. Partial channel blockages stopped
-  placement, and a higher placement density and pose columns made the overflow worse while M7 was
-  halved.
+- Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
+  Routing), and global routing of the twenty-first placement then overflows by 544 tracks, at the
+  channels' mouths. A detailed route of that database left 25,746 violations after
+  three passes, most of them on M2 to M4 (runs/rpu-route-9.rst). No top of the present flow has
+  been rebuilt from synthesis on the new abstract. Coupling between top wires and the tile's wires
+  is in neither level's extraction (design review P2).
 - The top's IR drop in the functional workload, flat timing across both levels and the whole
   sign-off with `--record` are of the seventh routed top only.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 27
