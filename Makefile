@@ -7,7 +7,7 @@ THREADS ?= 8
 .PHONY: ci lock function function-tile early early-tile early-top targets targets-top \
         bench tile-check formal tile-place tile-views top-synth top-place place clean \
         tile-final tile-views-final top-final top-views-final views views-tile views-top \
-        signoff signoff-tile signoff-top checks drop-maps
+        signoff signoff-tile signoff-top checks tile-coupling drop-maps
 
 # CONTINUOUS INTEGRATION
 ci: lock function tile-place early targets
@@ -110,6 +110,7 @@ checks:
 	python3 scripts/check_abstract.py --def $(TILE_RESULTS)/6_final.def --lef build/views/rpu_tile/rpu_tile.lef \
 	  --tech /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef --layer M6
 	scripts/flat_timing.sh
+	scripts/tile_coupling.sh
 	VT_TILE_DB=$(TILE_RESULTS)/6_final.odb VT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads 1 scripts/vt_share.tcl
 	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) \
@@ -118,6 +119,11 @@ checks:
 	  openroad -exit -no_init scripts/check_targets.tcl
 	LEVEL=rpu ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/rpu/config.mk \
 	  openroad -exit -no_init scripts/check_targets.tcl
+
+# Tile timing with the load of a top wire on each free M6 track beside the tile's M6 wires, which
+# neither level extracts (build/checks/coupling).
+tile-coupling:
+	scripts/tile_coupling.sh
 
 signoff-tile: tile-views-final
 	signoff run signoff/rpu_tile.toml --out $(SIGNOFF_OUT)/rpu_tile
