@@ -181,13 +181,20 @@ with M6 obstructed shape by shape, :doc:`plan`, Routing). P2 and P5 are open.
 |     |          | um of M6 wiring, and only lvs     |                                   |                             |
 |     |          | would see it.                     |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
-| P2  | gap      | Coupling between the levels is in | Each M6 rectangle is one track    | Not covered: a tile timing  |
-|     |          | neither extraction. 637 um of the | wider on either side. Coupling to | run with the extra load on  |
-|     |          | tile's M6 signal wire had a free  | the tile's M5 remains.            | the exposed nets has not    |
-|     |          | track beside it, about 7 fF for a |                                   | been made                   |
-|     |          | top wire there on a net with 15.4 |                                   | (signoff/pending).          |
-|     |          | fF, against the tile's +12.7 ps   |                                   |                             |
-|     |          | setup and +4.8 ps hold margins.   |                                   |                             |
+| P2  | gap      | Coupling between the levels is in | Each M6 rectangle is one track    | scripts/tile_coupling.sh    |
+|     |          | neither extraction. 637 um of the | wider on either side. Coupling to | (make tile-coupling), with  |
+|     |          | tile's M6 signal wire had a free  | the tile's M5 remains.            | a top wire at every opening |
+|     |          | track beside it, about 7 fF for a |                                   | of the abstract and twice   |
+|     |          | top wire there on a net with 15.4 |                                   | the coupling at SS, gives   |
+|     |          | fF, against the tile's +12.7 ps   |                                   | setup +12.6 ps (+12.7       |
+|     |          | setup and +4.8 ps hold margins.   |                                   | without) and hold +4.8 ps   |
+|     |          |                                   |                                   | at FF. One path loses 41 ps |
+|     |          |                                   |                                   | (scan_out[127]). Coupling   |
+|     |          |                                   |                                   | to the tile's M5 and        |
+|     |          |                                   |                                   | crosstalk are not analysed  |
+|     |          |                                   |                                   | (run record                 |
+|     |          |                                   |                                   | rpu_tile-coupling-1.rst,    |
+|     |          |                                   |                                   | signoff/pending).           |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 | P3  | risk     | With M6 open the top could drop   | The tile's M5 shapes in the       | The views step reports the  |
 |     |          | VIA56 into the open M5 strips     | strips are obstructed, clipped to | count (50 pieces). Not      |

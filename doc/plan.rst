@@ -1058,6 +1058,9 @@ adds, and how it is covered:
 - Coupling between top wires on M6 and the tile's wires is in neither level's extraction, and the
   flow has no crosstalk analysis. The one-track margin keeps top wires off the track next to a tile
   wire on M6; coupling to the tile's M5 below remains, and the timing of both levels leaves it out.
+  ``scripts/tile_coupling.sh`` (``make tile-coupling``) times the tile with a top wire at every
+  opening of the abstract beside its M6 wires, taken twice as load at SS and once at FF. The fifth
+  routed tile keeps +12.6 ps of setup and +4.8 ps of hold with it (``runs/rpu_tile-coupling-1.rst``).
 - The tile's M6 supply pins keep their via stacks from the top's M7; the top's signal wires on M6
   run between the straps, as the abstract obstructs the straps.
 - The top's route now depends on the tile's exact route: any new tile route or strap change gives a

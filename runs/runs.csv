@@ -62,3 +62,4 @@ rpu-cts-29,rpu,cts,-0.088,-32.0,-0.063,21962 tracks (groute),,,4bd2f6d + POSE_CO
 rpu-place-26,rpu,place,-0.003,-0.004,0.011,,,,afaff48 (synthesis database of the twentieth run)
 rpu-cts-30,rpu,cts,-0.110,-59.3,-0.047,global route killed (out of memory),,,afaff48 (synthesis database of the twentieth run)
 rpu-route-9,rpu,route,,,,544 tracks (groute),25746 (3 passes),,4bd2f6d + tile abstract with M6 by shape
+rpu_tile-coupling-1,rpu_tile,timing with M6 coupling load,0.0126,0.000,0.0048,,,5177,b8f218b on the fifth routed tile
