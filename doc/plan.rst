@@ -628,6 +628,11 @@ stay inside one branch. The distribution is built for that.
 - The tile clock pins are balanced against the tile's own insertion delay (66 to 75 ps at
   FF, 106 to 135 ps at SS in the tile's view), so that the tiles' registers fall within the
   core registers' spread.
+- In functional mode each tile clock mux takes clk from the core tree, at the deepest net
+  that clocks every pose flop of its lane, through a buffer chain that keeps the mux's
+  arrival. The tile's inputs then share that part of the clock path with their drivers, and
+  the derate applies only below it (``clock_fix.tcl``). In the test modes the mux selects its
+  shift phase as before.
 - The pose sets, which hold for a whole eye, are behind their own clock gates.
 
 The twentieth tree (``runs/rpu-cts-20.rst``) puts the core registers within 43 ps at FF from

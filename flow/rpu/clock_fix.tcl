@@ -336,35 +336,42 @@ puts [format "AXI clock mux test input moved to %s (target %.1f ps, %.1f ps off)
   [$best getName] $target $best_error $test_core_mean $test_axi_mean [mean_arrival $axi_pins]]
 unset_case_analysis [get_ports test_mode]
 
-# TILE CLOCKS IN THE TEST MODES
-# In functional mode clk reaches each tile clock mux through the tree's delay buffers, while the mux's
-# test input takes its shift phase straight from the phase gate. In both test modes every tile then
-# clocked about 500 ps ahead of the core registers, and capture-mode hold missed by 314 ps at the
-# lane FIFOs. A chain of buffers ahead of each mux's test input brings the tile to the core's
-# test-mode arrival.
-proc build_tile_delay {mux source length {pin B1}} {
+# CLOCK DELAY CHAINS
+# A chain of BUFx4 buffers at a pin's cell, from a source net to the pin, built anew for a given
+# length; the tag keeps the chains of one cell's two inputs apart. With spread set, the buffers stand
+# evenly from the source's driver to the cell, so that no long wire hangs on one of them. It returns
+# the pin's arrival.
+proc build_tile_delay {mux source length {pin B1} {tag delay} {spread 0}} {
   set block [ord::get_db_block]
   set input_pin [$mux findITerm $pin]
   set name [regsub -all {[^A-Za-z0-9]} [$mux getName] _]
   foreach inst [$block getInsts] {
-    if {[string match ${name}_delay_buffer_* [$inst getName]]} {
+    if {[string match ${name}_${tag}_buffer_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
   foreach net [$block getNets] {
-    if {[string match ${name}_delay_* [$net getName]]} {
+    if {[string match ${name}_${tag}_\[0-9\]* [$net getName]]} {
       odb::dbNet_destroy $net
     }
   }
   if {[$input_pin getNet] ne "NULL"} {
     $input_pin disconnect
   }
-  lassign [$mux getLocation] x y
+  lassign [$mux getLocation] mx my
+  lassign [list $mx $my $mx $my] x y from_x from_y
+  if {$spread} {
+    lassign [[[$source getFirstOutput] getInst] getLocation] from_x from_y
+  }
   set input $source
   for {set i 0} {$i < $length} {incr i} {
-    set net [odb::dbNet_create $block ${name}_delay_$i]
+    if {$spread} {
+      set x [expr {$from_x + round(($mx - $from_x) * ($i + 0.5) / $length)}]
+      set y [expr {$from_y + round(($my - $from_y) * ($i + 0.5) / $length)}]
+    }
+    set net [odb::dbNet_create $block ${name}_${tag}_$i]
     $net setSigType CLOCK
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_delay_buffer_$i]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_${tag}_buffer_$i]
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
     $inst setLocation $x $y
@@ -377,6 +384,141 @@ proc build_tile_delay {mux source length {pin B1}} {
   return [pin_arrival $input_pin]
 }
 
+# TILE CLOCKS IN FUNCTIONAL MODE
+# The tree builder hangs each tile clock mux on clk beside the core clock mux, so a tile's clock leaves
+# the core registers' clock at the root buffer (145 ps at FF), and the 5% derating on the rest of both
+# paths, about 450 ps on the top's side, costs the tile's inputs 40 to 60 ps of hold at FF: 1,313 hold
+# cells sat at cfg_pose on the twenty-first placement. In functional mode clk also reaches the core
+# tree, so each mux's functional input is moved into that tree, to the deepest net that clocks every
+# pose flop of its own lane, with a chain of buffers that keeps the mux's arrival. In the test modes
+# the mux selects its shift phase, so the function of each tile clock is unchanged.
+proc clock_path_nets {iterm} {
+  set nets {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend nets $net
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $nets
+}
+
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+for {set tile 0} {$tile < 8} {incr tile} {
+  set mux [$block findInst u_clkgen.u_tile_clock_mux$tile.u_cell]
+  if {$mux eq "NULL"} {
+    error "no tile clock mux u_clkgen.u_tile_clock_mux$tile.u_cell"
+  }
+  set input_pin [$mux findITerm A1]
+  set old_net [$input_pin getNet]
+  set target [pin_arrival $input_pin]
+  # The nets that clock every pose flop of the lane, deepest first.
+  set common {}
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^g_lane\\\\?\\\[$tile\\\\?\\\]\\.u_pose_stage\\." [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets [clock_path_nets $clock_pin]
+    if {$flops == 0} {
+      set common $nets
+    } else {
+      set common [lmap net $common {if {$net ni $nets} continue; set net}]
+    }
+    incr flops
+  }
+  if {$flops == 0} {
+    error "no pose flops found for tile $tile"
+  }
+  # The deepest such net from which the mux is reached no later than 10 ps after its present arrival,
+  # through at least one buffer for each 60 um between the net's driver and the mux. Where none is,
+  # the earliest reached within 20 ps is taken, and failing that the mux keeps its branch.
+  disconnect_pin [$old_net getName] [get_pins [$mux getName]/A1]
+  set tap {}
+  set earliest {}
+  foreach net $common {
+    set tap_arrival [pin_arrival [driver_of $net]]
+    if {$tap_arrival > $target} {
+      continue
+    }
+    lassign [$mux getLocation] mx my
+    set min_length [expr {max(1, int(ceil([distance [driver_of $net] $mx $my] / (60.0 * $dbu))))}]
+    set before [build_tile_delay $mux $net $min_length A1 tap 1]
+    if {$before <= $target + 10.0} {
+      set tap $net
+      break
+    }
+    if {$earliest eq {} || $before < [lindex $earliest 1]} {
+      set earliest [list $net $before $min_length $tap_arrival]
+    }
+  }
+  if {$tap eq {} && $earliest ne {} && [lindex $earliest 1] <= $target + 20.0} {
+    lassign $earliest tap before min_length tap_arrival
+    set before [build_tile_delay $mux $tap $min_length A1 tap 1]
+  }
+  if {$tap eq {}} {
+    build_tile_delay $mux $old_net 0 A1 tap
+    puts [format "%s functional input: no net of its %d pose flops reaches it by %.1f ps; branch kept" \
+      [$mux getName] $flops $target]
+    continue
+  }
+  set trial 4
+  set per_buffer [expr {([build_tile_delay $mux $tap [expr {$min_length + $trial}] A1 tap 1] - $before) / $trial}]
+  set length [expr {max($min_length, $min_length + round(($target - $before) / $per_buffer))}]
+  set after [build_tile_delay $mux $tap $length A1 tap 1]
+  for {set round 0} {$round < 3 && abs($after - $target) > $per_buffer} {incr round} {
+    set length [expr {max($min_length, $length + round(($target - $after) / $per_buffer))}]
+    set after [build_tile_delay $mux $tap $length A1 tap 1]
+  }
+  # Buffers of the old branch that now drive nothing are removed.
+  set net $old_net
+  set removed 0
+  while {[llength [$net getITerms]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    delete_instance [get_cells [$inst getName]]
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+  }
+  puts [format "%s functional input: tapped at %s (%.1f ps), which clocks its %d pose flops, %d buffers (%.1f ps each), arrival %.1f ps, target %.1f ps; %d old branch buffers removed" \
+    [$mux getName] [$tap getName] $tap_arrival $flops $length $per_buffer $after $target $removed]
+  if {abs($after - $target) > 2 * $per_buffer} {
+    error "[$mux getName] functional input arrives at $after ps, more than two buffers off its target of $target ps"
+  }
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+
+# TILE CLOCKS IN THE TEST MODES
+# In functional mode clk reaches each tile clock mux through the tree's delay buffers, while the mux's
+# test input takes its shift phase straight from the phase gate. In both test modes every tile then
+# clocked about 500 ps ahead of the core registers, and capture-mode hold missed by 314 ps at the
+# lane FIFOs. A chain of buffers ahead of each mux's test input brings the tile to the core's
+# test-mode arrival.
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 set func_core_mean [mean_arrival $core_pins]
