@@ -63,3 +63,6 @@ rpu-place-26,rpu,place,-0.003,-0.004,0.011,,,,afaff48 (synthesis database of the
 rpu-cts-30,rpu,cts,-0.110,-59.3,-0.047,global route killed (out of memory),,,afaff48 (synthesis database of the twentieth run)
 rpu-route-9,rpu,route,,,,544 tracks (groute),25746 (3 passes),,4bd2f6d + tile abstract with M6 by shape
 rpu_tile-coupling-1,rpu_tile,timing with M6 coupling load,0.0126,0.000,0.0048,,,5177,b8f218b on the fifth routed tile
+rpu-place-27,rpu,place,-0.009,-0.029,0.011,,,22163,1db4d8a (rebuilt from synthesis on the tile abstract with M6 open)
+rpu-cts-31,rpu,cts,-0.096,-23.6,-0.078,901 tracks (groute),,,1db4d8a (rebuilt from synthesis on the tile abstract with M6 open)
+rpu-cts-32,rpu,cts,-0.113,-27.4,-0.078,608 tracks (groute),,,42bb206 (tile clock muxes on the core tree)
