@@ -66,3 +66,4 @@ rpu_tile-coupling-1,rpu_tile,timing with M6 coupling load,0.0126,0.000,0.0048,,,
 rpu-place-27,rpu,place,-0.009,-0.029,0.011,,,22163,1db4d8a (rebuilt from synthesis on the tile abstract with M6 open)
 rpu-cts-31,rpu,cts,-0.096,-23.6,-0.078,901 tracks (groute),,,1db4d8a (rebuilt from synthesis on the tile abstract with M6 open)
 rpu-cts-32,rpu,cts,-0.113,-27.4,-0.078,608 tracks (groute),,,42bb206 (tile clock muxes on the core tree)
+rpu_tile-eco-1,rpu_tile,eco (hold margin 25 ps),-0.010,-0.010,0.0215,,0 (router),,flow/common/eco.tcl on the fifth routed tile

@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   REPO=$(REPO) \
   DONT_USE_CELLS="$(DONT_USE_LIST)"
 
-.PHONY: synth floorplan place cts route finish picture views clean clean_floorplan clean_place
+.PHONY: synth floorplan place cts route finish picture views eco clean clean_floorplan clean_place
 
 synth:
 	$(ORFS) synth
@@ -63,6 +63,33 @@ clean:
 # A stage on the database already built, without remaking the stages before it (do-cts, do-route, ...).
 do-%:
 	$(ORFS) do-$*
+
+# ECO ON THE ROUTED DATABASE
+# Repair passes on the routed database, each in a session of its own (eco.tcl), the changed nets
+# routed, and the finishing stages run again, in the flow variant eco. The pre-ECO final files are
+# kept as 6_final_pre_eco.* and the variant's final files take their place in the base results.
+ECO_PASSES ?= hold-shift hold-capture hold-func setup-func
+ECO_BASE = $(BUILD)/results/asap7/$(BLOCK)/base
+ECO_RESULTS = $(BUILD)/results/asap7/$(BLOCK)/eco
+ECO_FINAL = 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/5_route.odb $(ECO_RESULTS)/5_eco_0.odb
+	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	set -e; index=0; for pass in $(ECO_PASSES); do \
+	  ECO_PASS=$$pass ECO_INPUT=$(ECO_RESULTS)/5_eco_$$index.odb ECO_OUTPUT=$(ECO_RESULTS)/5_eco_$$((index + 1)).odb \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_LIBRARY)/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$pass; \
+	  index=$$((index + 1)); \
+	done; \
+	ECO_PASS=route ECO_INPUT=$(ECO_RESULTS)/5_eco_$$index.odb ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_LIBRARY)/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_route
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	for file in $(ECO_FINAL); do \
+	  test -f $(ECO_RESULTS)/$$file || exit 1; \
+	  if [ -f $(ECO_BASE)/$$file ]; then cp $(ECO_BASE)/$$file $(ECO_BASE)/$$(echo $$file | sed 's/6_final/6_final_pre_eco/'); fi; \
+	  cp $(ECO_RESULTS)/$$file $(ECO_BASE)/$$file; \
+	done
 
 # VIEWS
 # The abstract and timing views of the block, and from its final database the hand-off files, in

@@ -101,6 +101,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator 5, Python 3 and the ASAP7 plat
 | `make tile-final`, `make tile-views-final` | the tile to GDS; its abstract and its timing views from the routed tile, one corner per session |
 | `make top-final` | the top to GDS on the routed tile's views |
 | `make views` | each level's hand-off views from its final database (`6_final.odb`, rebuilt by `make tile-final` and `make top-final`) in `build/views/rpu_tile` and `build/views/rpu`: GDS, LEF, netlist, SPEF at each corner, SDC and Liberty of each mode at SS and FF (doc/integration.rst) |
+| `make -C flow/rpu eco`, `make -C flow/rpu_tile eco` | the ECO stage on a level's routed database: repair passes (`ECO_PASSES`, one mode and corner a session), every net routed again on its guides, the finishing stages, and the results in place of the level's final files (`flow/common/eco.tcl`, runs/rpu_tile-eco-1.rst) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level and of its shift-workload variant, then the project's own checks (`make checks`) |
 | `tests/scan/run.sh` | the scan flush through every chain with the four staggered shift clocks (`--break` shows it failing) |
 | `openroad -no_init -exit scripts/chain_map.tcl` | the chain map doc/scan_chains.csv from both databases (inputs in `tests/scan/README.rst`) |
