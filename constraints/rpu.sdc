@@ -65,6 +65,14 @@ if {$mode eq "flow"} {
     [get_pins {u_clkgen.u_axi_clock_mux.u_cell/B1 u_clkgen.u_shift_out_mux.u_cell/B1}]
 }
 
+# FUNCTIONAL INPUTS OF THE TILE CLOCK MUXES
+# These take clk from the core tree, which with test_mode free also carries the first shift phase.
+# No mode passes a shift phase there, and the flow would time tiles 2 to 7 on it.
+if {$mode eq "flow"} {
+  set_sense -type clock -stop_propagation -clocks [get_clocks shift_clk0] \
+    [get_pins u_clkgen.u_tile_clock_mux*.u_cell/A1]
+}
+
 # SCAN ENABLE
 # scan_en reaches the flops only through one non-scan flop on each phase, so shift mode holds
 # those flops' outputs high. In capture the staged enables are timed as data on the shift phases.

@@ -227,6 +227,101 @@ with M6 obstructed shape by shape, :doc:`plan`, Routing). P2 and P5 are open.
 |     |          | tiles obstruct M6 whole.          |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 
+Rows T1 to T10 come from the review of the tile clock muxes' move into the core tree
+(:doc:`plan`, Clock distribution and skew budget, and ``runs/rpu-cts-31.rst``). T5, T7 and the port
+condition of T8 are fixed in the flow and its constraints; the rest are open.
+
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| id  | severity | failing case                      | fix                               | test or run                 |
++=====+==========+===================================+===================================+=============================+
+| T1  | risk     | The buffer chain ahead of a moved | Not made. Measure each mux's      | Not covered: clock_spread   |
+|     |          | mux is matched to the old arrival | functional input at FF too, one   | in func at FF per tile, and |
+|     |          | at the flow's corner only, and it | corner a session, and fail on a   | hold at FF at pix_*, the    |
+|     |          | is heavier in wire than the tree  | mismatch.                         | tile resets and res_data    |
+|     |          | branch it replaces, so at FF the  |                                   | into the lane FIFOs.        |
+|     |          | tile clocks may move against the  |                                   |                             |
+|     |          | core registers. Only cfg_pose was |                                   |                             |
+|     |          | probed at FF.                     |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T2  | risk     | The chain's buffers stand on the  | Not made. Legalize inside the     | Not covered: each mux's     |
+|     |          | straight line from the tap's      | chain builder before measuring,   | arrival and the buffers'    |
+|     |          | driver to the mux and are sized   | or measure again after            | displacement on             |
+|     |          | there, before the stage's         | legalization.                     | 4_1_cts.odb.                |
+|     |          | legalization, which may move them |                                   |                             |
+|     |          | up to 60 um. Nothing measures the |                                   |                             |
+|     |          | mux input again.                  |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T3  | gap      | The test modes keep the old cost: | Not made. For tiles 0 and 1,      | Not covered: capture hold   |
+|     |          | each mux's test input still comes | whose phase the core tree also    | at FF at cfg_pose of tiles  |
+|     |          | straight from its shift phase     | carries, the test input could     | 0 and 1.                    |
+|     |          | gate, so cfg_pose hold in capture | take the same tap chain.          |                             |
+|     |          | and the scan hop into a tile      |                                   |                             |
+|     |          | share only the gate (capture hold |                                   |                             |
+|     |          | cells 3,315 to 3,268).            |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T4  | gap      | Tiles 1 and 7 keep their branch,  | The plan states the fallback.     | runs/rpu-cts-31.rst lists   |
+|     |          | since no net common to their pose | Placing each mux at its tile's    | every mux.                  |
+|     |          | flops reaches the mux in time,    | clock pin, so that less tree      |                             |
+|     |          | and tile 1 still misses cfg_pose  | follows it, is not made.          |                             |
+|     |          | hold by 41.2 ps on the tree.      |                                   |                             |
+|     |          | Which tiles fall back depends on  |                                   |                             |
+|     |          | placement.                        |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T5  | risk     | The search for the tap passed     | Made: only nets above the last    | Not yet run on a tree;      |
+|     |          | through clock gates, so a net     | clock gate on each flop's path    | sign-off's equiv and rtl    |
+|     |          | below a gate could become a tap,  | are candidates (clock_fix.tcl).   | checks would see a gated    |
+|     |          | and the tile would then be        |                                   | tile clock.                 |
+|     |          | clocked only in the gate's        |                                   |                             |
+|     |          | enabled cycles. The runs avoided  |                                   |                             |
+|     |          | it only because an ungated flop   |                                   |                             |
+|     |          | of the pose stage and the gate    |                                   |                             |
+|     |          | copies pulled the common net      |                                   |                             |
+|     |          | above the gates.                  |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T6  | risk     | A tap is taken when its shortest  | Not made. A tighter bound with a  | Per mux error in runs/rpu-  |
+|     |          | chain arrives up to 10 ps late    | trim cell at the chain's end.     | cts-31.rst (at most 12.7 ps |
+|     |          | (20 ps in the fallback), and the  |                                   | at SS). Not covered: shift  |
+|     |          | final check allows two buffers,   |                                   | hold at FF across the tile  |
+|     |          | about 50 ps, against the skew     |                                   | seams.                      |
+|     |          | budget's 10 ps at scan hops and   |                                   |                             |
+|     |          | 40 ps from tile result to lane    |                                   |                             |
+|     |          | FIFO. The test input's target     |                                   |                             |
+|     |          | inherits the error.               |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T7  | gap      | In the flow SDC, with test_mode   | Made: the flow mode of            | Not yet run: report_checks  |
+|     |          | free, the core tree carries       | constraints/rpu.sdc stops         | through the mux inputs in   |
+|     |          | shift_clk0 into the moved muxes'  | shift_clk0 at the muxes'          | the flow mode.              |
+|     |          | functional inputs, so the flow's  | functional inputs.                |                             |
+|     |          | timing sessions also time tiles 2 |                                   |                             |
+|     |          | to 7 on shift_clk0. Sign-off's    |                                   |                             |
+|     |          | modes hold test_mode by case      |                                   |                             |
+|     |          | analysis and are not affected.    |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T8  | risk     | The section runs after the AXI    | The removal now stops at a net    | Not covered: the core and   |
+|     |          | divider, axi_clk_out and          | with a port. The order is not     | AXI means after the         |
+|     |          | shift_clk_out were aligned to the | changed.                          | section, and shadow to      |
+|     |          | core's arrival, and adds load to  |                                   | active pose hold at FF.     |
+|     |          | core tree nets; the means are not |                                   |                             |
+|     |          | measured again. The removal of    |                                   |                             |
+|     |          | the old branch looked only at     |                                   |                             |
+|     |          | instance pins, so a net that also |                                   |                             |
+|     |          | drove a port would have been      |                                   |                             |
+|     |          | destroyed.                        |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T9  | note     | The tile clock's function is      | None.                             | Sign-off's pulse-width      |
+|     |          | unchanged for either value of     |                                   | items on the next routed    |
+|     |          | test_mode (two AO22 muxes in      |                                   | top.                        |
+|     |          | series in functional mode), so    |                                   |                             |
+|     |          | equivalence, LVS and the sign-off |                                   |                             |
+|     |          | clocks are not affected. The rise |                                   |                             |
+|     |          | alone was matched, so pulse width |                                   |                             |
+|     |          | at the tile pins is not checked.  |                                   |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+| T10 | note     | The run record gave two of the    | Made: every mux's tap, chain and  | runs/rpu-cts-31.rst.        |
+|     |          | eight muxes.                      | arrival are in runs/rpu-          |                             |
+|     |          |                                   | cts-31.rst.                       |                             |
++-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
+
 Two runs were extended later to close gaps in the bench, not faults of the plan.
 ``depth_edge`` also pauses the issue inside sub-block rows beside near and unprojected
 pixels, which catches a line buffer that moves its entries, split thresholds or

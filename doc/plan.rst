@@ -631,8 +631,10 @@ stay inside one branch. The distribution is built for that.
 - In functional mode each tile clock mux takes clk from the core tree, at the deepest net
   that clocks every pose flop of its lane, through a buffer chain that keeps the mux's
   arrival. The tile's inputs then share that part of the clock path with their drivers, and
-  the derate applies only below it (``clock_fix.tcl``). In the test modes the mux selects its
-  shift phase as before.
+  the derate applies only below it (``clock_fix.tcl``). In functional mode the tile clock then
+  passes the core clock mux and its own; in the test modes the mux selects its shift phase as
+  before. Where no such net reaches the mux in time (tiles 1 and 7 in ``runs/rpu-cts-31.rst``)
+  the mux keeps its branch of the clk tree.
 - The pose sets, which hold for a whole eye, are behind their own clock gates.
 
 The twentieth tree (``runs/rpu-cts-20.rst``) puts the core registers within 43 ps at FF from

@@ -41,6 +41,34 @@ reaches the mux in time, and they keep their branch::
     u_clkgen.u_tile_clock_mux1.u_cell functional input: no net of its 289 pose flops reaches it by
       627.5 ps; branch kept
 
+Each mux in rpu-cts-32, at the flow's corner (SS) as the tree stage measures it; the tap's arrival
+is at its driver's output:
+
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| tile | tap net                     | tap       | chain   | arrival   | target    | removed  |
++======+=============================+===========+=========+===========+===========+==========+
+| 0    | ``clknet_1_1_0_core_clk``   | 434.2 ps  | 7       | 807.5 ps  | 817.9 ps  | 6        |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 1    | branch kept                 |           |         |           | 627.5 ps  |          |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 2    | ``clknet_1_1_2_core_clk``   | 510.9 ps  | 9       | 844.3 ps  | 855.9 ps  | 10       |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 3    | ``clknet_0_core_clk``       | 399.8 ps  | 8       | 645.8 ps  | 654.9 ps  | 3        |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 4    | ``clknet_1_0_2_core_clk``   | 558.0 ps  | 8       | 834.1 ps  | 846.8 ps  | 13       |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 5    | ``delaynet_172_clk``        | 431.4 ps  | 4       | 631.4 ps  | 628.5 ps  | 3        |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 6    | ``clknet_1_0_2_core_clk``   | 561.4 ps  | 7       | 842.0 ps  | 838.5 ps  | 10       |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+| 7    | branch kept                 |           |         |           | 615.2 ps  |          |
++------+-----------------------------+-----------+---------+-----------+-----------+----------+
+
+The odd tiles' targets lie about 200 ps below the even tiles', so more of their tree lies after
+the mux, and tiles 1 and 7 find no net in time. The arrivals were matched at SS
+only and measured before the stage's legalization; FF was not measured per mux (design review,
+T1 and T2).
+
 A first version put the chain at the mux and failed the run where the wire from the net's driver
 to the mux took 49 ps; a second failed at tile 1 for want of a net, which the fallback now covers.
 On the tree, before any repair, hold at the 2,304 tile ``cfg_pose`` pins in functional mode at

@@ -392,6 +392,8 @@ proc build_tile_delay {mux source length {pin B1} {tag delay} {spread 0}} {
 # tree, so each mux's functional input is moved into that tree, to the deepest net that clocks every
 # pose flop of its own lane, with a chain of buffers that keeps the mux's arrival. In the test modes
 # the mux selects its shift phase, so the function of each tile clock is unchanged.
+# The clock nets from a pin up to the core clock mux, above the last clock gate on the way, so that a
+# mux never takes a gated clock.
 proc clock_path_nets {iterm} {
   set nets {}
   while {1} {
@@ -409,6 +411,7 @@ proc clock_path_nets {iterm} {
     if {[string match BUF* $master]} {
       set iterm [$inst findITerm A]
     } elseif {[string match ICG* $master]} {
+      set nets {}
       set iterm [$inst findITerm CLK]
     } else {
       break
@@ -492,7 +495,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
   # Buffers of the old branch that now drive nothing are removed.
   set net $old_net
   set removed 0
-  while {[llength [$net getITerms]] == 1} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
