@@ -67,3 +67,6 @@ rpu-place-27,rpu,place,-0.009,-0.029,0.011,,,22163,1db4d8a (rebuilt from synthes
 rpu-cts-31,rpu,cts,-0.096,-23.6,-0.078,901 tracks (groute),,,1db4d8a (rebuilt from synthesis on the tile abstract with M6 open)
 rpu-cts-32,rpu,cts,-0.113,-27.4,-0.078,608 tracks (groute),,,42bb206 (tile clock muxes on the core tree)
 rpu_tile-eco-1,rpu_tile,eco (hold margin 25 ps),-0.010,-0.010,0.0215,,0 (router),,flow/common/eco.tcl on the fifth routed tile
+rpu-place-28,rpu,place,-0.022,-0.183,0.011,,,22270,42bb206 + PLACE_DENSITY 0.62
+rpu-cts-33,rpu,cts,-0.106,-34.1,-0.070,1372 tracks (groute),,,42bb206 + PLACE_DENSITY 0.62
+rpu-route-10,rpu,route,,,,1372 tracks (groute),31521 (2 passes),,42bb206 + PLACE_DENSITY 0.62

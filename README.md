@@ -28,25 +28,34 @@ Its last whole sign-off is of the seventh routed top, older RTL and flow (runs/s
 SIGNOFF FAIL, slack, electrical, clocks, sdc, routing, drc, lvs and IR failing); the present RTL
 and flow have no routed top yet.
 
-What the present flow reaches on the twenty-first placed top (runs/rpu-place-20.rst, estimates from
-placement parasitics and the SRAMs' typical-only view):
+What the present flow reaches on the top rebuilt from synthesis on the tile abstract with M6 open
+(runs/rpu-cts-31.rst, estimates from placement parasitics and the SRAMs' typical-only view):
 
-- Placed: -25.0 ps at SS (2.8% of 889 ps), TARGETS PASS at 54.3%. The scan chains hold 499 to 500
+- Placed: -8.9 ps at SS (1.0% of 889 ps), TARGETS PASS at 54.2%. The scan chains hold 499 to 500
   flops each (144 chains, `scripts/chain_map.tcl` on the placed top and the routed tile), and every
-  chain starts in the north half, which took the worst `scan_in` setup path from -135.6 to
-  -89.0 ps after repair.
+  chain starts in the north half.
 - Tree: every core register sits behind a clock gate or a tap buffer, in groups of at most 128
   within one region, and the scan chains follow the same groups (doc/plan.rst, Clock distribution
-  and skew budget). The hold passes need 2,673, 3,328 and 3,289 cells in shift, capture and func.
-- After repair: func setup -114.4 ps at SS (TNS -57.7 ns), func hold -84.8 ps at FF at input
-  ports, shift and capture hold -81.6 ps at one SRAM read address. Global routing overflows by
-  8,623 tracks with M7 out of the router's transition-layer rule (38,987 before), and by 544 once
-  the tile's abstract obstructs M6 shape by shape, so that the top routes over the tiles on M6
-  (runs/rpu-route-8.rst). A detailed route of that database stopped after three passes with
-  25,746 violations (runs/rpu-route-9.rst).
-- Trials recorded in the same file: a placement density of 0.80 and the pose flops placed in
-  columns under their tile pins each improve setup after repair (to -94.3 and -88.4 ps) and make
-  global routing worse (75,957 and 49,193 tracks), so neither is in the flow.
+  and skew budget). In functional mode six of the eight tile clock muxes take clk from the core
+  tree above their lane's pose flops, which took the tile `cfg_pose` pins that miss hold on the
+  tree from 839 to 118. The hold passes need 2,416, 3,268 and 1,960 cells in shift, capture and
+  func (3,162 in func before the change).
+- After repair: func setup -112.8 ps at SS (TNS -27.4 ns), worst at `fill_data` into the history
+  write data; func hold -78.1 ps at FF at `u_sched.queue_count` and the history write data, which
+  the last setup pass shortened; shift and capture hold -1.6 ps. Global routing overflows by 608
+  tracks (901 without the tile clock change).
+- Detailed routing: on the twenty-first placement (runs/rpu-route-9.rst) three passes left 25,746
+  violations, 54% of them in the east strip at x 120 to 150 um, where the cells take 70 to 72% of
+  the free area, and 25% at the via stacks of the supply grid. A placement density of 0.62 spread
+  the logic but left the first two passes as they were (116,097 and 31,521 violations,
+  runs/rpu-route-10.rst), so the density stays at 0.70.
+- Trials recorded in runs/rpu-place-20.rst and runs/rpu-route-8.rst: a placement density of 0.80
+  and the pose flops placed in columns under their tile pins each improve setup after repair and
+  make global routing worse, so neither is in the flow.
+- The ECO stage (`make -C flow/BLOCK eco`) repairs a routed database and routes it again; on the
+  routed tile with a 25 ps hold margin it raised func hold at FF from +4.8 to +21.5 ps with a clean
+  route and lost setup to -9.8 ps at one endpoint (runs/rpu_tile-eco-1.rst). It has not run on the
+  top, which has no routed database of the present flow.
 
 The remaining misses, each with its figure, stand in signoff/pending. Hold and IR figures of both
 levels are collected in [doc/results.rst](doc/results.rst).
@@ -63,14 +72,14 @@ or a failing test.
 | both eyes, specified region order | 1.17 M cycles | 1,167,495 for both whole eyes (1,095 beyond one a beat), all records checked; 1,167,284 at W = 16 | bench `test=both_eyes`, RTL, W = 8, commit 860b06b, runs/rpu-bench-both-eyes.rst |
 | tile sign-off, both workloads | SIGNOFF PASS | SIGNOFF PASS, 27 checks each; setup +12.7 ps (SS), hold +4.8 ps (FF), 15.68 mW func | runs/rpu_tile-route-5.rst (clean rebuild, flow files of commit 0415a08) |
 | tile routing | no violations | 0 DRC violations after detailed routing; sign-off DRC and LVS pass | runs/rpu_tile-route-3.rst |
-| top setup at SS, placed | 889 ps (within about 5% after placement) | -25.0 ps (2.8%); the `fill_valid` paths no longer among the worst (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-place-20.rst (twenty-first run, RTL of 5e5f9a4, flow of 671c6b8) |
-| top hold, after the clock tree | closed | after the hold passes (2,673 shift, 3,328 capture, 3,289 func cells) and the last setup pass: func FF -84.8 ps at input ports (`fill_data`, `rr_ready`, `out_ready`), shift and capture -81.6 ps at one SRAM read address (estimate: placement parasitics) | runs/rpu-place-20.rst (twenty-fifth tree) |
-| top setup at SS, after the clock tree | 889 ps | -114.4 ps (TNS -57.7 ns) after repair, worst at `fill_data` into the history write data and the register file's swap request into the active pose sets (estimate: placement parasitics) | runs/rpu-place-20.rst (twenty-fifth tree) |
+| top setup at SS, placed | 889 ps (within about 5% after placement) | -8.9 ps (1.0%), TARGETS PASS at 54.2% (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-cts-31.rst (rebuilt from synthesis, flow of 1db4d8a) |
+| top hold, after the clock tree | closed | after the hold passes (2,416 shift, 3,268 capture, 1,960 func cells) and the last setup pass: func FF -78.1 ps at `u_sched.queue_count` and the history write data, shift and capture -1.6 ps (estimate: placement parasitics) | runs/rpu-cts-31.rst (rpu-cts-32, flow of 42bb206) |
+| top setup at SS, after the clock tree | 889 ps | -112.8 ps (TNS -27.4 ns) after repair, worst at `fill_data` into the history write data (estimate: placement parasitics) | runs/rpu-cts-31.rst (rpu-cts-32, flow of 42bb206) |
 | FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
-| top routing | no violations | present flow, twenty-first placement after repair, top over the tiles on M6: global route 544 tracks of overflow; detailed route 25,746 violations after three passes (30,136 after the second); seventh attempt: 23,352 after five passes | runs/rpu-route-8.rst, runs/rpu-route-9.rst, runs/rpu-route-7.rst |
+| top routing | no violations | present flow rebuilt from synthesis: global route 608 tracks of overflow (rpu-cts-32); detailed route of the twenty-first placement 25,746 violations after three passes, and at a placement density of 0.62 31,521 after two; seventh attempt: 23,352 after five passes | runs/rpu-cts-31.rst, runs/rpu-route-9.rst, runs/rpu-route-10.rst, runs/rpu-route-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum: func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | present flow: 144 chains of 499 to 500 flops, 4 lockup latches each, no rule errors (routed tile, twenty-first placed top); doc/scan_chains.rst, from the seventh routed top: 483 to 492 flops | `scripts/chain_map.tcl`, runs/rpu-place-20.rst |
@@ -116,18 +125,20 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 
 Each open item stands in signoff/pending with its figure. In short:
 
-- The top has no routed database of the present RTL and flow. After repair on the twenty-first
-  placement it misses setup at SS by 114.4 ps, mostly at `fill_data` into the history write data
-  and at the register file's swap request, and hold at FF by 84.8 ps at three input ports and by
-  81.6 ps in the test modes at one SRAM read address (runs/rpu-place-20.rst). The fill data's
-  window between the 445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of clock
-  insertion at SS.
+- The top has no routed database of the present RTL and flow. After repair on the top rebuilt
+  from synthesis it misses setup at SS by 112.8 ps, mostly at `fill_data` into the history write
+  data, and func hold at FF by 78.1 ps (runs/rpu-cts-31.rst). The fill data's window between the
+  445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of clock insertion at SS.
 - Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
-  Routing), and global routing of the twenty-first placement then overflows by 544 tracks, at the
-  channels' mouths. A detailed route of that database left 25,746 violations after
-  three passes, most of them on M2 to M4 (runs/rpu-route-9.rst). No top of the present flow has
-  been rebuilt from synthesis on the new abstract. Coupling between top wires and the tile's wires
-  is in neither level's extraction (design review P2).
+  Routing). Global routing of the rebuilt top overflows by 608 tracks. Detailed routing has been
+  run to its third pass only, with 25,746 violations left, most of them on M2 to M4 in the east
+  strip and at the supply grid's via stacks (runs/rpu-route-9.rst, runs/rpu-route-10.rst). With
+  a top wire at every M6 opening beside the tile's wires the tile keeps +12.6 ps of setup and
+  +4.8 ps of hold (runs/rpu_tile-coupling-1.rst); coupling to the tile's M5 and crosstalk are not
+  analysed.
+- The tile clock change leaves findings T1 to T4 and T6 open in doc/design_review.rst: the
+  chains are matched at SS only and before legalization, and the test modes and tiles 1 and 7 keep
+  their old clock branches.
 - The top's IR drop in the functional workload, flat timing across both levels and the whole
   sign-off with `--record` are of the seventh routed top only.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 27
