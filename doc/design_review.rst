@@ -267,12 +267,12 @@ condition of T8 are fixed in the flow and its constraints; the rest are open.
 |     |          | Which tiles fall back depends on  |                                   |                             |
 |     |          | placement.                        |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
-| T5  | risk     | The search for the tap passed     | Made: only nets above the last    | Not yet run on a tree;      |
-|     |          | through clock gates, so a net     | clock gate on each flop's path    | sign-off's equiv and rtl    |
-|     |          | below a gate could become a tap,  | are candidates (clock_fix.tcl).   | checks would see a gated    |
-|     |          | and the tile would then be        |                                   | tile clock.                 |
-|     |          | clocked only in the gate's        |                                   |                             |
-|     |          | enabled cycles. The runs avoided  |                                   |                             |
+| T5  | risk     | The search for the tap passed     | Made: only nets above the last    | A probe of the search on    |
+|     |          | through clock gates, so a net     | clock gate on each flop's path    | the tree of rpu-cts-31 at   |
+|     |          | below a gate could become a tap,  | are candidates (clock_fix.tcl).   | FF: 2 to 7 candidate nets   |
+|     |          | and the tile would then be        |                                   | for each lane, none driven  |
+|     |          | clocked only in the gate's        |                                   | by a clock gate. Not yet    |
+|     |          | enabled cycles. The runs avoided  |                                   | run in the flow.            |
 |     |          | it only because an ungated flop   |                                   |                             |
 |     |          | of the pose stage and the gate    |                                   |                             |
 |     |          | copies pulled the common net      |                                   |                             |
@@ -288,12 +288,12 @@ condition of T8 are fixed in the flow and its constraints; the rest are open.
 |     |          | FIFO. The test input's target     |                                   |                             |
 |     |          | inherits the error.               |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
-| T7  | gap      | In the flow SDC, with test_mode   | Made: the flow mode of            | Not yet run: report_checks  |
-|     |          | free, the core tree carries       | constraints/rpu.sdc stops         | through the mux inputs in   |
-|     |          | shift_clk0 into the moved muxes'  | shift_clk0 at the muxes'          | the flow mode.              |
-|     |          | functional inputs, so the flow's  | functional inputs.                |                             |
-|     |          | timing sessions also time tiles 2 |                                   |                             |
-|     |          | to 7 on shift_clk0. Sign-off's    |                                   |                             |
+| T7  | gap      | In the flow SDC, with test_mode   | Made: the flow mode of            | A probe of the flow mode on |
+|     |          | free, the core tree carries       | constraints/rpu.sdc stops         | the tree of rpu-cts-32:     |
+|     |          | shift_clk0 into the moved muxes'  | shift_clk0 at the muxes'          | with the old SDC tiles 2 to |
+|     |          | functional inputs, so the flow's  | functional inputs.                | 6 also saw shift_clk0, with |
+|     |          | timing sessions also time tiles 2 |                                   | the new each tile sees clk  |
+|     |          | to 7 on shift_clk0. Sign-off's    |                                   | and its own phase only.     |
 |     |          | modes hold test_mode by case      |                                   |                             |
 |     |          | analysis and are not affected.    |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
