@@ -229,19 +229,25 @@ with M6 obstructed shape by shape, :doc:`plan`, Routing). P2 and P5 are open.
 
 Rows T1 to T10 come from the review of the tile clock muxes' move into the core tree
 (:doc:`plan`, Clock distribution and skew budget, and ``runs/rpu-cts-31.rst``). T5, T7 and the port
-condition of T8 are fixed in the flow and its constraints; the rest are open.
+condition of T8 are fixed in the flow and its constraints; the rest are open, and T1 is measured.
 
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 | id  | severity | failing case                      | fix                               | test or run                 |
 +=====+==========+===================================+===================================+=============================+
-| T1  | risk     | The buffer chain ahead of a moved | Not made. Measure each mux's      | Not covered: clock_spread   |
-|     |          | mux is matched to the old arrival | functional input at FF too, one   | in func at FF per tile, and |
-|     |          | at the flow's corner only, and it | corner a session, and fail on a   | hold at FF at pix_*, the    |
-|     |          | is heavier in wire than the tree  | mismatch.                         | tile resets and res_data    |
-|     |          | branch it replaces, so at FF the  |                                   | into the lane FIFOs.        |
-|     |          | tile clocks may move against the  |                                   |                             |
-|     |          | core registers. Only cfg_pose was |                                   |                             |
-|     |          | probed at FF.                     |                                   |                             |
+| T1  | risk     | The buffer chain ahead of a moved | Not made. Measure each mux's      | clock_spread in func at FF  |
+|     |          | mux is matched to the old arrival | functional input at FF too, one   | on the tree of the present  |
+|     |          | at the flow's corner only, and it | corner a session, and fail on a   | flow against the tree with  |
+|     |          | is heavier in wire than the tree  | mismatch.                         | the muxes on their own      |
+|     |          | branch it replaces, so at FF the  |                                   | branch (same placement):    |
+|     |          | tile clocks may move against the  |                                   | the six moved tiles' clock  |
+|     |          | core registers. Only cfg_pose was |                                   | pins arrive 12.7 to 26.7 ps |
+|     |          | probed at FF.                     |                                   | earlier, the two kept ones  |
+|     |          |                                   |                                   | 2.5 to 2.7 ps, the core     |
+|     |          |                                   |                                   | registers' mean 3 ps later. |
+|     |          |                                   |                                   | Not covered: hold at FF at  |
+|     |          |                                   |                                   | pix_*, the tile resets and  |
+|     |          |                                   |                                   | res_data into the lane      |
+|     |          |                                   |                                   | FIFOs.                      |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 | T2  | risk     | The chain's buffers stand on the  | Not made. Legalize inside the     | Not covered: each mux's     |
 |     |          | straight line from the tap's      | chain builder before measuring,   | arrival and the buffers'    |
@@ -271,11 +277,11 @@ condition of T8 are fixed in the flow and its constraints; the rest are open.
 |     |          | through clock gates, so a net     | clock gate on each flop's path    | the tree of rpu-cts-31 at   |
 |     |          | below a gate could become a tap,  | are candidates (clock_fix.tcl).   | FF: 2 to 7 candidate nets   |
 |     |          | and the tile would then be        |                                   | for each lane, none driven  |
-|     |          | clocked only in the gate's        |                                   | by a clock gate. Not yet    |
-|     |          | enabled cycles. The runs avoided  |                                   | run in the flow.            |
-|     |          | it only because an ungated flop   |                                   |                             |
-|     |          | of the pose stage and the gate    |                                   |                             |
-|     |          | copies pulled the common net      |                                   |                             |
+|     |          | clocked only in the gate's        |                                   | by a clock gate. The tree   |
+|     |          | enabled cycles. The runs avoided  |                                   | stage of the present flow   |
+|     |          | it only because an ungated flop   |                                   | on the same placement took  |
+|     |          | of the pose stage and the gate    |                                   | the same taps as rpu-       |
+|     |          | copies pulled the common net      |                                   | cts-32.                     |
 |     |          | above the gates.                  |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 | T6  | risk     | A tap is taken when its shortest  | Not made. A tighter bound with a  | Per mux error in runs/rpu-  |

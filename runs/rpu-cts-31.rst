@@ -1,5 +1,5 @@
 Top rebuilt from synthesis on the tile abstract with M6 open, and tile clocks from the core tree
-===============================================================================================
+================================================================================================
 
 Two runs of the present flow, eight and six threads, each in a worktree of its own:
 
@@ -66,8 +66,34 @@ is at its driver's output:
 
 The odd tiles' targets lie about 200 ps below the even tiles', so more of their tree lies after
 the mux, and tiles 1 and 7 find no net in time. The arrivals were matched at SS
-only and measured before the stage's legalization; FF was not measured per mux (design review,
-T1 and T2).
+only and measured before the stage's legalization (design review, T1 and T2). At FF
+(``make -C flow/rpu clock_spread MODE=func CORNER_NAME=fast STAGE=4_1_cts``), the tree stage of the
+present flow on the same placement against rpu-cts-31's tree:
+
++------+---------------------+---------------------+
+| tile | own branch          | core tree           |
++======+=====================+=====================+
+| 0    | 577.3 ps            | 564.3 ps            |
++------+---------------------+---------------------+
+| 1    | 566.4 ps            | 563.7 ps (kept)     |
++------+---------------------+---------------------+
+| 2    | 590.7 ps            | 571.3 ps            |
++------+---------------------+---------------------+
+| 3    | 584.6 ps            | 557.9 ps            |
++------+---------------------+---------------------+
+| 4    | 579.0 ps            | 563.6 ps            |
++------+---------------------+---------------------+
+| 5    | 550.1 ps            | 537.4 ps            |
++------+---------------------+---------------------+
+| 6    | 585.1 ps            | 568.4 ps            |
++------+---------------------+---------------------+
+| 7    | 577.0 ps            | 574.5 ps (kept)     |
++------+---------------------+---------------------+
+
+The core registers' mean rose by 3 ps (east strip 657.2 to 660.3 ps), so the moved tiles clock
+16 to 30 ps earlier against them at FF than before: the chain of BUFx4 cells and wire is slower at
+SS, where it was sized, than the tree branch it replaced. That helps hold at the tile inputs and
+takes from the 40 ps that the tile result to lane FIFO path tolerates.
 
 A first version put the chain at the mux and failed the run where the wire from the net's driver
 to the mux took 49 ps; a second failed at tile 1 for want of a net, which the fallback now covers.

@@ -1,5 +1,5 @@
 Placement density 0.62 and detailed routing of the rebuilt top
-===============================================================
+==============================================================
 
 The routing violations of runs/rpu-route-9.rst sat mostly in the east strip, whose bands at x 130
 to 160 um hold 70 to 72% of their free area after repair (runs/rpu-cts-31.rst). The twenty-eighth

@@ -1,5 +1,5 @@
 Four passes of detailed routing on the rebuilt top
-=================================================
+==================================================
 
 The database is the global route of rpu-cts-32 (runs/rpu-cts-31.rst): the top rebuilt from
 synthesis on the tile abstract with M6 open, the tile clock muxes in the core tree, placement
