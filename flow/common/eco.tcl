@@ -1,22 +1,28 @@
 # ECO ON THE ROUTED DATABASE
 # One session per pass, one corner loaded, as in the repair after the tree. ECO_PASS names the pass:
+#   extract                   parasitics of ECO_INPUT's wiring into ECO_SPEF; no database is written,
+#                             because extraction re-encodes the wiring that it reads (on the routed
+#                             tile 5,181 of 45,006 nets, two of them with other shapes);
 #   hold-MODE or setup-MODE   repair in sign-off mode MODE (func, shift or capture) at the fast or the
-#                             slow corner, on the parasitics extracted from the present wiring;
-#   route                     every signal net routed anew on its guides, then filler cells.
+#                             slow corner, on the parasitics in ECO_SPEF;
+#   route                     the nets without wiring routed on their guides, the rest kept, then
+#                             filler cells.
 # A repair pass reads ECO_INPUT and writes ECO_OUTPUT. It unroutes the nets whose pins changed and
-# gives them guides by incremental global routing. A net unrouted by an earlier pass carries no
-# extracted load in a later one.
+# gives them guides by incremental global routing; the stage routes them before the next pass
+# extracts, so that every pass sees the wiring of the one before.
 set pass $::env(ECO_PASS)
 if {[regexp {^(setup|hold)-(func|shift|capture)$} $pass -> kind mode]} {
   set ::env(CORNERS) [expr {$kind eq "setup" ? "slow" : "fast"}]
   set ::env(SIGNOFF_MODE) $mode
-} elseif {$pass eq "route"} {
-  set kind route
+} elseif {$pass in {route extract}} {
+  set kind $pass
   set ::env(CORNERS) slow
 } else {
-  error "ECO_PASS is '$pass', not setup-MODE, hold-MODE or route"
+  error "ECO_PASS is '$pass', not extract, setup-MODE, hold-MODE or route"
 }
-foreach name {ECO_INPUT ECO_OUTPUT} {
+set required [expr {$kind eq "extract" ? {ECO_INPUT ECO_SPEF} : ($kind eq "route" ? {ECO_INPUT ECO_OUTPUT}
+  : {ECO_INPUT ECO_OUTPUT ECO_SPEF})}]
+foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -31,27 +37,51 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 source $::env(FLOW_LIBRARY)/common/wire_rc.tcl
 
-if {$kind eq "route"} {
+if {$kind eq "extract"} {
+  # PARASITICS
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  puts "ECO extract: [llength [$block getNets]] nets into $::env(ECO_SPEF)"
+  exit
+} elseif {$kind eq "route"} {
   # ROUTE PASS
-  # In a session of its own the detailed router routes every net that has guides over the wiring
-  # it already has (912,412 violations on the tile), and with the guides of the unchanged nets
-  # cleared still 349,385. Every signal wire is therefore taken off, and the nets are routed anew
-  # on their guides: the unchanged nets' from the first route, the changed nets' from the repair
-  # passes' incremental global routes.
-  set routed 0
+  # The router keeps the wiring that a net has and routes the nets without wiring on their guides.
+  # A pin that gets no access point beside the kept wiring stops it (DRT-1231); the stage then lists
+  # the pin in ECO_UNROUTE_PINS and runs the pass again with that pin's net unrouted as well.
+  set unrouted 0
+  if {[info exists ::env(ECO_UNROUTE_PINS)] && [file exists $::env(ECO_UNROUTE_PINS)]} {
+    set stream [open $::env(ECO_UNROUTE_PINS)]
+    foreach pin [split [string trim [read $stream]] "\n"] {
+      # The router's message escapes the brackets of a bus bit; the database may hold either form.
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "ECO route: no connected pin $pin"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    close $stream
+  }
+  set to_route 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
-    if {[llength [$net getGuides]] == 0} {
-      error "net [$net getName] has no guides"
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getGuides]] == 0} {
+        error "net [$net getName] has neither wiring nor guides"
+      }
+      incr to_route
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr routed
   }
-  puts "ECO route: $routed nets routed anew on their guides"
+  puts "ECO route: $to_route nets to route ($unrouted unrouted for pins without access)"
   set route_args {}
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -61,12 +91,11 @@ if {$kind eq "route"} {
   global_connect
   check_placement -verbose
 } else {
-  # PARASITICS FROM THE WIRING
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(ECO_OUTPUT)].spef
-  write_spef $spef
-  read_spef $spef
+  # PARASITICS FROM THE WIRING, extracted in a session of their own
+  if {![file exists $::env(ECO_SPEF)]} {
+    error "no parasitics $::env(ECO_SPEF)"
+  }
+  read_spef $::env(ECO_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(BLOCK_SDC_FILE)
   set_propagated_clock [all_clocks]
@@ -86,10 +115,18 @@ if {$kind eq "route"} {
   proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   }
+  proc net_guides {net} {
+    lsort [lmap guide [$net getGuides] {
+      set box [$guide getBox]
+      list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+  }
   set before_nets [dict create]
+  set before_guides [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       dict set before_nets [$net getName] [net_pins $net]
+      dict set before_guides [$net getName] [net_guides $net]
     }
   }
 
@@ -158,9 +195,25 @@ if {$kind eq "route"} {
     }
   }
   global_route -end_incremental -allow_congestion
+
+  # NETS WITH NEW GUIDES
+  # The incremental global route may also move nets that pass through congested cells. The router
+  # keeps a net's wiring only inside its guides, so a net with new guides is routed again as well.
+  set reguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_guides $name] || [dict get $before_guides $name] ne [net_guides $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr reguided
+    }
+  }
   if {[file exists $model]} {
     rpu_routing_model_remove
   }
+  puts "ECO PASS $pass: $reguided unchanged nets got new guides and are routed again"
   puts "ECO PASS $pass: [expr {[llength [$block getInsts]] - [dict size $before_insts]}] cells added, $changed nets to route"
   report_worst_slack -max
   report_worst_slack -min

@@ -65,25 +65,23 @@ do-%:
 	$(ORFS) do-$*
 
 # ECO ON THE ROUTED DATABASE
-# Repair passes on the routed database, each in a session of its own (eco.tcl), the changed nets
-# routed, and the finishing stages run again, in the flow variant eco. The pre-ECO final files are
-# kept as 6_final_pre_eco.* and the variant's final files take their place in the base results.
+# Repair passes on the routed database, each in a session of its own on parasitics extracted in the
+# session before it, and the changed nets routed after each pass (eco.sh, eco.tcl). The finishing
+# stages then run again in the flow variant eco. The pre-ECO final files are kept as
+# 6_final_pre_eco.* and the variant's final files take their place in the base results.
 ECO_PASSES ?= hold-shift hold-capture hold-func setup-func
 ECO_BASE = $(BUILD)/results/asap7/$(BLOCK)/base
 ECO_RESULTS = $(BUILD)/results/asap7/$(BLOCK)/eco
+ECO_LOGS = $(BUILD)/logs/asap7/$(BLOCK)/eco
 ECO_FINAL = 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
 
 eco:
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/5_route.odb $(ECO_RESULTS)/5_eco_0.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	set -e; index=0; for pass in $(ECO_PASSES); do \
-	  ECO_PASS=$$pass ECO_INPUT=$(ECO_RESULTS)/5_eco_$$index.odb ECO_OUTPUT=$(ECO_RESULTS)/5_eco_$$((index + 1)).odb \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_LIBRARY)/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_$$pass; \
-	  index=$$((index + 1)); \
-	done; \
-	ECO_PASS=route ECO_INPUT=$(ECO_RESULTS)/5_eco_$$index.odb ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_LIBRARY)/common/eco.tcl RUN_LOG_NAME_STEM=5_eco_route
+	ECO_ORFS='$(ORFS) FLOW_VARIANT=eco' ECO_SCRIPT=$(FLOW_LIBRARY)/common/eco.tcl ECO_RESULTS=$(ECO_RESULTS) \
+	  ECO_LOGS=$(ECO_LOGS) ECO_PASSES="$(ECO_PASSES)" $(FLOW_LIBRARY)/common/eco.sh
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	for file in $(ECO_FINAL); do \
 	  test -f $(ECO_RESULTS)/$$file || exit 1; \

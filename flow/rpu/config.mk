@@ -124,9 +124,11 @@ export SKIP_ANTENNA_REPAIR = 1
 # After detailed routing the stock stage routes again after each antenna repair while violations
 # remain, and without a diode none is repaired.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing stops after its fifth pass, so that a route that does not converge still reaches a
-# routed database within the session; its violations stand in the run's record.
-export DETAILED_ROUTE_END_ITERATION = 4
+# Detailed routing stops after at most 31 passes, so that a route that does not converge still reaches
+# a routed database within the session; its violations stand in the run's record. The rebuilt top fell
+# from 122,024 to 6,441 violations in its first four passes, the fourth cutting most, as on the tile
+# (runs/rpu-route-11.rst), and five passes were too few to finish it.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # REPORTS
 # The metric reports time every path from each port and take longer than the stage itself at the top.
