@@ -44,11 +44,12 @@ What the present flow reaches on the top rebuilt from synthesis on the tile abst
   write data; func hold -78.1 ps at FF at `u_sched.queue_count` and the history write data, which
   the last setup pass shortened; shift and capture hold -1.6 ps. Global routing overflows by 608
   tracks (901 without the tile clock change).
-- Detailed routing of the rebuilt top, four passes: 122,024, 36,025, 30,645 and 6,441 violations,
-  the same steep fall in the fourth pass as the routed tile's (runs/rpu-route-11.rst). The rest sit
-  mostly beside the history SRAMs (35%) and in the east strip (46%), where the cells take 70 to
-  72% of the free area. A placement density of 0.62 spread the east strip but left the first two
-  passes as they were (runs/rpu-route-10.rst), so the density stays at 0.70.
+- Detailed routing of the rebuilt top fell from 122,024 violations after its first pass to 143
+  after passes 27 to 29 (runs/rpu-route-12.rst). The east strip cleared by pass 15; what remains
+  lies in one pocket at the west edge between the history SRAMs 3 and 2, where the west pins, the
+  SRAMs' east pins and the mouth of the channel between tiles 3 and 2 meet. A placement density of
+  0.62 had spread the east strip without changing the first two passes (runs/rpu-route-10.rst), so
+  the density stays at 0.70.
 - Trials recorded in runs/rpu-place-20.rst and runs/rpu-route-8.rst: a placement density of 0.80
   and the pose flops placed in columns under their tile pins each improve setup after repair and
   make global routing worse, so neither is in the flow.
@@ -79,7 +80,7 @@ or a failing test.
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
-| top routing | no violations | rebuilt top (rpu-cts-32): global route 608 tracks of overflow; detailed route 6,441 violations after four passes (122,024, 36,025, 30,645), not carried to the end | runs/rpu-route-11.rst, runs/rpu-cts-31.rst, runs/rpu-route-10.rst |
+| top routing | no violations | rebuilt top (rpu-cts-32): global route 608 tracks of overflow; detailed route 143 violations after passes 27 to 29; after pass 25, 230 of 233 in one pocket at the west edge | runs/rpu-route-12.rst, runs/rpu-cts-31.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum: func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | present flow: 144 chains of 499 to 500 flops, 4 lockup latches each, no rule errors (routed tile, twenty-first placed top); doc/scan_chains.rst, from the seventh routed top: 483 to 492 flops | `scripts/chain_map.tcl`, runs/rpu-place-20.rst |
@@ -110,7 +111,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator 5, Python 3 and the ASAP7 plat
 | `make tile-final`, `make tile-views-final` | the tile to GDS; its abstract and its timing views from the routed tile, one corner per session |
 | `make top-final` | the top to GDS on the routed tile's views |
 | `make views` | each level's hand-off views from its final database (`6_final.odb`, rebuilt by `make tile-final` and `make top-final`) in `build/views/rpu_tile` and `build/views/rpu`: GDS, LEF, netlist, SPEF at each corner, SDC and Liberty of each mode at SS and FF (doc/integration.rst) |
-| `make -C flow/rpu eco`, `make -C flow/rpu_tile eco` | the ECO stage on a level's routed database: repair passes (`ECO_PASSES`, one mode and corner a session), every net routed again on its guides, the finishing stages, and the results in place of the level's final files (`flow/common/eco.tcl`, runs/rpu_tile-eco-1.rst) |
+| `make -C flow/rpu eco`, `make -C flow/rpu_tile eco` | the ECO stage on a level's routed database: for each repair pass (`ECO_PASSES`, one mode and corner a session) the parasitics in a session of their own, the repair, and a route of the changed nets that keeps the rest; then the finishing stages, and the results in place of the level's final files (`flow/common/eco.sh`, `flow/common/eco.tcl`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level and of its shift-workload variant, then the project's own checks (`make checks`) |
 | `tests/scan/run.sh` | the scan flush through every chain with the four staggered shift clocks (`--break` shows it failing) |
 | `openroad -no_init -exit scripts/chain_map.tcl` | the chain map doc/scan_chains.csv from both databases (inputs in `tests/scan/README.rst`) |
@@ -130,9 +131,9 @@ Each open item stands in signoff/pending with its figure. In short:
   data, and func hold at FF by 78.1 ps (runs/rpu-cts-31.rst). The fill data's window between the
   445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of clock insertion at SS.
 - Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
-  Routing). Global routing of the rebuilt top overflows by 608 tracks. Detailed routing has been
-  run to its fourth pass only, with 6,441 violations left, most of them on M2 to M4 beside the
-  history SRAMs and in the east strip (runs/rpu-route-11.rst). With
+  Routing). Global routing of the rebuilt top overflows by 608 tracks. Detailed routing leaves
+  143 violations after pass 29; after pass 25, 230 of 233 lay in one pocket at the west edge
+  between the history SRAMs 3 and 2 (runs/rpu-route-12.rst); a placement blockage or density limit there is the next fix. With
   a top wire at every M6 opening beside the tile's wires the tile keeps +12.6 ps of setup and
   +4.8 ps of hold (runs/rpu_tile-coupling-1.rst); coupling to the tile's M5 and crosstalk are not
   analysed.
