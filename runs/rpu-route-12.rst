@@ -51,9 +51,23 @@ Violations after each pass (``DRT-0199``) and the pass's time:
 +--------+------------+---------+--------+------------+---------+
 |        |            |         | 29     | 143        | 6       |
 +--------+------------+---------+--------+------------+---------+
+|        |            |         | 30     | 140        | 33      |
++--------+------------+---------+--------+------------+---------+
 
-Passes 25 to 29 took 4 to 6 minutes each. When this record was first written the last pass (30) was
-running; fill, the final stage and sign-off follow it. Pass 17 is one of the router's passes that
+The whole stage took 5 h 58 min at a peak of 44.2 GB (``time -v``). The last pass left 140:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 140.
+    Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V6
+    CutSpcTbl            0      0      0      5      0      1      0      1
+    EOL                  0      3      3      0      4      0      0      0
+    Metal Spacing       11      4     26      0      2      0      0      0
+    Recheck              0      1      2      0      1      0      0      0
+    Short                0      3     16      0      5      1      3      0
+    eolKeepOut           0     15      9      0     21      0      3      0
+
+Total wire length 1,713,707 um (M2 193,156, M3 434,839, M4 287,441, M5 287,252, M6 131,585, M7 379,432 um). Pass 17 is one of the router's passes that
 rip up whole regions again. Memory stayed at 37 to 42 GB
 of the machine's 47 GB throughout.
 

@@ -44,8 +44,8 @@ What the present flow reaches on the top rebuilt from synthesis on the tile abst
   write data; func hold -78.1 ps at FF at `u_sched.queue_count` and the history write data, which
   the last setup pass shortened; shift and capture hold -1.6 ps. Global routing overflows by 608
   tracks (901 without the tile clock change).
-- Detailed routing of the rebuilt top fell from 122,024 violations after its first pass to 143
-  after passes 27 to 29 (runs/rpu-route-12.rst). The east strip cleared by pass 15; what remains
+- Detailed routing of the rebuilt top fell from 122,024 violations after its first pass to 140
+  after its last, pass 30 (runs/rpu-route-12.rst). The east strip cleared by pass 15; what remains
   lies in one pocket at the west edge between the history SRAMs 3 and 2, where the west pins, the
   SRAMs' east pins and the mouth of the channel between tiles 3 and 2 meet. A placement density of
   0.62 had spread the east strip without changing the first two passes (runs/rpu-route-10.rst), so
@@ -80,7 +80,7 @@ or a failing test.
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
-| top routing | no violations | rebuilt top (rpu-cts-32): global route 608 tracks of overflow; detailed route 143 violations after passes 27 to 29; after pass 25, 230 of 233 in one pocket at the west edge | runs/rpu-route-12.rst, runs/rpu-cts-31.rst |
+| top routing | no violations | rebuilt top (rpu-cts-32): global route 608 tracks of overflow; detailed route 140 violations after pass 30 of 30; after pass 25, 230 of 233 in one pocket at the west edge | runs/rpu-route-12.rst, runs/rpu-cts-31.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum: func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | present flow: 144 chains of 499 to 500 flops, 4 lockup latches each, no rule errors (routed tile, twenty-first placed top); doc/scan_chains.rst, from the seventh routed top: 483 to 492 flops | `scripts/chain_map.tcl`, runs/rpu-place-20.rst |
@@ -132,7 +132,7 @@ Each open item stands in signoff/pending with its figure. In short:
   445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of clock insertion at SS.
 - Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
   Routing). Global routing of the rebuilt top overflows by 608 tracks. Detailed routing leaves
-  143 violations after pass 29; after pass 25, 230 of 233 lay in one pocket at the west edge
+  140 violations after its 30th pass; after pass 25, 230 of 233 lay in one pocket at the west edge
   between the history SRAMs 3 and 2 (runs/rpu-route-12.rst); a placement blockage or density limit there is the next fix. With
   a top wire at every M6 opening beside the tile's wires the tile keeps +12.6 ps of setup and
   +4.8 ps of hold (runs/rpu_tile-coupling-1.rst); coupling to the tile's M5 and crosstalk are not
