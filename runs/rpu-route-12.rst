@@ -104,3 +104,12 @@ Cause and next step: the pocket between two west-edge SRAMs takes the pins of th
 SRAMs' east pins and the mouth of a tile channel at once. A placement blockage or a lower density
 limit in the pockets between the history SRAMs (x 0.54 to 12.96 um, between each pair) is the
 fix to try at placement, judged by the global route's overflow there before routing again.
+
+Final stage
+-----------
+
+Fill (``do-5_3_fillcell do-5_route do-5_route.sdc``) and ``do-finish`` took 9 minutes, and
+``do-gds`` 26 seconds (320 MB with the tile's GDS merged). The final report's routing and
+congestion images are committed as doc/images/rpu_routed.png and
+doc/images/rpu_routed_congestion.png; their markers show the pocket at the west edge (y about 336
+and 408 um) and two single markers in the east strip.

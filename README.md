@@ -8,10 +8,13 @@ output tiles with holes, dropped or flagged splats are queued to the renderer. I
 ASAP7 for 1.125 GHz (889 ps at SS) as two levels: the hardened lane tile `rpu_tile`, placed
 eight times, and the top `rpu` with the tiles, 16 SRAMs and its own logic.
 
-![Routed top, seventh attempt](doc/images/rpu_routed.png)
+![Routed top, rebuilt from synthesis](doc/images/rpu_routed.png)
 
-The routed top above is the seventh attempt (older RTL and flow, with the detailed router's
-violations as white markers); the present flow's placed top is in
+The routed top above is the top rebuilt from synthesis on the present RTL, after its 30th pass of
+detailed routing (runs/rpu-route-12.rst): the white markers are the router's 140 violations left,
+most of them at the west edge between the history SRAMs 3 and 2. Its congestion map is
+[doc/images/rpu_routed_congestion.png](doc/images/rpu_routed_congestion.png); both are the flow's
+final-report images (`make -C flow/rpu do-finish`). The placed top is in
 [doc/images/rpu_placed.png](doc/images/rpu_placed.png) and the routed lane tile in
 [doc/images/rpu_tile_routed.png](doc/images/rpu_tile_routed.png).
 
