@@ -1,0 +1,96 @@
+Sign-off of the routed top of the present flow, timing and layout groups
+=======================================================================
+
+``signoff run signoff/rpu.toml --only timing,power,ir,placement,grid,macros,structure -j 8``, at
+commit 63bb4f9 for the configuration, on the routed top of runs/rpu-route-12.rst (the top rebuilt
+from synthesis on the present RTL, 140 router violations left) and the fifth routed tile's views.
+It is the first sign-off of a top of the present RTL and flow. Not run: routing, antenna, drc, lvs,
+the function and logic groups, levels, goals and record, and no ``--record``; the verdict of a
+partial run is SIGNOFF PARTIAL at best.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, structure, grid, macros, power, parasitics, corners
+     - PASS
+   * - slack
+     - FAIL, 44 of 54 items pass (below)
+   * - electrical
+     - FAIL, 1 of 19 items: slew 646 pins over 0.32 ns at SS (235 at FF), worst the repair
+       buffer ``wire33480/A`` at 0.898 ns; capacitance 5 pins, worst ``hold38183/Y`` at 34.2 fF
+       against 23.04 fF
+   * - ir, functional workload
+     - FAIL: 4.09% VDD (28.6 mV) at the tap buffer ``clkbuf_4_8__f_core_clk_tap_92_clk``
+       (11.0, 369.6 um), 3.99% VSS (27.9 mV) at the input buffer ``input1713`` (0.8, 27.0 um),
+       against 2.1%
+
+Slack against the seventh routed top (runs/signoff-5.rst), the worst item of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - seventh top
+     - this run
+     - worst path now
+   * - func setup, SS
+     - -1.008 ns
+     - -0.202 ns, 1,810 endpoints, TNS -68.8 ns
+     - tile 0's ``res_valid`` to the gate of its result FIFO's entry 0
+   * - func hold, FF
+     - -1.046 ns
+     - -0.174 ns, 5,660 endpoints
+     - tile 7's ``res_data[1]`` to its result FIFO's entry 13
+   * - func hold, SS
+     - 
+     - -0.196 ns, 2,664 endpoints
+     - tile 0's pose flop ``pose_n[161]`` to the tile's ``cfg_pose[161]``
+   * - shift hold, FF
+     - -0.692 ns
+     - -0.098 ns, 1,619 endpoints
+     - a scan hop between result FIFOs 5 and 7
+   * - capture hold, FF
+     - -1.161 ns
+     - -0.098 ns, 1,652 endpoints
+     - the same scan hop
+
+Setup passes in shift and capture, and in func at TT and FF.
+
+Causes, as read from the worst paths: the func misses sit at the tile boundary in both directions,
+tile outputs into the result FIFOs and pose flops into the tiles, where the tile's clock and the
+top's registers' clocks meet (design review T1 to T4, T6). The scan-hop holds are between FIFOs of
+different lanes, which the hold passes before routing had closed to -1.6 ps on placement
+parasitics (runs/rpu-cts-31.rst). The IR drop is worst at the core tree's tap buffers in the west
+strip, as on the seventh top, and at an input buffer at the west edge.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on this run's netlist and parasitics of the top and the fifth routed
+tile's sign-off netlist with its views' SPEF (``build/views/rpu_tile/rpu_tile_slow.spef`` and
+``_fast.spef``, written from the routed tile with the same extraction rules), FLAT TIMING FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - seventh top (runs/signoff-5.rst)
+   * - func, SS
+     - -341.7 ps
+     - -277.4 ps
+     - setup -1,072.3 ps, hold -1,045.7 ps
+   * - shift, SS
+     - +473.8 ps
+     - -143.0 ps
+     - hold -605.7 ps
+   * - capture, SS
+     - +473.8 ps
+     - -147.7 ps
+     - hold -1,161.7 ps
+
+Flat func setup is 140 ps worse than the top's own sign-off, which reads the tile through its
+timing view: the paths across the tile boundary carry both levels' wiring in full only here.
