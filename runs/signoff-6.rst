@@ -92,5 +92,7 @@ tile's sign-off netlist with its views' SPEF (``build/views/rpu_tile/rpu_tile_sl
      - -147.7 ps
      - hold -1,161.7 ps
 
-Flat func setup is 140 ps worse than the top's own sign-off, which reads the tile through its
-timing view: the paths across the tile boundary carry both levels' wiring in full only here.
+The worst flat func setup path is the top's own worst (tile 0's ``res_valid`` to its result FIFO's
+entry-0 gate), 140 ps worse flat than through the tile's timing view; the difference was not
+analysed. The report of the worst path per tile (``func_SS_setup_edges.rpt``) also shows a path
+from tile 0's line buffer into tile 1's parallax multiplier at -65.2 ps, not read further.
