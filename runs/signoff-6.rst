@@ -91,6 +91,18 @@ tile's sign-off netlist with its views' SPEF (``build/views/rpu_tile/rpu_tile_sl
      - +473.8 ps
      - -147.7 ps
      - hold -1,161.7 ps
+   * - func, FF
+     - +56.9 ps
+     - -182.3 ps
+     - setup -698.8 ps, hold -1,028.3 ps
+   * - shift, FF
+     - +598.0 ps
+     - -65.7 ps
+     - hold -644.6 ps
+   * - capture, FF
+     - +598.0 ps
+     - -97.8 ps
+     - hold -1,073.8 ps
 
 The worst flat func setup path is the top's own worst (tile 0's ``res_valid`` to its result FIFO's
 entry-0 gate), 140 ps worse flat than through the tile's timing view; the difference was not
