@@ -27,9 +27,12 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 **Status: not signed off.** The tile is signed off: `signoff run signoff/rpu_tile.toml` gives
 SIGNOFF PASS at the functional and the shift workload on the fifth routed tile, repeated with the
 same figures after the top's RTL changes (runs/rpu_tile-route-5.rst). The top is not signed off.
-Its last whole sign-off is of the seventh routed top, older RTL and flow (runs/signoff-5.rst:
-SIGNOFF FAIL, slack, electrical, clocks, sdc, routing, drc, lvs and IR failing); the present RTL
-and flow have no routed top yet.
+The routed top of the present RTL and flow (runs/rpu-route-12.rst, 140 router violations left)
+has had a sign-off of its timing, power, IR and placement groups (runs/signoff-6.rst): func setup
+-0.202 ns at SS, func hold -0.174 ns at FF, shift and capture hold -0.098 ns at FF, 646 slew pins,
+IR 4.09% VDD and 3.99% VSS against 2.1%. Routing, drc, lvs and the function and logic groups were
+not run on it. The last whole sign-off is of the seventh routed top, older RTL and flow
+(runs/signoff-5.rst: SIGNOFF FAIL).
 
 What the present flow reaches on the top rebuilt from synthesis on the tile abstract with M6 open
 (runs/rpu-cts-31.rst, estimates from placement parasitics and the SRAMs' typical-only view):
@@ -79,7 +82,7 @@ or a failing test.
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -8.9 ps (1.0%), TARGETS PASS at 54.2% (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-cts-31.rst (rebuilt from synthesis, flow of 1db4d8a) |
 | top hold, after the clock tree | closed | after the hold passes (2,416 shift, 3,268 capture, 1,960 func cells) and the last setup pass: func FF -78.1 ps at `u_sched.queue_count` and the history write data, shift and capture -1.6 ps (estimate: placement parasitics) | runs/rpu-cts-31.rst (rpu-cts-32, flow of 42bb206) |
 | top setup at SS, after the clock tree | 889 ps | -112.8 ps (TNS -27.4 ns) after repair, worst at `fill_data` into the history write data (estimate: placement parasitics) | runs/rpu-cts-31.rst (rpu-cts-32, flow of 42bb206) |
-| FF corner, shift and capture timing at the top | closed in every mode | seventh routed top, whole sign-off: func SS setup -1.008 ns, hold -1.046 ns; capture hold -1.161 ns, shift hold -0.692 ns (FF); 24 of 54 slack items fail; flat SS: shift hold -605.7 ps, capture hold -1,161.7 ps | runs/signoff-5.rst, runs/signoff-4.rst |
+| FF corner, shift and capture timing at the top | closed in every mode | routed top of the present flow, sign-off of the timing groups: func setup -0.202 ns (SS), func hold -0.174 ns (FF) and -0.196 ns (SS), shift and capture hold -0.098 ns (FF); 10 of 54 slack items fail; flat: func SS setup -341.7 ps and hold -277.4 ps, FF hold func -182.3 ps, shift -65.7 ps, capture -97.8 ps | runs/signoff-6.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 80,208 bits, routed netlists of both levels | `tests/scan/run.sh`, runs/rpu-route-6.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
@@ -143,8 +146,11 @@ Each open item stands in signoff/pending with its figure. In short:
 - The tile clock change leaves findings T1 to T4 and T6 open in doc/design_review.rst: the
   chains are matched at SS only and before legalization, and the test modes and tiles 1 and 7 keep
   their old clock branches.
-- The top's IR drop in the functional workload, flat timing across both levels and the whole
-  sign-off with `--record` are of the seventh routed top only.
+- The routed top misses hold and setup at the tile boundary (tile outputs into the result FIFOs,
+  pose flops into the tiles) and drops 4.09% on VDD in the functional workload against 2.1%
+  (runs/signoff-6.rst). The ECO stage, now routing only what each pass changes
+  (runs/rpu_tile-eco-2.rst), has not run on it. The shift workload's IR, the IR sum and a whole
+  sign-off with `--record` of the present top were not run.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 27
   places spare in all.
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
