@@ -5,16 +5,26 @@ Sign-off of the routed top of the present flow, timing and layout groups
 commit 63bb4f9 for the configuration, on the routed top of runs/rpu-route-12.rst (the top rebuilt
 from synthesis on the present RTL, 140 router violations left) and the fifth routed tile's views.
 It is the first sign-off of a top of the present RTL and flow. Not run: routing, antenna, drc, lvs,
-the function and logic groups, levels, goals and record, and no ``--record``; the verdict of a
-partial run is SIGNOFF PARTIAL at best.
+the function and logic groups, levels, goals and record, and no ``--record``. The run took 60
+minutes, the timing audits most of it. Verdict::
+
+    SIGNOFF FAIL rpu (not signed off): 10 passed; failed: ir, slack, clocks, electrical; not run:
+    lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, frozen, routing,
+    antenna, drc, lvs, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - placement, structure, grid, macros, power, parasitics, corners
-     - PASS
+   * - placement, structure, grid, macros, power, parasitics, corners, exceptions, constrained, sdc
+     - PASS (sdc failed on the seventh top at the ``scan_en`` budget in func); power 278.8 mW in the
+       functional workload, 167.7 mW of it in the tiles and SRAMs (estimate: typical-only SRAM view)
+   * - clocks
+     - FAIL, 15 of 21 items: port skew 110.4 ps at func SS (limit 44.5 ps) at a result FIFO word,
+       395 of 2,858 port registers over, and 84.4 and 90.1 ps at TT and FF at a scan tail flop;
+       clock slew 192.5 ps at TT at a result FIFO word's clock pin, 555 of 36,602 pins over 60 ps
+       (797 ps on the seventh top)
    * - slack
      - FAIL, 44 of 54 items pass (below)
    * - electrical
@@ -24,7 +34,7 @@ partial run is SIGNOFF PARTIAL at best.
    * - ir, functional workload
      - FAIL: 4.09% VDD (28.6 mV) at the tap buffer ``clkbuf_4_8__f_core_clk_tap_92_clk``
        (11.0, 369.6 um), 3.99% VSS (27.9 mV) at the input buffer ``input1713`` (0.8, 27.0 um),
-       against 2.1%
+       against 2.1%, at 278.8 mW (3.54% and 4.30% at 269.9 mW on the seventh top)
 
 Slack against the seventh routed top (runs/signoff-5.rst), the worst item of each kind:
 

@@ -30,7 +30,8 @@ same figures after the top's RTL changes (runs/rpu_tile-route-5.rst). The top is
 The routed top of the present RTL and flow (runs/rpu-route-12.rst, 140 router violations left)
 has had a sign-off of its timing, power, IR and placement groups (runs/signoff-6.rst): func setup
 -0.202 ns at SS, func hold -0.174 ns at FF, shift and capture hold -0.098 ns at FF, 646 slew pins,
-IR 4.09% VDD and 3.99% VSS against 2.1%. Routing, drc, lvs and the function and logic groups were
+clock port skew 110.4 ps, IR 4.09% VDD and 3.99% VSS against 2.1%; sdc, exceptions and
+constrained pass. Routing, drc, lvs and the function and logic groups were
 not run on it. The last whole sign-off is of the seventh routed top, older RTL and flow
 (runs/signoff-5.rst: SIGNOFF FAIL).
 
@@ -88,7 +89,7 @@ or a failing test.
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
 | top routing | no violations | rebuilt top (rpu-cts-32): global route 608 tracks of overflow; detailed route 140 violations after pass 30 of 30; after pass 25, 230 of 233 in one pocket at the west edge | runs/rpu-route-12.rst, runs/rpu-cts-31.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
-| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift); sum: func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
+| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top of the present flow: 4.09% VDD, 3.99% VSS at 278.8 mW (func; runs/signoff-6.rst); seventh top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift), sum func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-6.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | present flow: 144 chains of 499 to 500 flops, 4 lockup latches each, no rule errors (routed tile, twenty-first placed top); doc/scan_chains.rst, from the seventh routed top: 483 to 492 flops | `scripts/chain_map.tcl`, runs/rpu-place-20.rst |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
