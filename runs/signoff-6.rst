@@ -118,3 +118,18 @@ The worst flat func setup path is the top's own worst (tile 0's ``res_valid`` to
 entry-0 gate), 140 ps worse flat than through the tile's timing view; the difference was not
 analysed. The report of the worst path per tile (``func_SS_setup_edges.rpt``) also shows a path
 from tile 0's line buffer into tile 1's parallax multiplier at -65.2 ps, not read further.
+
+Shift workload and the IR sum
+-----------------------------
+
+``signoff run signoff/rpu_shift.toml --only power,ir -j 4`` on the same top (14 minutes, SIGNOFF
+PARTIAL, both checks pass): 99.2 mW in the scan shift workload, 2.57% on VDD (18.0 mV, at history
+SRAM 3) and 2.17% on VSS (15.2 mV, at history SRAM 7) against 2.7%.
+
+``scripts/ir_sum.py`` on these two runs and the fifth routed tile's (IR SUM FAIL)::
+
+    workload   rail     tile %    top %    sum %  scale scaled % scaled mV
+    func       VDD       0.209    4.090    4.298   1.25    5.373     37.58  over 3.0%
+    func       VSS       0.179    3.989    4.169   1.25    5.211     36.44  over 3.0%
+    shift      VDD       0.027    2.565    2.592   1.00    2.592     18.19  ok
+    shift      VSS       0.021    2.177    2.198   1.00    2.198     15.35  ok

@@ -89,7 +89,7 @@ or a failing test.
 | top utilization | 54% (targets: within 3 points when placed) | 54.3% on 164.92 x 670.68 um (twenty-first placed top, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-route-8.rst, runs/rpu-route-7.rst |
 | top routing | no violations | rebuilt top (rpu-cts-32): global route 608 tracks of overflow; detailed route 140 violations after pass 30 of 30; after pass 25, 230 of 233 in one pocket at the west edge | runs/rpu-route-12.rst, runs/rpu-cts-31.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
-| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top of the present flow: 4.09% VDD, 3.99% VSS at 278.8 mW (func; runs/signoff-6.rst); seventh top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift), sum func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-6.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
+| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile: 0.209% VDD, 0.179% VSS at 15.68 mW (func), 0.027% and 0.021% at 3.36 mW (shift); top of the present flow: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); seventh top: 3.54% VDD, 4.30% VSS at 269.9 mW (func), 2.37% and 2.15% at 96.15 mW (shift), sum func at 1.25 x 4.68% and 5.60% (IR SUM FAIL), shift at 1.0 x 2.40% and 2.17% (estimate: typical-only SRAM view) | runs/rpu_tile-route-4.rst, runs/signoff-6.rst, runs/signoff-5.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | present flow: 144 chains of 499 to 500 flops, 4 lockup latches each, no rule errors (routed tile, twenty-first placed top); doc/scan_chains.rst, from the seventh routed top: 483 to 492 flops | `scripts/chain_map.tcl`, runs/rpu-place-20.rst |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
@@ -150,8 +150,9 @@ Each open item stands in signoff/pending with its figure. In short:
 - The routed top misses hold and setup at the tile boundary (tile outputs into the result FIFOs,
   pose flops into the tiles) and drops 4.09% on VDD in the functional workload against 2.1%
   (runs/signoff-6.rst). The ECO stage, now routing only what each pass changes
-  (runs/rpu_tile-eco-2.rst), has not run on it. The shift workload's IR, the IR sum and a whole
-  sign-off with `--record` of the present top were not run.
+  (runs/rpu_tile-eco-2.rst), has not run on it. The IR sum fails in the functional workload
+  (5.37% against 3%) and passes in the shift workload (2.59%). A whole sign-off with `--record`
+  of the present top was not run.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 27
   places spare in all.
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
