@@ -52,3 +52,27 @@ The first form of the stage routed every net again (19,032 violations after pass
 26th, 67 minutes at four threads) and its setup pass judged paths whose new wires it could not see,
 so that setup fell to -9.8 ps after the route (runs/rpu_tile-eco-1.rst). Here the setup pass saw the
 hold cells' wiring: -45.0 ps before it, which the first form would have left for the sign-off to find.
+
+After the setup pass the 228 changed nets routed to 0 violations in 14 minutes (332, 44, 23, 1, 1
+and 0 after passes 0 to 5, no ``DRT-1231``), and the finishing stages wrote the final files. The
+whole stage took 1 h 15 min at four threads.
+
+Sign-off timing of the result
+-----------------------------
+
+``signoff run signoff/rpu_tile.toml --only slack`` on the stage's final files (SIGNOFF PARTIAL, slack
+PASS on every item):
+
++-------------------------+------------------+----------------------------+--------------------+
+| item                    | fifth tile       | first form (rpu_tile-eco-1)| this run           |
++=========================+==================+============================+====================+
+| setup, func, SS         | +12.7 ps         | -9.8 ps (1 endpoint)       | +20.2 ps           |
++-------------------------+------------------+----------------------------+--------------------+
+| hold, func, FF          | +4.8 ps          | +21.5 ps                   | +21.1 ps           |
++-------------------------+------------------+----------------------------+--------------------+
+| hold, capture, FF       | +4.8 ps          | +6.4 ps                    | +8.3 ps            |
++-------------------------+------------------+----------------------------+--------------------+
+
+The setup pass's own figure (+20.2 ps on the routed hold cells' parasitics) is what sign-off gives
+after the route. Only the functional hold pass ran, so capture hold moved little. Not run on the
+result: drc, lvs and the rest of sign-off; the tile's own database is not replaced by it.

@@ -72,4 +72,4 @@ rpu-cts-33,rpu,cts,-0.106,-34.1,-0.070,1372 tracks (groute),,,42bb206 + PLACE_DE
 rpu-route-10,rpu,route,,,,1372 tracks (groute),31521 (2 passes),,42bb206 + PLACE_DENSITY 0.62
 rpu-route-11,rpu,route,,,,608 tracks (groute),6441 (4 passes),,42bb206 (rpu-cts-32)
 rpu-route-12,rpu,route,,,,608 tracks (groute),140 (after pass 30),,640492d (rpu-cts-32 global route)
-rpu_tile-eco-2,rpu_tile,eco,,,,,0 (hold route),,b5a0b35
+rpu_tile-eco-2,rpu_tile,eco,0.020,,0.008,,0,,b5a0b35

@@ -150,7 +150,8 @@ Each open item stands in signoff/pending with its figure. In short:
 - The routed top misses hold and setup at the tile boundary (tile outputs into the result FIFOs,
   pose flops into the tiles) and drops 4.09% on VDD in the functional workload against 2.1%
   (runs/signoff-6.rst). The ECO stage, now routing only what each pass changes
-  (runs/rpu_tile-eco-2.rst), has not run on it. The IR sum fails in the functional workload
+  (runs/rpu_tile-eco-2.rst: on the tile with a 25 ps hold margin, sign-off slack +20.2 ps setup and
+  +21.1 ps func hold), has not run on it. The IR sum fails in the functional workload
   (5.37% against 3%) and passes in the shift workload (2.59%). A whole sign-off with `--record`
   of the present top was not run.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 27
