@@ -127,7 +127,8 @@ tile-coupling:
 
 signoff-tile: tile-views-final
 	signoff run signoff/rpu_tile.toml --out $(SIGNOFF_OUT)/rpu_tile
-	signoff run signoff/rpu_tile.toml -D suffix=-shift -D workload=shift -D power_mode=shift --out $(SIGNOFF_OUT)/rpu_tile-shift
+	signoff run signoff/rpu_tile.toml -D suffix=-shift -D workload=shift -D power_mode=shift \
+	  -D window_from=shift_start_ns -D window_to=shift_end_ns --out $(SIGNOFF_OUT)/rpu_tile-shift
 
 signoff-top: top-final signoff-tile
 	signoff run signoff/rpu.toml --out $(SIGNOFF_OUT)/rpu

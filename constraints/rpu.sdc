@@ -186,18 +186,14 @@ if {$mode ni $test_modes} {
   set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 } else {
   # FUNCTIONAL PORTS IN TEST
-  # The tester drives the data inputs from shift_clk_out as it arrives at the pin. The data outputs
-  # keep 40% of the shift period against the mean arrival of shift_clk0 at the registers, as the
-  # functional outputs count from clk's. Held against the forwarded edge, which leaves the tree at a
-  # leaf and then passes a mux and the port buffer, out_data missed hold by 65 ps at FF on the
-  # twentieth tree, and hold repair padded outputs that have 400 ps in functional mode.
+  # Every data output is launched on shift_clk0, which leaves on shift_clk_out, so the tester times
+  # both directions at that pin with 40% of the shift period.
   set tester_inputs [get_ports {fill_valid fill_data* out_ready rr_ready s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
   set tester_outputs [get_ports {fill_ready out_valid out_data* rr_valid rr_data* s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
   set_input_delay -clock shift_clk_out -max 4000 $tester_inputs
   set_input_delay -clock shift_clk_out -min 0 $tester_inputs
-  set test_reference [at_mean_arrival shift_clk0]
-  set_output_delay {*}$test_reference -max 4000 $tester_outputs
-  set_output_delay {*}$test_reference -min 0 $tester_outputs
+  set_output_delay -clock shift_clk_out -max 4000 $tester_outputs
+  set_output_delay -clock shift_clk_out -min 0 $tester_outputs
 }
 
 # SCAN PORTS

@@ -3,8 +3,11 @@ design = "designs/rpu.json"
 name = "rpu"
 
 # WORKLOAD
-# Power and IR come from the functional workload; rpu_shift takes them from the scan shift run.
+# Power and IR come from the functional workload's steady window, which the bench prints as
+# window_start_ns and window_end_ns. rpu_shift takes them over the shift of the scan shift run.
 [vars]
 suffix = ""
 workload = "workload"
 power_mode = "func"
+window_from = "window_start_ns"
+window_to = "window_end_ns"

@@ -6,7 +6,7 @@ gds = "build/rpu/results/asap7/rpu/base/6_final.gds"
 # PORT BUDGETS
 # The locked budgets cover the data ports in func. The ready inputs of the output and re-raster
 # interfaces take the 400 ps of their interface, fill_ready the 445 ps of the fill, and in the test
-# modes every port is held to 40% of the shift period.
+# modes every port is held to 40% of the shift period at the shift_clk_out pin.
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
@@ -33,6 +33,7 @@ name = "*"
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+against = "pin"
 
 [[timing.port]]
 name = "*"
@@ -42,6 +43,8 @@ load_ff = 10
 [power]
 workload = "test=$workload"
 mode = "$power_mode"
+from_ns = "$window_from"
+to_ns = "$window_to"
 # The bumps' feed points on the M9 straps, from the supply grid of the floorplan; 20 VDD and 19 VSS bumps at 50.0 um, written by flow/rpu/bumps.tcl
 sources.VDD = [
   ["M9", 32.580, 27.840],

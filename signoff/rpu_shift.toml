@@ -3,8 +3,11 @@ design = "designs/rpu.json"
 name = "rpu_shift"
 
 # WORKLOAD
-# Power and IR come from the scan shift run, and each tile counts with its own shift run.
+# Power and IR come from the scan shift run, over the shift itself (shift_start_ns to shift_end_ns),
+# and each tile counts with its own shift run.
 [vars]
 suffix = "-shift"
 workload = "shift"
 power_mode = "shift"
+window_from = "shift_start_ns"
+window_to = "shift_end_ns"

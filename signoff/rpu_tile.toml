@@ -3,12 +3,16 @@ design = "designs/rpu_tile.json"
 name = "rpu_tile$suffix"
 
 # WORKLOADS
-# The default run takes power from the functional workload; the shift variant
-# (-D suffix=-shift -D workload=shift -D power_mode=shift) takes it from the scan shift run.
+# The default run takes power over the functional workload's steady window, which the bench prints
+# as window_start_ns and window_end_ns. The shift variant (-D suffix=-shift -D workload=shift
+# -D power_mode=shift -D window_from=shift_start_ns -D window_to=shift_end_ns) takes it over the
+# shift of the scan shift run.
 [vars]
 suffix = ""
 workload = "workload"
 power_mode = "func"
+window_from = "window_start_ns"
+window_to = "window_end_ns"
 
 [files]
 synth = "build/rpu_tile/results/asap7/rpu_tile/base/1_2_yosys.v"
@@ -39,6 +43,8 @@ against = "mean"
 [power]
 workload = "test=$workload"
 mode = "$power_mode"
+from_ns = "$window_from"
+to_ns = "$window_to"
 
 [[mode]]
 name = "func"
