@@ -158,12 +158,12 @@ risks or gaps in the checks.
 |     |          | 1,880 ungated registers now get   |                                   |                             |
 |     |          | taps.                             |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
-| D5  | minor    | The interface gives the rise of   | Not made. The interface should    | ``resets`` gives 5 in each  |
-|     |          | ``fill_ready`` after a core reset | state it at the port. Measured,   | of its 29 resets in mid-run |
-|     |          | only against the internal reset   | the first beat is taken at the    | as a figure, but does not   |
-|     |          | copies, and as a lower bound, so  | fifth ``clk`` edge at which       | check it.                   |
-|     |          | a bench written from it cannot    | ``rst_n`` is high.                |                             |
-|     |          | check the edge.                   |                                   |                             |
+| D5  | minor    | The interface gives the rise of   | The interface (Ports in reset)    | ``resets`` gives 5 in each  |
+|     |          | ``fill_ready`` after a core reset | gives the edge at the port:       | of its 29 resets in mid-run |
+|     |          | only against the internal reset   | ``fill_ready`` high from the      | as a figure, but does not   |
+|     |          | copies, and as a lower bound, so  | fourth rising ``clk`` edge after  | check it.                   |
+|     |          | a bench written from it cannot    | ``rst_n`` rises, the first beat   |                             |
+|     |          | check the edge.                   | taken at the fifth.               |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
 
 Rows P1 to P6 come from the review of the top's routing over the tiles on M6 (the tile's abstract

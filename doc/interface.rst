@@ -91,8 +91,8 @@ mux is made of plain gates, so the pin can pulse when ``test_mode`` changes.
 ``scan_out`` is tied low in the RTL and connected when the chains are inserted.
 
 Once ``out_valid`` or ``rr_valid`` is high, it stays high and its data stays unchanged
-until the transfer, except that a core reset drops it. ``fill_valid`` may fall between
-beats, and ``fill_ready`` may fall without a beat.
+until the transfer, except that a core reset drops it. ``fill_valid`` may fall at any
+edge, also with its beat not yet taken, and ``fill_ready`` may fall without a beat.
 
 History fill
 ------------
@@ -154,11 +154,12 @@ The sideband of every other beat must be zero and is ignored.
 +---------+-----------------------------------------------------------+
 
 An eye pass is the blocks from a first block to the next last block, all with the same
-eye bit. A pass sends one block for each region of the eye, and the block of region
-(rx, ry) has the shape of that region: wide unless rx = 67 and tall unless ry = 67.
-The order of the regions inside a pass does not change the results, but it changes
-the cycles a pass takes. To meet the cycle budget, the full regions come first, then
-the edge column, the edge row and the corner, as derived in :doc:`plan`. The unit does
+eye bit. A pass sends one block for each of a set of regions of the eye, each region
+at most once, and the block of region (rx, ry) has the shape of that region: wide
+unless rx = 67 and tall unless ry = 67. The order of the regions inside a pass does
+not change the results, but it changes the cycles a pass takes. The cycle budget is
+for passes of every region, and to meet it the full regions come first, then the edge
+column, the edge row and the corner, as derived in :doc:`plan`. The unit does
 not check the stream, and a stream that breaks these rules gives undefined output.
 
 Output beat
@@ -302,10 +303,10 @@ h01, h02, h10, h11, h12, h20, h21, h22, tx, ty and tz for i = 0 to 11, in the fo
 of :doc:`tile`. Writing 1 to a SWAP bit requests a swap of that eye, and writing 0
 leaves it, as does writing 1 to a request that is already pending. SWAP is written
 only when ``s_axi_wstrb[0]`` is set. STATUS [1:0] equal SWAP. STATUS [2] is set while
-beats are in the tiles or credits are out, and [3] gives the eye of the pass being
-issued. STATUS [4] is set while the core side of the register file is in reset.
-Because ``axi_clk`` stops during a core reset, a read can see it set only at the first
-``axi_clk`` edge after the reset ends.
+beats are in the tiles or credits are out, and [3] gives the eye of the last pass
+started, or 0 if none has started since a core reset. STATUS [4] is set while the core
+side of the register file is in reset. Because ``axi_clk`` stops during a core reset,
+a read can see it set only at the first ``axi_clk`` edge after the reset ends.
 
 A swap of eye e takes place on ``clk`` at the start of the next pass of eye e, after
 the column has drained and before its first beat enters a tile. Shadow set e is then
@@ -318,14 +319,14 @@ AXI behaviour
 
 - Write address and write data are accepted independently, in either order or
   together. The write takes place at the first ``axi_clk`` edge after both have been
-  accepted, and ``s_axi_bvalid`` rises after that edge. ``s_axi_wstrb`` enables each
+  accepted, and ``s_axi_bvalid`` rises at that edge. ``s_axi_wstrb`` enables each
   byte.
 - ``s_axi_awready`` and ``s_axi_wready`` stay low from the acceptance of their half
   until the write response has been taken, so one write is handled at a time and
   takes at least three ``axi_clk`` cycles.
 - The read data is taken at the edge where the read address is accepted, and
-  ``s_axi_rvalid`` rises after it. ``s_axi_arready`` stays low until the read data has
-  been taken. ``s_axi_rresp`` is always OKAY.
+  ``s_axi_rvalid`` rises at that edge. ``s_axi_arready`` stays low until the read data
+  has been taken. ``s_axi_rresp`` is always OKAY.
 - The response is OKAY, except for a write to a pose set whose swap is pending. That
   write is refused with SLVERR and changes nothing.
 - An unmapped address reads as zero with OKAY, and a write to it is ignored with OKAY.
@@ -354,7 +355,10 @@ Requests that meet
 |                                     | holds part of a write.                                      |
 +-------------------------------------+-------------------------------------------------------------+
 | SWAP write against the start of a   | the swap takes place only if the request is pending at the  |
-| pass of that eye                    | edge of the start, otherwise at the next pass of that eye   |
+| pass of that eye                    | edge of the start, otherwise at the next pass of that eye.  |
+|                                     | A SWAP write acts at the edge where it takes place, so a    |
+|                                     | write at the edge of the start finds its request still      |
+|                                     | pending and is merged into that swap.                       |
 +-------------------------------------+-------------------------------------------------------------+
 | THRESH write against a region       | the core side takes the new value one ``clk`` edge after    |
 | boundary                            | the write, and a boundary uses the value it sees then, so a |
@@ -387,10 +391,11 @@ Each reset is synchronized on its own clock in two flops. The handshake outputs 
 it are low from the edge at which the synchronized reset is asserted until the first
 edge after the logic behind them has left reset, so no transfer completes at an edge
 where that logic resets. On ``clk`` every unit clears from its own registered copy of
-the synchronized reset, one edge later, so ``fill_ready``, ``out_valid`` and
-``rr_valid`` stay low until the first edge after the copies are released.
-``fill_ready`` is a register of the fill and rises one edge later still, at the
-earliest. The AXI outputs follow the synchronized ``axi_rst_n`` without a copy.
+the synchronized reset, one edge later. ``fill_ready`` can be high from the fourth
+rising ``clk`` edge after ``rst_n`` rises, so the first beat can be taken at the fifth.
+Both are one edge later if ``rst_n`` rises close to an edge. ``out_valid`` and
+``rr_valid`` stay low until there is a beat or entry to offer. The AXI outputs follow
+the synchronized ``axi_rst_n`` without a copy.
 
 +---------------+-----------------------------------------------+----------------------+
 | reset         | outputs held low                              | minimum length       |

@@ -536,11 +536,14 @@ Clocks
 
 The phase generator is a two-bit Johnson counter (a, b) on ``test_clk`` that steps
 through 00, 01, 11 and 10. Each generated clock is defined on a gate after its flop.
-While ``test_mode`` is low, and for two ``test_clk`` edges after it rises, the counter
-holds 00, with ``shift_clk0`` and ``shift_clk3`` high and the other two low. The first
-rising edge after the release is therefore on ``shift_clk1``, and from then on the
-phases rise in the order 0, 1, 2, 3. ``shift_clk_out`` passes its own test mux and is
-held low in ``func``, where ``test_clk`` may be idle and the counter unknown.
+``test_mode`` reaches the counter through a two-flop synchronizer on ``test_clk``, so
+``test_clk`` must run for at least three edges with ``test_mode`` low before
+``test_mode`` rises. The counter clears to 00 at the third of those edges, and holds
+00 from then on and for two ``test_clk`` edges after ``test_mode`` rises, with
+``shift_clk0`` and ``shift_clk3`` high and the other two low. The first rising edge
+after the release is therefore on ``shift_clk1``, and from then on the phases rise in
+the order 0, 1, 2, 3. ``shift_clk_out`` passes its own test mux and is held low in
+``func``, where ``test_clk`` may be idle and the counter unknown.
 
 The AXI clock runs synchronous to ``clk`` and rises with every second rising edge of
 ``clk``. Its divider flop is cleared by the synchronized core reset, so ``axi_clk``
@@ -658,11 +661,12 @@ while the ports were gated by the copies alone.
 
 The ``fill_ready`` register is cleared at the second edge after the synchronized reset
 asserts, while the synchronizer output holds the port low from the first. It loads again
-at the second edge after the fill's copy is released, so the port rises one edge after
-``out_valid`` and ``rr_valid`` may. While the port is low but the register is still high
-(the two cycles after the assertion), the fill may take a beat that the master does not
-count as sent. The reset then clears the ring and the header queue, as it clears a beat
-accepted before it.
+at the second edge after the synchronized reset is released, the fourth rising ``clk``
+edge after ``rst_n`` rises, so the first beat can be taken at the fifth. Both are one
+edge later if ``rst_n`` rises close to an edge. While the port is low but the register
+is still high (the two cycles after the assertion), the fill may take a beat that the
+master does not count as sent. The reset then clears the ring and the header queue, as
+it clears a beat accepted before it.
 
 +----------------+-----------------------------------------+-------------------------------------+
 | reset          | clears when asserted alone              | keeps                               |
@@ -788,10 +792,10 @@ so every flop sees ``scan_en`` change in the same shift cycle, one cycle after t
 pin, and timed against its own clock. Each copy is gated by ``test_mode``, so ``func``
 sees ``scan_en`` low.
 
-The phase generator is cleared while ``test_mode`` is low, through two non-scan flops
-on ``test_clk``, and not by ``rst_n``. The tester can therefore hold ``rst_n`` low
-while the shift clocks run. The chain map lists each chain's flops in order with their
-phase, inversion and lockup latches.
+The phase generator is cleared at the third ``test_clk`` edge with ``test_mode`` low,
+through two non-scan flops on ``test_clk``, and not by ``rst_n``. The tester can
+therefore hold ``rst_n`` low while the shift clocks run. The chain map lists each
+chain's flops in order with their phase, inversion and lockup latches.
 
 Floorplan
 ---------
