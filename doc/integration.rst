@@ -38,7 +38,7 @@ ahead of the AXI clock mux and carries ``axi_clk`` whenever ``clk`` runs and the
 is out of reset. It stops low during a core reset, so the register port stands still
 for the length of the reset and the AXI master must wait for it. ``shift_clk_out``
 passes a test mux that holds it low while ``test_mode`` is low. ``test_clk`` may stay
-idle in functional mode.
+idle in functional mode, but must run before test entry (step 1 of the scan test).
 
 The ports on ``clk`` are budgeted against the mean arrival of ``clk`` at the block's
 own registers, as sign-off times them. An input delay of 445 ps therefore leaves the
@@ -53,12 +53,10 @@ a spread that failed that run's port skew check.
 
 The AXI and scan ports are budgeted at the pin of their forwarded clock instead, so the
 master's clock wire from ``axi_clk_out`` and the tester's from ``shift_clk_out`` count
-within the input budget. In ``shift`` and ``capture`` the data inputs are budgeted at the
-``shift_clk_out`` pin too, while the data outputs count from the mean arrival of
-``shift_clk0`` at the registers, as the functional outputs count from ``clk``'s. Against
-the forwarded edge, which reaches the pin after a mux and the port buffer, an output
-launched on the same edge missed hold at FF, and the delay that repair added there was
-taken from the 400 ps that ``out_data`` has in ``func``.
+within the input budget. In ``shift`` and ``capture`` every data port is budgeted at the
+``shift_clk_out`` pin too, since its register is launched on ``shift_clk0``, which leaves
+on that pin. Hold at that pin takes delay on the outputs, which comes out of the 400 ps
+that ``out_data`` has in ``func``.
 
 Port budgets
 ------------
@@ -86,11 +84,8 @@ every input and 10 fF on every output.
 | scan             | ``scan_en``, ``scan_in`` in,      | shift,   | 4 ns in and out     | ``shift_clk_out``|
 |                  | ``scan_out`` out                  | capture  | (40% of 10 ns)      | pin              |
 +------------------+-----------------------------------+----------+---------------------+------------------+
-| data inputs      | every fill, output, re-raster     | shift,   | 4 ns in             | ``shift_clk_out``|
-| in test          | and AXI input                     | capture  |                     | pin              |
-+------------------+-----------------------------------+----------+---------------------+------------------+
-| data outputs     | every fill, output, re-raster     | shift,   | 4 ns out            | ``shift_clk0``,  |
-| in test          | and AXI output                    | capture  |                     | mean arrival     |
+| data ports       | every fill, output, re-raster     | shift,   | 4 ns in and out     | ``shift_clk_out``|
+| in test          | and AXI port                      | capture  |                     | pin              |
 +------------------+-----------------------------------+----------+---------------------+------------------+
 | resets           | ``rst_n``, ``axi_rst_n``          | all      | asynchronous, 889   | none             |
 |                  |                                   |          | and 1,778 ps to the |                  |
@@ -178,10 +173,11 @@ polarity of the data at each one.
 
 The tester works as follows:
 
-1. Hold ``rst_n`` low if the core should not run, and raise ``test_mode``. It is a
-   static pin and changes only while ``rst_n`` is low, because the clock muxes are
-   plain gates and can pass a short pulse when their select moves.
-2. Run ``test_clk``. The phase generator starts two ``test_clk`` edges after
+1. Run ``test_clk`` for at least three edges with ``test_mode`` low, which clears the
+   phase generator. Hold ``rst_n`` low if the core should not run, and raise
+   ``test_mode``. It is a static pin and changes only while ``rst_n`` is low, because
+   the clock muxes are plain gates and can pass a short pulse when their select moves.
+2. Keep ``test_clk`` running. The phase generator starts two ``test_clk`` edges after
    ``test_mode`` rises. The first edges are on ``shift_clk1``, ``shift_clk2`` and
    ``shift_clk3``, and ``shift_clk0`` rises on the fourth ``test_clk`` edge after the
    start. ``shift_clk_out`` rises with ``test_mode``, because ``shift_clk0`` is high
