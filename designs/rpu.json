@@ -91,7 +91,9 @@
       "+test=resets",
       "+test=axi",
       "+test=shift",
-      "+test=eye_end"
+      "+test=eye_end",
+      "+test=thresh_max",
+      "+test=thresh_boundary"
     ]
   },
   "spec": "doc/plan.rst",

@@ -119,6 +119,7 @@ module rpu_tb;
   int errors = 0;
   string first_error = "";
   bit finished = 1'b0;
+  bit rr_log = 1'b0;
 
   // CASE DATA
   logic [31:0] params [PARAM_WORDS];
@@ -372,7 +373,10 @@ module rpu_tb;
     if (region_count > 0) $readmemh({stem, ".regions.hex"}, regions);
     if (rr_count > 0) $readmemh({stem, ".rr.hex"}, rr_lines);
     if (axi_count > 0) $readmemh({stem, ".axi.hex"}, axi_script);
+    prepare_scoreboard();
+  endtask
 
+  task automatic prepare_scoreboard();
     for (int p = 0; p < pass_count; p++) begin
       pass_eye[p] = int'(params[16 + p][0]);
       pass_cut[p] = params[16 + p][1];
@@ -413,6 +417,233 @@ module rpu_tb;
       header_count[b] = -1;
       header_cycle[b] = -1;
     end
+  endtask
+
+  // THRESHOLD CASES
+  // The threshold runs build their blocks here. Their poses are the identity, with tz set
+  // in pose 1 so that a pixel of inverse depth 0xFFFF fails its projection. Every other
+  // pixel lands exactly on its own position with weight 4 + conf / 64 and no flag, which
+  // gives the records and re-raster entries of the interface rules directly.
+
+  localparam logic [23:0] COEFFICIENT_ONE = 24'h10_0000;
+
+  function automatic logic [255:0] threshold_block(input int pass, input int eye, input int pose,
+                                                   input int rx, input int ry, input int x0, input int y0,
+                                                   input int depth, input int dead_x, input int dead_y);
+    logic [255:0] line;
+    line = '0;
+    line[11:0] = 12'(x0);
+    line[23:12] = 12'(y0);
+    line[30:24] = 7'(rx);
+    line[37:31] = 7'(ry);
+    line[38] = 1'(eye);
+    line[39] = 1'b1;
+    line[40] = 1'b1;
+    line[41] = 1'b1;
+    line[42] = 1'b1;
+    line[55:48] = 8'(pose);
+    line[63:56] = 8'(pass);
+    line[95:64] = 32'h7E5C_0000 + 32'(pass);
+    line[111:96] = 16'(depth);
+    line[135:128] = 8'h41;
+    line[143:136] = 8'hFF;
+
+    // One dead pixel, whose inverse depth fails the projection of pose 1
+    if (dead_x >= 0) begin
+      line[155:144] = 12'(dead_x);
+      line[167:156] = 12'(dead_y);
+      line[179:168] = 12'(dead_x + 1);
+      line[191:180] = 12'(dead_y + 1);
+      line[207:192] = 16'hFFFF;
+    end
+    return line;
+  endfunction
+
+  function automatic int floor_divide(input int value, input int divisor);
+    return value >= 0 ? value / divisor : -((divisor - 1 - value) / divisor);
+  endfunction
+
+  function automatic int clamp_offset(input int offset);
+    if (offset < -W) return -W;
+    if (offset > 31 + W) return 31 + W;
+    return offset;
+  endfunction
+
+  function automatic logic [31:0] rr_entry(input int tile_x, input int tile_y, input int eye,
+                                           input int reason, input int count);
+    logic [31:0] value;
+    value = '0;
+    value[7:0] = 8'(tile_x);
+    value[15:8] = 8'(tile_y);
+    value[16] = 1'(eye);
+    value[reason] = 1'b1;
+    value[28:20] = count > 511 ? 9'd511 : 9'(count);
+    value[29] = 1'((tile_x >> 8) & 1);
+    value[30] = 1'((tile_y >> 8) & 1);
+    return value;
+  endfunction
+
+  // Projection of one pixel under a threshold pose: 1 for the identity, 0 for no splat.
+  function automatic bit threshold_lands(input int pose, input logic [15:0] depth);
+    longint tz;
+    longint w;
+    for (int i = 0; i < 11; i++) begin
+      logic [23:0] expected;
+      expected = (i == 0 || i == 4 || i == 8) ? COEFFICIENT_ONE : 24'd0;
+      if (poses[pose][24 * i +: 24] != expected) begin
+        fail($sformatf("pose %0d coefficient %0d is outside the threshold model", pose, i));
+      end
+    end
+    tz = longint'({{40{poses[pose][287]}}, poses[pose][264 +: 24]});
+    w = (64'sd1 <<< 32) + ((tz * longint'(depth)) >>> 4);
+    if (w == (64'sd1 <<< 32)) return 1'b1;
+    if (w < (64'sd1 <<< 24) || w >= (64'sd1 <<< 37)) return 1'b0;
+    fail($sformatf("pose %0d moves a pixel of depth %h, outside the threshold model", pose, depth));
+    return 1'b0;
+  endfunction
+
+  // Expected records of block b and the entries of its boundary with THRESH = limit
+  function automatic void threshold_expect(input int b, input int limit);
+    logic [255:0] line;
+    int columns;
+    int rows;
+    int sub_height;
+    int origin_x;
+    int origin_y;
+    int eye;
+    int pass;
+    int records;
+    logic [1023:0] map;
+    logic [63:0] sum;
+    bit written [32][32];
+    int drops [int];
+    line = blocks[b];
+    columns = block_width(b) / W;
+    rows = LANES / columns;
+    sub_height = block_height(b) / rows;
+    origin_x = 32 * int'(line[30:24]);
+    origin_y = 32 * int'(line[37:31]);
+    eye = int'(line[38]);
+    pass = block_pass(b);
+    records = 0;
+    map = '0;
+    sum = '0;
+    foreach (written[i, j]) written[i][j] = 1'b0;
+
+    // Splats of every pixel
+    for (int beat = 0; beat < block_beats(b); beat++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [63:0] word;
+        int x;
+        int y;
+        int dx;
+        int dy;
+        word = lane_word(b, lane, beat);
+        x = int'(line[11:0]) + (lane % columns) * W + beat % W;
+        y = int'(line[23:12]) + (lane / columns) * sub_height + beat / W;
+        if (word[53:46] == 0 || !threshold_lands(int'(line[55:48]), word[45:30])) continue;
+        dx = clamp_offset(x - origin_x);
+        dy = clamp_offset(y - origin_y);
+        if (dx >= 0 && dx < block_width(b) && dy >= 0 && dy < block_height(b)) begin
+          int bank;
+          int entry;
+          logic [56:0] slot;
+          bank = (dy / sub_height) * columns + dx / W;
+          entry = (dy % sub_height) * W + dx % W;
+          slot = {7'(entry), 1'b0, 3'(4 + word[53:46] / 64), word[45:0]};
+          map[bank * 128 + entry] = 1'b1;
+          sum += mix64({4'd0, 3'(bank), slot});
+          records++;
+          written[dx][dy] = 1'b1;
+        end else begin
+          int key;
+          key = (floor_divide(origin_y + dy, W) + 64) * 4096 + floor_divide(origin_x + dx, W) + 64;
+          if (drops.exists(key)) drops[key] += 1;
+          else drops[key] = 1;
+        end
+      end
+    end
+
+    if (records > 0) begin
+      regions[region_count] = '0;
+      regions[region_count][16:0] = {line[40:38], line[37:31], line[30:24]};
+      regions[region_count][31:24] = 8'(pass);
+      regions[region_count][47:32] = 16'(records);
+      regions[region_count][127:64] = sum;
+      regions[region_count][1151:128] = map;
+      region_count++;
+    end
+
+    // Own tiles by holes, ring tiles by drops
+    for (int tile_y = origin_y / W; tile_y < (origin_y + block_height(b)) / W; tile_y++) begin
+      for (int tile_x = origin_x / W; tile_x < (origin_x + block_width(b)) / W; tile_x++) begin
+        int holes;
+        holes = 0;
+        for (int i = 0; i < W; i++) begin
+          for (int j = 0; j < W; j++) begin
+            if (!written[tile_x * W + i - origin_x][tile_y * W + j - origin_y]) holes++;
+          end
+        end
+        if (holes > limit) begin
+          rr_lines[rr_count] = {16'd0, 16'(pass), rr_entry(tile_x, tile_y, eye, 17, holes)};
+          rr_count++;
+        end
+      end
+    end
+    foreach (drops[key]) begin
+      int tile_x;
+      int tile_y;
+      tile_x = key % 4096 - 64;
+      tile_y = key / 4096 - 64;
+      if (drops[key] > limit && tile_x >= 0 && tile_y >= 0 && tile_x < 2160 / W && tile_y < 2160 / W) begin
+        rr_lines[rr_count] = {16'd0, 16'(pass), rr_entry(tile_x, tile_y, eye, 18, drops[key])};
+        rr_count++;
+      end
+    end
+  endfunction
+
+  // Block list of a threshold run: pass p is block p, one full block of its own eye
+  task automatic build_threshold_case();
+    int limits [$];
+    for (int i = 0; i < PARAM_WORDS; i++) params[i] = '0;
+    poses[0] = '0;
+    poses[0][0 +: 24] = COEFFICIENT_ONE;
+    poses[0][96 +: 24] = COEFFICIENT_ONE;
+    poses[0][192 +: 24] = COEFFICIENT_ONE;
+    poses[1] = poses[0];
+    poses[1][264 +: 24] = -COEFFICIENT_ONE;
+    random_state = 32'h1234_5678;
+    axi_count = 0;
+    region_count = 0;
+    rr_count = 0;
+    if (test_name == "thresh_max") begin
+      // 1,024 drops clamped onto one ring tile, then 512 and 511 drops on it in eye 1
+      threshold = 511;
+      blocks[0] = threshold_block(0, 0, 0, 20, 20, 440, 440, 16'h3000, -1, -1);
+      blocks[1] = threshold_block(1, 1, 1, 20, 20, 440, 624, 16'h0000, -1, -1);
+      blocks[2] = threshold_block(2, 1, 1, 20, 20, 440, 624, 16'h0000, 440, 624);
+      limits = '{511, 511, 511};
+    end else begin
+      // THRESH written during the scan of pass 0, axi_rst_n during that of pass 1. Pass 1 is
+      // one pixel down and right of its region, so its counts are 16 or less and every entry
+      // of its scan is lost if the reset value reaches the scan.
+      threshold = 0;
+      blocks[0] = threshold_block(0, 0, 0, 20, 20, 636, 636, 16'h3000, -1, -1);
+      blocks[1] = threshold_block(1, 0, 0, 30, 30, 961, 961, 16'h3000, -1, -1);
+      blocks[2] = threshold_block(2, 0, 0, 10, 10, 316, 316, 16'h3000, -1, -1);
+      limits = '{0, 0, 16};
+    end
+    block_count = limits.size();
+    pass_count = block_count;
+    for (int p = 0; p < pass_count; p++) begin
+      params[16 + p] = {15'd1, 15'(p), 1'b0, blocks[p][38]};
+      threshold_expect(p, limits[p]);
+    end
+    for (int i = 0; i < rr_count; i++) begin
+      $display("expected pass %0d entry %h", rr_lines[i][47:32], rr_lines[i][31:0]);
+    end
+    prepare_scoreboard();
+    rr_log = 1'b1;
   endtask
 
   // SCOREBOARD
@@ -519,7 +750,7 @@ module rpu_tb;
     eye = int'(value[16]);
     p = oldest_open_pass(eye);
     rr_taken++;
-    if (verbose) $display("rr %h", value);
+    if (verbose || rr_log) $display("cycle %0d: re-raster entry %h taken", cycle, value);
     if (p < 0) begin
       fail($sformatf("re-raster entry %h with no open pass of eye %0d", value, eye));
       return;
@@ -1247,6 +1478,40 @@ module rpu_tb;
     finish_checks();
   endtask
 
+  // Each of the first two boundaries finds rr_ready low and holds its scan on the full queue.
+  // THRESH is written during the first scan and reset by axi_rst_n during the second, and
+  // both scans must keep the THRESH of 0 that they started with. The third boundary gets 16.
+  task automatic run_thresh_boundary();
+    initial_reset();
+    setup_poses();
+    for (int p = 0; p < 2; p++) begin
+      int taken_before;
+      taken_before = rr_taken;
+      set_ready(READY_HIGH, 100, READY_LOW, 0);
+      send_pass(p);
+      while (rr_valid !== 1'b1 && !finished) @(posedge clk);
+      $display("cycle %0d: pass %0d raises rr_valid with %h", cycle, p, rr_data);
+      wait_cycles(20);
+      if (p == 0) begin
+        write_check(ADDRESS_THRESH, 32'd500, OKAY);
+        read_check(ADDRESS_THRESH, 32'd500, 32'hFFFF_FFFF, 1'b0);
+        $display("cycle %0d: THRESH of 500 written with rr_ready low", cycle);
+      end else begin
+        @(posedge axi_clk_out);
+        axi_reset_pulse(8, ADDRESS_THRESH, 32'd16);
+        $display("cycle %0d: axi_rst_n pulse done with rr_ready low", cycle);
+      end
+      if (rr_taken != taken_before || rr_valid !== 1'b1) fail("re-raster entry taken before rr_ready rose");
+      wait_cycles(50);
+      set_ready(READY_HIGH, 100, READY_HIGH, 100);
+      wait_pass_done(p);
+      if (p == 0) write_check(ADDRESS_THRESH, 32'd0, OKAY);
+    end
+    send_pass(2);
+    wait_all_done();
+    finish_checks();
+  endtask
+
   task automatic run_eye_swap();
     // Pose sets: 0 and 1 first of eyes 0 and 1, 2 and 3 their second sets.
     initial_reset();
@@ -1583,7 +1848,8 @@ module rpu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     verbose = $test$plusargs("verbose");
-    load_case();
+    if (test_name == "thresh_max" || test_name == "thresh_boundary") build_threshold_case();
+    else load_case();
     #1;
     case (test_name)
       "workload": run_workload();
@@ -1596,6 +1862,8 @@ module rpu_tb;
       "axi": run_axi();
       "shift": run_shift();
       "eye_end": run_eye_end();
+      "thresh_max": run_plain(0, 100);
+      "thresh_boundary": run_thresh_boundary();
       "both_eyes": run_both_eyes();
       default: begin
         fail($sformatf("unknown test %s", test_name));

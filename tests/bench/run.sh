@@ -58,11 +58,11 @@ verilator --binary --timing --timescale 1ns/1ps \
 # RUNS
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload scale depth_edge backpressure edge_blocks eye_swap resets axi shift eye_end)
+  tests=(workload scale depth_edge backpressure edge_blocks eye_swap resets axi shift eye_end thresh_max thresh_boundary)
 fi
 failed=0
 total=0
-printf '%-14s %-7s %8s\n' run verdict seconds
+printf '%-16s %-7s %8s\n' run verdict seconds
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
   "$out/obj/bench" "+test=$test" "+period_ns=0.889" "+cases=$cases" > "$out/$test.log" 2>&1 || true
@@ -74,8 +74,8 @@ for test in "${tests[@]}"; do
   else
     failed=$((failed + 1))
   fi
-  printf '%-14s %-7s %8.2f\n' "$test" "$verdict" "$seconds"
+  printf '%-16s %-7s %8.2f\n' "$test" "$verdict" "$seconds"
   grep -E '^(FIGURE|ERROR|BENCH FAIL)' "$out/$test.log" | head -5 | sed 's/^/    /'
 done
-printf '%-14s %-7s %8.2f\n' total "" "$total"
+printf '%-16s %-7s %8.2f\n' total "" "$total"
 exit $((failed > 0))
