@@ -261,9 +261,11 @@ At each region boundary the unit queues these entries, in any order among themse
   tile result, and the count is the drops.
 - A tile with a negative index or one of 2,160 / W or more is never queued.
 
-The comparisons are strict (more than ``THRESH``), with ``THRESH`` as it stands when
-the boundary is processed. A tile can be queued by its own region and again by each
-neighbouring region.
+The comparisons are strict (more than ``THRESH``) and use the whole count, also where
+the count field saturates at 511. ``THRESH`` is taken once for each boundary, when the
+region's counts are taken at its end, and holds for all of its entries however long the
+queue stalls. A tile can be queued by its own region and again by each neighbouring
+region.
 
 After the last output beat of a pass has been transferred, and after every other entry
 of the pass, one end-of-eye entry is queued for the pass. Entries of the next pass
