@@ -41,7 +41,8 @@ module rpu_clkgen
   assign axi_clk_out = axi_divided;
 
   // SHIFT PHASE GENERATOR
-  // The counter is cleared by test_mode alone, so the tester can hold rst_n low while the shift clocks run.
+  // The counter clears only at test_clk edges while test_mode is low, three of them through the
+  // synchronizer. It takes no reset, so the tester can hold rst_n low while the shift clocks run.
   rpu_sync u_test_mode_sync (
     .clk (test_clk),
     .d   (test_mode),

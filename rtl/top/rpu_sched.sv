@@ -94,10 +94,13 @@ module rpu_sched
   // Counts of the region that just ended are moved to the snapshot on the
   // registered boundary, together with the events of its last cycle.
   logic [8:0]       live_drops [CELLS];
+  logic [CELLS-1:0] live_over;          // count passed 511
   logic [CELLS-1:0] live_flags;
   logic [8:0]       snap_drops [CELLS];
+  logic [CELLS-1:0] snap_over;
   logic [CELLS-1:0] snap_flags;
   logic [17:0]      snap_region;
+  logic [8:0]       snap_threshold;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CELLS; c++) begin
@@ -107,14 +110,18 @@ module rpu_sched
       saturated = total[9] ? 9'd511 : total[8:0];
       if (!rst_n) begin
         live_drops[c] <= '0;
+        live_over[c] <= 1'b0;
         live_flags[c] <= 1'b0;
       end else if (boundary_hit) begin
         live_drops[c] <= '0;
+        live_over[c] <= 1'b0;
         live_flags[c] <= 1'b0;
         snap_drops[c] <= saturated;
+        snap_over[c] <= live_over[c] | total[9];
         snap_flags[c] <= live_flags[c] | cell_marked[c];
       end else begin
         live_drops[c] <= saturated;
+        live_over[c] <= live_over[c] | total[9];
         live_flags[c] <= live_flags[c] | cell_marked[c];
       end
     end
@@ -123,6 +130,7 @@ module rpu_sched
   always_ff @(posedge clk) begin
     if (boundary_hit) begin
       snap_region <= region;
+      snap_threshold <= hole_threshold;
     end
   end
 
@@ -301,6 +309,7 @@ module rpu_sched
   logic              s2_flag;
   logic [9:0]        s2_holes;
   logic [8:0]        s2_drops;
+  logic              s2_over;
   logic [8:0]        s2_tile_x;
   logic [8:0]        s2_tile_y;
 
@@ -322,6 +331,7 @@ module rpu_sched
       s2_in_eye <= (tile_x >= 0) && (tile_x < 11'(EYE_TILES)) && (tile_y >= 0) && (tile_y < 11'(EYE_TILES));
       s2_holes <= (s1_partial[0] + s1_partial[1]) + (s1_partial[2] + s1_partial[3]);
       s2_drops <= snap_drops[s1_cell];
+      s2_over <= snap_over[s1_cell];
       s2_flag <= snap_flags[s1_cell];
       s2_tile_x <= 9'(tile_x);
       s2_tile_y <= 9'(tile_y);
@@ -333,12 +343,15 @@ module rpu_sched
 
   always_comb begin
     logic [8:0] count;
+    logic       over;
     logic       hole_reason;
     logic       drop_reason;
     logic       flag_reason;
+    // The field saturates at 511, so a count beyond it passes every threshold by its own flag.
     count = s2_own ? (s2_holes[9] ? 9'd511 : s2_holes[8:0]) : s2_drops;
-    hole_reason = s2_own & (count > hole_threshold);
-    drop_reason = ~s2_own & (count > hole_threshold);
+    over = s2_own ? s2_holes[9] : s2_over;
+    hole_reason = s2_own & (over | (count > snap_threshold));
+    drop_reason = ~s2_own & (over | (count > snap_threshold));
     flag_reason = s2_own & s2_flag;
     s3_entry = '0;
     s3_entry[7:0] = s2_tile_x[7:0];
