@@ -6,7 +6,9 @@ gds = "build/rpu/results/asap7/rpu/base/6_final.gds"
 # PORT BUDGETS
 # The locked budgets cover the data ports in func. The ready inputs of the output and re-raster
 # interfaces take the 400 ps of their interface, fill_ready the 445 ps of the fill, and in the test
-# modes every port is held to 40% of the shift period at the shift_clk_out pin.
+# modes every port is held to 40% of the shift period. The SDC times the test-mode data ports at the
+# shift_clk_out pin, but only a locked file may hold a port at its pin, and the locked limits do so for
+# scan_* alone (signoff/pending, test_data_ports_at_pin).
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
@@ -33,7 +35,6 @@ name = "*"
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-against = "pin"
 
 [[timing.port]]
 name = "*"
