@@ -302,9 +302,8 @@ module rpu_regs
   assign pose_active = ~pose_active_n;
 
   // THRESHOLD
-  always_ff @(posedge clk) begin
-    hole_threshold <= threshold;
-  end
+  // The scheduler takes the threshold into each boundary's snapshot on clk.
+  assign hole_threshold = threshold;
 
   // STATUS SAMPLING
   always_ff @(posedge clk) begin

@@ -93,6 +93,18 @@ module rpu_sched
   // LIVE COUNTS AND SNAPSHOT
   // Counts of the region that just ended are moved to the snapshot on the
   // registered boundary, together with the events of its last cycle.
+  // A drop lands outside the region, so the cells inside the smallest region
+  // shape never count one and keep no drop counter. The chains have no room
+  // for flops that nothing reads.
+  function automatic logic [CELLS-1:0] drop_cells();
+    for (int c = 0; c < CELLS; c++) begin
+      drop_cells[c] = !((c % GRID) >= 1 && (c % GRID) <= 16 / SOURCE_TILE_WIDTH
+                        && (c / GRID) >= 1 && (c / GRID) <= 16 / SOURCE_TILE_WIDTH);
+    end
+  endfunction
+
+  localparam logic [CELLS-1:0] DROP_CELLS = drop_cells();
+
   logic [8:0]       live_drops [CELLS];
   logic [CELLS-1:0] live_over;          // count passed 511
   logic [CELLS-1:0] live_flags;
@@ -109,20 +121,26 @@ module rpu_sched
       total = {1'b0, live_drops[c]} + {6'b0, cell_hits[c]};
       saturated = total[9] ? 9'd511 : total[8:0];
       if (!rst_n) begin
-        live_drops[c] <= '0;
-        live_over[c] <= 1'b0;
         live_flags[c] <= 1'b0;
       end else if (boundary_hit) begin
-        live_drops[c] <= '0;
-        live_over[c] <= 1'b0;
         live_flags[c] <= 1'b0;
-        snap_drops[c] <= saturated;
-        snap_over[c] <= live_over[c] | total[9];
         snap_flags[c] <= live_flags[c] | cell_marked[c];
       end else begin
-        live_drops[c] <= saturated;
-        live_over[c] <= live_over[c] | total[9];
         live_flags[c] <= live_flags[c] | cell_marked[c];
+      end
+      if (DROP_CELLS[c]) begin
+        if (!rst_n) begin
+          live_drops[c] <= '0;
+          live_over[c] <= 1'b0;
+        end else if (boundary_hit) begin
+          live_drops[c] <= '0;
+          live_over[c] <= 1'b0;
+          snap_drops[c] <= saturated;
+          snap_over[c] <= live_over[c] | total[9];
+        end else begin
+          live_drops[c] <= saturated;
+          live_over[c] <= live_over[c] | total[9];
+        end
       end
     end
   end
@@ -330,8 +348,8 @@ module rpu_sched
       s2_own <= (s1_x != 3'd0) && (s1_x != last_x) && (s1_y != 3'd0) && (s1_y != last_y);
       s2_in_eye <= (tile_x >= 0) && (tile_x < 11'(EYE_TILES)) && (tile_y >= 0) && (tile_y < 11'(EYE_TILES));
       s2_holes <= (s1_partial[0] + s1_partial[1]) + (s1_partial[2] + s1_partial[3]);
-      s2_drops <= snap_drops[s1_cell];
-      s2_over <= snap_over[s1_cell];
+      s2_drops <= DROP_CELLS[s1_cell] ? snap_drops[s1_cell] : '0;
+      s2_over <= DROP_CELLS[s1_cell] & snap_over[s1_cell];
       s2_flag <= snap_flags[s1_cell];
       s2_tile_x <= 9'(tile_x);
       s2_tile_y <= 9'(tile_y);
