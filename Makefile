@@ -38,8 +38,9 @@ targets: tile-place
 	LEVEL=rpu_tile ODB=$(TILE_RESULTS)/3_place.odb CONFIG=flow/rpu_tile/config.mk \
 	  openroad -exit -no_init scripts/check_targets.tcl
 
+# The top's chains are counted with the segments of the tile database that the top was placed on.
 targets-top: top-place
-	LEVEL=rpu ODB=$(TOP_RESULTS)/3_place.odb CONFIG=flow/rpu/config.mk \
+	LEVEL=rpu ODB=$(TOP_RESULTS)/3_place.odb TILE_ODB=$(TILE_RESULTS)/4_cts.odb CONFIG=flow/rpu/config.mk \
 	  openroad -exit -no_init scripts/check_targets.tcl
 
 # OWN BENCH AND UNIT CHECKS
@@ -102,23 +103,56 @@ top-views-final: top-final
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: signoff-tile signoff-top top-views-final checks
+# Each check is a target of its own, so that `make -k checks` runs all of them and fails if any fails.
+signoff: signoff-tile signoff-top top-views-final
+	$(MAKE) -k checks
 
 # The project's own checks of what the sign-off does not measure.
-checks:
+CHECKS := check-reset check-abstract check-flat check-coupling check-vt check-ir check-targets-tile \
+          check-targets-top check-chains check-flush
+.PHONY: $(CHECKS)
+
+checks: $(CHECKS)
+
+check-reset:
 	tests/reset/run.sh
+
+check-abstract:
 	python3 scripts/check_abstract.py --def $(TILE_RESULTS)/6_final.def --lef build/views/rpu_tile/rpu_tile.lef \
 	  --tech /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef --layer M6
+
+check-flat:
 	scripts/flat_timing.sh
+
+check-coupling:
 	scripts/tile_coupling.sh
+
+check-vt:
 	VT_TILE_DB=$(TILE_RESULTS)/6_final.odb VT_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	  openroad -no_init -exit -threads 1 scripts/vt_share.tcl
+
+check-ir:
 	python3 scripts/ir_sum.py --signoff $(SIGNOFF_OUT) \
 	  --workload func 1.25 rpu_tile rpu --workload shift 1.0 rpu_tile-shift rpu_shift
+
+check-targets-tile:
 	LEVEL=rpu_tile ODB=$(TILE_RESULTS)/6_final.odb CONFIG=flow/rpu_tile/config.mk \
 	  openroad -exit -no_init scripts/check_targets.tcl
-	LEVEL=rpu ODB=$(TOP_RESULTS)/6_final.odb CONFIG=flow/rpu/config.mk \
+
+check-targets-top:
+	LEVEL=rpu ODB=$(TOP_RESULTS)/6_final.odb TILE_ODB=$(TILE_RESULTS)/6_final.odb CONFIG=flow/rpu/config.mk \
 	  openroad -exit -no_init scripts/check_targets.tcl
+
+# The chain map of both final databases, and the flush through every chain that it lists.
+check-chains:
+	mkdir -p $(BUILD)/checks
+	CHAIN_TILE_ODB=$(TILE_RESULTS)/6_final.odb CHAIN_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  CHAIN_CSV=$(BUILD)/checks/scan_chains.csv CHAIN_SUMMARY=$(BUILD)/checks/scan_chains.rst \
+	  openroad -no_init -exit scripts/chain_map.tcl
+
+check-flush: check-chains
+	tests/scan/run.sh --top $(TOP_RESULTS)/6_final.odb --tile $(TILE_RESULTS)/6_final.odb \
+	  --map $(BUILD)/checks/scan_chains.csv --out $(BUILD)/checks/scan_flush
 
 # Tile timing with the load of a top wire on each free M6 track beside the tile's M6 wires, which
 # neither level extracts (build/checks/coupling).

@@ -250,7 +250,6 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # SCAN FLOPS
-# Chain length and order are judged by the scan flush once the flow stitches the chains.
 set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
@@ -275,129 +274,52 @@ if {$scan_flops > 0 && $stray == 0} {
 }
 
 # SCAN CHAINS
-# Each chain is followed from scan_in[i] through scan inputs, repair buffers, tiles and the chain's own
-# latches and tail flop, and must end at scan_out[i] with every scan flop on exactly one chain.
-if {![regexp -line {SCAN_CHAINS = ([0-9]+);} [read [open [file dirname [info script]]/../rtl/rpu_pkg.sv]] -> chains]} {
-  report fail scan_chains "SCAN_CHAINS not found in rtl/rpu_pkg.sv"
-  set chains 0
-}
-
-proc scan_pin {term} {
-  set inst [$term getInst]
-  set master [[$inst getMaster] getName]
-  set pin [[$term getMTerm] getName]
-  expr {($pin eq "SI" && [string match SDFH* $master])
-        || [string match scan_* [$inst getName]]
-        || ($master eq "rpu_tile" && [string match scan_in* $pin])}
-}
-
-proc output_of {inst} {
-  foreach out [$inst getITerms] {
-    if {[$out isOutputSignal]} {
-      return [$out getNet]
-    }
-  }
-  return NULL
-}
-
-# Repair buffers count as part of a chain when their tree leads to a scan input; placement also leaves
-# buffer trees towards loads that the stitching moved, and those lead nowhere.
-proc reaches_scan {net depth} {
-  if {$net eq "NULL" || $depth > 30} {
-    return 0
-  }
-  foreach port [$net getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-      return 1
-    }
-  }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    if {[scan_pin $term]} {
-      return 1
-    }
-    set inst [$term getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [reaches_scan [output_of $inst] [expr {$depth + 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc scan_load {net} {
-  set found {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} {
-      continue
-    }
-    set inst [$term getInst]
-    if {[scan_pin $term]} {
-      lappend found $term
-    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [reaches_scan [output_of $inst] 0]} {
-      lappend found $term
-    }
-  }
-  return $found
-}
-
-set chained 0
-set longest 0
-set broken {}
-set latches_per_chain {}
-for {set i 0} {$i < $chains} {incr i} {
-  set net [[$block findBTerm "scan_in\[$i\]"] getNet]
-  set flops 0
-  set latches 0
-  set end ""
-  for {set step 0} {$step < 10000 && $net ne "NULL"} {incr step} {
-    set ports [lmap term [$net getBTerms] {$term getName}]
-    if {"scan_out\[$i\]" in $ports} {
-      set end port
-      break
-    }
-    set loads [scan_load $net]
-    if {[llength $loads] != 1} {
-      set end "[llength $loads] scan loads on [$net getName]"
-      break
-    }
-    set term [lindex $loads 0]
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq "rpu_tile"} {
-      regsub {scan_in} [[$term getMTerm] getName] scan_out out_pin
-      set net [[$inst findITerm $out_pin] getNet]
-      continue
-    }
-    if {[string match SDFH* $master] || [string match DFFHQN* $master]} {
-      incr flops
-    }
-    if {[string match DLL* $master]} {
-      incr latches
-    }
-    set net "NULL"
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal]} {
-        set net [$out getNet]
-      }
-    }
-  }
-  if {$end eq "port"} {
-    incr chained $flops
-    set longest [expr {max($longest, $flops)}]
-    lappend latches_per_chain $latches
-  } else {
-    lappend broken "chain $i: $end"
-  }
-}
-set expected_latches [expr {$level eq "rpu" ? 4 : 0}]
-set latch_counts [lsort -unique $latches_per_chain]
-if {$chains > 0 && [llength $broken] == 0 && $chained == $scan_flops + ($level eq "rpu" ? $chains : 0)
-    && $latch_counts eq $expected_latches} {
-  report pass scan_chains "$chains chains hold all $chained flops of this level, at most $longest a chain, $expected_latches lockup latches each"
+# At the top each chain is counted across both levels: its top flops, the segment of every tile it
+# enters (traced in the tile's own database, TILE_ODB), its lockup latches and the tail flop.
+source [file dirname [info script]]/scan_trace.tcl
+set chains {}
+if {![regexp -line {SCAN_CHAINS = ([0-9]+);} [read [open [file dirname [info script]]/../rtl/rpu_pkg.sv]] -> planned]} {
+  scan_error "SCAN_CHAINS not found in rtl/rpu_pkg.sv"
+} elseif {$level eq "rpu_tile"} {
+  trace_tile $block
+  set chains [tile_chains]
+  check_chains $chains clk
+} elseif {![info exists ::env(TILE_ODB)] || $::env(TILE_ODB) eq ""} {
+  scan_error "TILE_ODB is not set, so the tile segments cannot be counted"
+} elseif {[catch {load_block $::env(TILE_ODB)} tile_block]} {
+  scan_error "TILE_ODB: $tile_block"
 } else {
-  report fail scan_chains "[llength $broken] broken ([lrange $broken 0 2]), $chained of [expr {$scan_flops + ($level eq "rpu" ? $chains : 0)}] flops chained, latches per chain $latch_counts"
+  trace_tile $tile_block
+  set chains [top_chains $block]
+  check_chains $chains shift_clk0
+}
+if {[llength $chains] && ([llength $chains] != $planned || [lindex $chains end] != $planned - 1)} {
+  scan_error "[llength $chains] chains traced, not the $planned of SCAN_CHAINS"
+}
+
+if {[llength $chains] == 0} {
+  report fail scan_chains "no chain traced"
+} else {
+  set lengths [lsort -integer $chain_lengths]
+  set text "[llength $chains] chains of [lindex $lengths 0] to [lindex $lengths end] flops (limit $max_flops)"
+  if {$level eq "rpu"} {
+    set segments [lsort -integer [lmap index $tile_indices {llength $tile_segment($index)}]]
+    set top_flops [lsort -integer $chain_top_flops]
+    append text ", top share [lindex $top_flops 0] to [lindex $top_flops end],"
+    append text " tile segments [lindex $segments 0] to [lindex $segments end] in [array size instance_phase] tiles"
+  }
+  append text ", [join [lsort -integer -unique $chain_lockups] " to "] lockup latches per chain"
+  if {[llength $scan_errors] == 0} {
+    report pass scan_chains $text
+  } else {
+    report fail scan_chains "$text, [llength $scan_errors] rule errors"
+  }
+}
+foreach text [lrange $scan_errors 0 19] {
+  puts "     scan_chains: $text"
+}
+if {[llength $scan_errors] > 20} {
+  puts "     scan_chains: ... [expr {[llength $scan_errors] - 20}] more"
 }
 
 puts "TARGETS [expr {$failures ? "FAIL" : "PASS"}] $level: $failures failed"

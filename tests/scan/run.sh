@@ -45,7 +45,8 @@ netlist() {
   case $source in
     *.odb)
       echo "read_db $source; write_verilog $target" > "$out/write_netlist.tcl"
-      openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1
+      openroad -no_init -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 ||
+        { tail -5 "$out/write_netlist.log"; echo "SCAN FLUSH FAIL: no netlist from $source"; exit 1; }
       ;;
     *)
       cp "$source" "$target"
