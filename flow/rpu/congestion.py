@@ -263,7 +263,7 @@ NAMED_UNITS = [
     (r"^scan_", "scan"),
     (r"^(clkbuf|clkload|delaybuf|clock_fix|core_clk_tap_\d+$)", "clock tree"),
 ]
-ANONYMOUS = re.compile(r"^(_\d+_|place\d+|wire\d+|input\d+|output\d+|rebuffer\d+|split\d+|hold\d+|net\d+|"
+ANONYMOUS = re.compile(r"^(_\d+_|place\d+|wire\d+|input\d+|output\d+|rebuffer\d+|split\d*|hold\d+|net\d+|"
                        r"max_length\d+|max_cap\d+|fanout\d+|load_slew\d+|clone\d+|gate\d+|.*_buffer.*)")
 PHYSICAL = re.compile(r"^(PHY_EDGE_ROW|TAP_TAPCELL|FILLER|DECAP)")
 TRANSPARENT_MASTER = re.compile(r"^(BUF|HB|INV)\w*_ASAP7")
