@@ -82,6 +82,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIBRARY)/rpu/post_global_place.tcl
 # Pose flops under their tile pins before global placement (pose_columns.tcl): 1 to apply them. The
 # trial of runs/rpu-place-20.rst (twenty-fourth run) was made with POSE_COLUMNS=1.
 export POSE_COLUMNS ?= 0
+# Density limit in percent for the pockets between the history SRAMs at the west edge, where the last
+# detailed routing violations lay (runs/rpu-route-12.rst); 100 leaves them open. At 30 the west strip's
+# global-route overflow fell from 92 to 0 tracks, and the total rose from 805 to 1,514, most of it in
+# the channels of tiles 0 to 3 (runs/rpu-cts-34.rst).
+export WEST_POCKET_DENSITY ?= 100
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LIBRARY)/rpu/io.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

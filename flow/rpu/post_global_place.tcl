@@ -6,6 +6,23 @@
 rpu_routing_model_remove
 source $::env(FLOW_LIBRARY)/common/scan_stitch.tcl
 
+# The west pockets' partial blockages steer global placement only, because legalization treats every
+# placement blockage as hard and stopped on the cells inside them (DPL-0036).
+if {$::env(WEST_POCKET_DENSITY) < 100} {
+  set pockets {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] == $::env(WEST_POCKET_DENSITY)} {
+      lappend pockets $blockage
+    }
+  }
+  if {[llength $pockets] != 7} {
+    error "expected 7 west pocket blockages, found [llength $pockets]"
+  }
+  foreach blockage $pockets {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 if {!$::env(POSE_COLUMNS)} {
   return
 }

@@ -101,6 +101,36 @@ if {$::env(POSE_COLUMNS)} {
   source $::env(FLOW_LIBRARY)/rpu/pose_columns.tcl
 }
 
+# WEST POCKETS
+# Each gap between two history SRAMs at the west edge takes west pins, the SRAMs' east pins and the
+# mouth of a tile channel, and the router's last violations lay in one of them (runs/rpu-route-12.rst).
+# A partial blockage from the core edge to the tile column keeps the cells there sparse.
+if {$::env(WEST_POCKET_DENSITY) < 100} {
+  set history {}
+  set column_x ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeregfile_64x64"} {
+      lappend history [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMin]]
+    } elseif {$master eq "rpu_tile"} {
+      set column_x [[$inst getBBox] xMin]
+    }
+  }
+  if {[llength $history] != 8 || $column_x eq ""} {
+    error "west pockets: expected 8 history SRAMs and the tile column"
+  }
+  set history [lsort -integer -index 0 $history]
+  set core_x [[$block getCoreArea] xMin]
+  for {set i 1} {$i < [llength $history]} {incr i} {
+    set below [lindex $history [expr {$i - 1}] 1]
+    set above [lindex $history $i 0]
+    set region [list [expr {$core_x / double($dbu)}] [expr {$below / double($dbu)}] \
+      [expr {$column_x / double($dbu)}] [expr {$above / double($dbu)}]]
+    create_blockage -region $region -max_density $::env(WEST_POCKET_DENSITY)
+    puts [format "West pocket %d: (%.2f %.2f) to (%.2f %.2f) um at %s%%" $i {*}$region $::env(WEST_POCKET_DENSITY)]
+  }
+}
+
 # ROUTING MODEL
 # Global placement's routability mode estimates congestion with the global router, which sees the
 # top through the same model as the routing stage (routing_model.tcl); the post-placement hook takes
