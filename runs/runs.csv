@@ -73,3 +73,9 @@ rpu-route-10,rpu,route,,,,1372 tracks (groute),31521 (2 passes),,42bb206 + PLACE
 rpu-route-11,rpu,route,,,,608 tracks (groute),6441 (4 passes),,42bb206 (rpu-cts-32)
 rpu-route-12,rpu,route,,,,608 tracks (groute),140 (after pass 30),,640492d (rpu-cts-32 global route)
 rpu_tile-eco-2,rpu_tile,eco,0.020,,0.008,,0,,b5a0b35
+rpu_tile-route-6,rpu_tile,route,0.0127,0.000,0.0048,,0,5177,e639b50 (clean rebuild on a new machine; tile files as the fifth routed tile)
+rpu-place-29,rpu,place (stopped: 35951 top scan flops for 35896 chain places),,,,,,,c58aee1 (first form of the scheduler change)
+rpu-place-30,rpu,place,-0.0038,-0.0039,0.011,,,22080,3a5ea87
+rpu-cts-34,rpu,cts,-0.1145,-65.8,-0.0584,805 tracks (groute),,,3a5ea87
+rpu-place-31,rpu,place,0.0020,0.000,0.011,,,22111,3a5ea87 + WEST_POCKET_DENSITY 30
+rpu-cts-35,rpu,cts,-0.0927,-71.4,-0.0676,1514 tracks (groute),,,3a5ea87 + WEST_POCKET_DENSITY 30
