@@ -56,7 +56,10 @@ master's clock wire from ``axi_clk_out`` and the tester's from ``shift_clk_out``
 within the input budget. In ``shift`` and ``capture`` every data port is budgeted at the
 ``shift_clk_out`` pin too, since its register is launched on ``shift_clk0``, which leaves
 on that pin. Hold at that pin takes delay on the outputs, which comes out of the 400 ps
-that ``out_data`` has in ``func``.
+that ``out_data`` has in ``func``. The present top misses that hold by up to 59.2 ps at FF
+in ``capture`` and 35.1 ps in ``shift`` (estimates before routing, runs/rpu-cts-34.rst), so
+an output can change up to that long before the ``shift_clk_out`` edge at which it was
+launched.
 
 Port budgets
 ------------

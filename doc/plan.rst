@@ -1519,6 +1519,18 @@ Changes after the freeze:
   its pose. The proof failed in scratch copies with ``pose_load`` set by the reset alone
   and with a stage gate enabled by ``pose_load`` instead of its copy, and the control unit
   bench (``tb_regs``) failed on the second.
+- ``rpu_sched`` and ``rpu_regs``: a ring tile with more than 511 drops is queued at ``THRESH`` 511,
+  and each boundary is judged with one ``THRESH``. The count saturated at 511 before the compare,
+  so 512 or more drops compared as 511, and every cell of the scan was compared with the live copy
+  of ``THRESH``, so a write or an ``axi_rst_n`` during a long scan applied to part of a region. The
+  bench's ``thresh_max`` and ``thresh_boundary`` failed on the old RTL at W = 8 and 16. Each cell
+  that can take drops now keeps a flag that its count passed 511, in the live counts and in the
+  snapshot, and the snapshot takes ``THRESH`` from the register file at the boundary, whose copy on
+  ``clk`` goes. The four cells inside the smallest region shape lose their drop counters, since a
+  drop lands outside the region and they never count one. The chains had 27 places spare, and the
+  first form of the change, with flags on every cell, stopped placement 55 flops over
+  (``runs/rpu-cts-34.rst``). The synthesized top then holds 35,847 scan flops, 22 fewer than before
+  the change, which leaves the chains 49 places spare.
 
 The flow's synthesis of the top (``make -C flow/rpu synth``, on the tile views of the main
 build) gave 113,741 cells, 35,872 flops and 261 clock gates before these two changes, and

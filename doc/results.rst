@@ -15,9 +15,9 @@ Every figure below names one of these runs. The folders are those of ``build/sig
 +------------------------+--------------------------------------+----------------------------------------------+
 | run                    | database                             | record and verdict                           |
 +========================+======================================+==============================================+
-| ``rpu_tile``           | fifth routed tile                    | runs/rpu_tile-route-5.rst, SIGNOFF PASS      |
+| ``rpu_tile``           | rebuilt routed tile                  | runs/rpu-cts-34.rst, SIGNOFF PASS            |
 +------------------------+--------------------------------------+----------------------------------------------+
-| ``rpu_tile-shift``     | fifth routed tile, shift workload    | runs/rpu_tile-route-5.rst, SIGNOFF PASS      |
+| ``rpu_tile-shift``     | rebuilt routed tile, shift workload  | runs/rpu-cts-34.rst, SIGNOFF PASS            |
 +------------------------+--------------------------------------+----------------------------------------------+
 | ``rpu-full``           | seventh routed top                   | runs/signoff-5.rst, SIGNOFF FAIL             |
 +------------------------+--------------------------------------+----------------------------------------------+
@@ -31,9 +31,12 @@ Every figure below names one of these runs. The folders are those of ``build/sig
 
 The tile is signed off. The figures of the top and the flat figures are of the seventh routed top
 (runs/rpu-route-7.rst). It was synthesized from the RTL of commit 52a9365, which has changed
-since, and it is not signed off. The present flow has no routed top yet. Its latest top is the
-twentieth clock tree on the sixteenth placement (runs/rpu-cts-20.rst). The top's figures rest on the SRAMs'
-typical-only view and are therefore estimates. The tile holds no SRAM, so its figures are not.
+since, and it is not signed off. The top of commit cc844bf was routed later (runs/rpu-route-12.rst)
+and signed off in part (runs/signoff-6.rst, figures in the README), and the present RTL's top is
+globally routed only (runs/rpu-cts-34.rst). The top's figures rest on the SRAMs' typical-only view
+and are therefore estimates. The tile holds no SRAM, so its figures are not. The tile's power is
+taken over the bench's steady window in the functional workload and over the shift in the shift
+workload, and the top's figures here are over whole runs.
 
 The shift-workload run of the top is named ``rpu-shift`` here. The present configuration names it
 ``rpu_shift`` (``signoff/rpu_shift.toml``), which has not run yet. ``rpu-shift`` used the same
@@ -124,9 +127,9 @@ Each level:
 +--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
 | level        | workload   | run                | power    | VDD               | VSS               | share  | result |
 +==============+============+====================+==========+===================+===================+========+========+
-| ``rpu_tile`` | functional | ``rpu_tile``       | 15.68 mW | 0.209% (1.46 mV)  | 0.179% (1.25 mV)  | 0.3%   | met    |
+| ``rpu_tile`` | functional | ``rpu_tile``       | 16.03 mW | 0.209% (1.46 mV)  | 0.179% (1.26 mV)  | 0.3%   | met    |
 +--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
-| ``rpu_tile`` | shift      | ``rpu_tile-shift`` | 3.36 mW  | 0.027% (0.19 mV)  | 0.021% (0.15 mV)  | 0.3%   | met    |
+| ``rpu_tile`` | shift      | ``rpu_tile-shift`` | 3.15 mW  | 0.022% (0.16 mV)  | 0.020% (0.14 mV)  | 0.3%   | met    |
 +--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
 | ``rpu``      | functional | ``rpu-full``,      | 269.9 mW | 3.54% (24.8 mV)   | 4.30% (30.1 mV)   | 2.1%   | missed |
 |              |            | estimate           |          |                   |                   |        |        |
@@ -160,7 +163,8 @@ shift 1.0 rpu_tile-shift rpu-shift``), IR SUM FAIL:
 | shift      | VSS  | 0.021% | 2.15% | 2.17% | 1.0    | 2.17% (15.2 mV)  | met    |
 +------------+------+--------+-------+-------+--------+------------------+--------+
 
-The sums rest on the top's runs, so they are estimates. The sum in runs/signoff-5.rst took shift at
+The sums rest on the top's runs, so they are estimates. They were made with the fifth routed
+tile's runs over whole runs, whose shift drop was 0.027% and 0.021%. The sum in runs/signoff-5.rst took shift at
 1.25 times its power as well (3.00% and 2.71%). The script now takes shift at its own power.
 
 Drop maps
