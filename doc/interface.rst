@@ -396,7 +396,8 @@ where that logic resets. On ``clk`` every unit clears from its own registered co
 the synchronized reset, one edge later. ``fill_ready`` can be high from the fourth
 rising ``clk`` edge after ``rst_n`` rises, so the first beat can be taken at the fifth.
 Both are one edge later if ``rst_n`` rises close to an edge. ``out_valid`` and
-``rr_valid`` stay low until there is a beat or entry to offer. The AXI outputs follow
+``rr_valid`` are released one edge earlier and rise when there is a beat or entry to
+offer. The AXI outputs follow
 the synchronized ``axi_rst_n`` without a copy.
 
 +---------------+-----------------------------------------------+----------------------+
