@@ -142,5 +142,15 @@ Not run
 
 Detailed routing of either top (about six hours at 10 threads, more than this run's time left),
 the ECO stage, the top's sign-off and its power and IR over the windows, flat timing, the IR sum
-and ``make -k checks`` on final databases. ``signoff run --early`` on the global route of
-rpu-cts-34 is in the next section if it completed.
+and ``make -k checks`` on final databases.
+
+Constraints on the global route
+-------------------------------
+
+``signoff run signoff/rpu.toml --early`` on the global route of rpu-cts-34, with the test-mode
+data ports at the ``shift_clk_out`` pin in the SDC (11 minutes)::
+
+    PASS  exceptions   3 of 3 items passed, 631 s
+    PASS  constrained  26 of 26 items passed, 633 s
+    PASS  sdc          30 of 30 items passed, 636 s
+    SIGNOFF PARTIAL rpu (not signed off): 5 passed
