@@ -1,0 +1,90 @@
+Detailed routing of the top of the re-raster scheduler mend
+==========================================================
+
+The database is the global route of rpu-cts-34 (runs/rpu-cts-34.rst): the top of the present RTL
+(commit 3a5ea87) on the rebuilt tile's views, all repair passes, 805 tracks of global-route
+overflow. Detailed routing ran in a worktree at commit 3a5ea87 with
+``make -C flow/rpu do-5_2_route NUM_CORES=10 DETAILED_ROUTE_END_ITERATION=16``, with nothing else
+of size beside it. The pass limit is lower than the flow's 30 so that the route and its final
+stages fit one working day; on rpu-route-12 the passes after 16 took the count from 322 to 140 in
+2 h 40 min.
+
+Passes
+------
+
+Violations after each pass (``DRT-0199``) and the pass's time, beside rpu-route-12 (RTL of commit
+cc844bf, 608 tracks of global-route overflow):
+
++--------+------------+---------+-------------------------+----------+
+| pass   | violations | minutes | rpu-route-12            | minutes  |
++========+============+=========+=========================+==========+
+| 0      | 124,834    | 58      | 122,024                 | 36       |
++--------+------------+---------+-------------------------+----------+
+| 1      | 35,657     | 60      | 36,025                  | 37       |
++--------+------------+---------+-------------------------+----------+
+| 2      | 30,799     | 44      | 30,645                  | 25       |
++--------+------------+---------+-------------------------+----------+
+| 3      | 7,332      | 34      | 6,441                   | 18       |
++--------+------------+---------+-------------------------+----------+
+| 4      | 4,189      | 15      | 3,383                   | 8        |
++--------+------------+---------+-------------------------+----------+
+| 5      | 3,231      | 12      | 2,593                   | 6        |
++--------+------------+---------+-------------------------+----------+
+| 6      | 2,600      | 12      | 2,107                   | 6        |
++--------+------------+---------+-------------------------+----------+
+| 7      | 2,340      | 11      | 1,731                   | 6        |
++--------+------------+---------+-------------------------+----------+
+| 8      | 2,235      | 11      | 1,413                   | 5        |
++--------+------------+---------+-------------------------+----------+
+| 9      | 2,154      | 14      | 1,313                   | 5        |
++--------+------------+---------+-------------------------+----------+
+| 10     | 1,598      | 17      | 848                     | 6        |
++--------+------------+---------+-------------------------+----------+
+| 11     | 1,376      | 14      | 647                     | 6        |
++--------+------------+---------+-------------------------+----------+
+| 12     | 1,070      | 27      | 516                     | 5        |
++--------+------------+---------+-------------------------+----------+
+| 13     | 941        | 16      | 410                     | 5        |
++--------+------------+---------+-------------------------+----------+
+| 14     | 683        | 22      | 367                     | 6        |
++--------+------------+---------+-------------------------+----------+
+| 15     | 582        | 21      | 362                     | 8        |
++--------+------------+---------+-------------------------+----------+
+| 16     | 451        | 19      | 322                     | 8        |
++--------+------------+---------+-------------------------+----------+
+
+The stage took 7 h 2 min at a peak of 44.5 GB (``time -v``); memory stayed at 37 to 44 GB of the
+machine's 47 GB from pass 1 on. The first three passes took 1.6 times as long as on rpu-route-12
+for about the same counts, and from pass 4 on the count stays above rpu-route-12's at every pass.
+
+Where the violations lie
+------------------------
+
+The router's reports after passes 10 and 15 (``5_route_drc.rpt-N.rpt``, read by a probe script
+that is not committed; a marker is counted at its box's centre):
+
++------+-------------------+-------------------------+---------------------------+-------------------+
+| pass | markers in report | x 0 to 11 um (west)     | x 100 to 130 um (east)    | with a supply net |
++======+===================+=========================+===========================+===================+
+| 10   | 1,388             | 383 (y 361 to 408 um)   | 998, 828 of them at y 80  | 63                |
+|      |                   |                         | to 100 um                 |                   |
++------+-------------------+-------------------------+---------------------------+-------------------+
+| 15   | 493               | 97 (y 396 to 407 um)    | 396, 289 of them at y 80  | 14                |
+|      |                   |                         | to 100 um                 |                   |
++------+-------------------+-------------------------+---------------------------+-------------------+
+
+After pass 15 the markers are on M2 (149), M4 (142), M3 (126), V3 (31), M5 (26), V4 (17) and V5
+(2): end-of-line keep-out (201), shorts (105), recheck (93), cut spacing (50) and end-of-line
+spacing (44). Beside the west pocket that rpu-route-12 also left (between the history SRAMs 3 and
+2), this top keeps an east-strip cluster at y 80 to 100 um, which rpu-route-12 had cleared by pass
+15; the global route's overflow at the tile east edges is 170 tracks here (runs/rpu-cts-34.rst).
+
+The last pass left 451 (``DRT-0199``): end-of-line keep-out 163, shorts 93, metal spacing 70, cut
+spacing 45, end-of-line spacing 38 and recheck 42; on M3 148, M4 124, M2 97, V3 27, M5 23, V4 16,
+M1 11 and V5 2 (with V2 3).
+
+Not run on this route
+---------------------
+
+The ECO stage, the sign-off and ``make -k checks`` had not finished when this record was written;
+their results go in a record of their own.

@@ -8,12 +8,11 @@ output tiles with holes, dropped or flagged splats are queued to the renderer. I
 ASAP7 for 1.125 GHz (889 ps at SS) as two levels: the hardened lane tile `rpu_tile`, placed
 eight times, and the top `rpu` with the tiles, 16 SRAMs and its own logic.
 
-![Routed top, rebuilt from synthesis](doc/images/rpu_routed.png)
+![Routed top](doc/images/rpu_routed.png)
 
-The routed top above is the top rebuilt from synthesis on the RTL of commit cc844bf, before the
-re-raster scheduler change, after its 30th pass of detailed routing (runs/rpu-route-12.rst): the
-white markers are the router's 140 violations left, most of them at the west edge between the
-history SRAMs 3 and 2. Its congestion map is
+The routed top above is the top of the present RTL after its 16th pass of detailed routing
+(runs/rpu-route-13.rst): the white markers are the router's 451 violations left, in the east strip
+at y 80 to 100 um and at the west edge between the history SRAMs 3 and 2. Its congestion map is
 [doc/images/rpu_routed_congestion.png](doc/images/rpu_routed_congestion.png); both are the flow's
 final-report images (`make -C flow/rpu do-finish`). The placed top is in
 [doc/images/rpu_placed.png](doc/images/rpu_placed.png) and the routed lane tile in
@@ -29,10 +28,10 @@ integration notes in [doc/integration.rst](doc/integration.rst), the review tabl
 gives SIGNOFF PASS at the functional and the shift workload (27 checks each) on the tile rebuilt
 from a clean build folder, setup +12.7 ps at SS, hold +4.8 ps at FF, 16.03 mW over the workload's
 steady window and 3.15 mW over the shift (runs/rpu-cts-34.rst). The top is not signed off. The
-present RTL's top has been placed, given its tree and repair, and globally routed
-(runs/rpu-cts-34.rst); it has not been detail-routed, so it has no sign-off. The last routed top
-is of the RTL before the scheduler change (commit cc844bf, runs/rpu-route-12.rst, 140 router
-violations left), and its sign-off of the timing, power, IR and placement groups
+present RTL's top is detail-routed to the router's 16th pass with 451 violations left
+(runs/rpu-route-13.rst) and has not been signed off. The last routed top with a sign-off run is of the RTL
+before the scheduler change (commit cc844bf, runs/rpu-route-12.rst, 140 router violations left),
+and its sign-off of the timing, power, IR and placement groups
 (runs/signoff-6.rst) gave func setup -0.202 ns at SS, func hold -0.174 ns at FF, shift and capture
 hold -0.098 ns at FF, 646 slew pins, clock port skew 110.4 ps and IR 4.09% VDD and 3.99% VSS
 against 2.1%; sdc, exceptions and constrained passed. Routing, drc, lvs and the function and logic
@@ -92,7 +91,7 @@ or a failing test.
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 81,360 bits over 1,066 shift cycles, on the globally routed top of the present RTL (`5_1_grt.odb`) and the routed tile; `make checks` runs it on both final databases, and the top has none | `tests/scan/run.sh` with the map of doc/scan_chains.csv, runs/rpu-cts-34.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.0% placed (present RTL and flow, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-cts-34.rst, runs/rpu-route-7.rst |
-| top routing | no violations | present RTL (rpu-cts-34): global route 805 tracks of overflow, not detail-routed; top of commit cc844bf (rpu-cts-32): 608 tracks, detailed route 140 violations after pass 30 of 30, after pass 25 230 of 233 in one pocket at the west edge | runs/rpu-cts-34.rst, runs/rpu-route-12.rst |
+| top routing | no violations | present RTL: global route 805 tracks of overflow (rpu-cts-34), detailed route 451 violations after pass 16 of 16 (rpu-route-13); top of commit cc844bf (rpu-cts-32): 608 tracks, detailed route 140 violations after pass 30 of 30, after pass 25 230 of 233 in one pocket at the west edge | runs/rpu-cts-34.rst, runs/rpu-route-13.rst, runs/rpu-route-12.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; top of commit cc844bf over whole runs: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum over whole runs: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); the present top has no power or IR figure over the windows (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-6.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 499 to 500 flops counted across both levels, 4 lockup latches each, each at a phase change, 0 rule errors (globally routed top of the present RTL and the routed tile); doc/scan_chains.rst and .csv from the same databases | `scripts/chain_map.tcl`, `scripts/check_targets.tcl`, runs/rpu-cts-34.rst |
@@ -139,9 +138,9 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 
 Each open item stands in signoff/pending with its figure. In short:
 
-- The top of the present RTL is placed, given its tree and repair, and globally routed, but not
-  detail-routed, so it has no sign-off, no power or IR over the workload windows and no final
-  database for `make -k checks` (runs/rpu-cts-34.rst). After repair it misses func setup at SS by
+- The top of the present RTL is detail-routed to the router's 16th pass with 451 violations left
+  (runs/rpu-route-13.rst) and has had no sign-off, so it has no power or IR over the workload
+  windows (runs/rpu-cts-34.rst). After repair it misses func setup at SS by
   114.5 ps at `out_data` and the history write data, and func hold by 58.4 ps at SS. The fill
   data's window between the 445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of
   clock insertion at SS.
@@ -151,11 +150,12 @@ Each open item stands in signoff/pending with its figure. In short:
   judges these ports' budgets against the mean arrival, because the locked limits hold only the
   scan ports at the pin and only a locked file may set that (test_data_ports_at_pin).
 - Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
-  Routing). Global routing of the present top overflows by 805 tracks. On the top of commit
-  cc844bf detailed routing left 140 violations after its 30th pass, 230 of 233 after pass 25 in
-  one pocket at the west edge between the history SRAMs 3 and 2 (runs/rpu-route-12.rst), and
-  detailed routing takes about six hours at 10 threads with 44 GB, longer than the tile and the
-  top's earlier stages leave of a working day on a new machine. With a top wire at every M6 opening
+  Routing). Global routing of the present top overflows by 805 tracks, and 16 passes of detailed
+  routing leave 451 violations, in the east strip at y 80 to 100 um and at the west edge; they
+  took 7 h 2 min at 10 threads with a peak of 44.5 GB (runs/rpu-route-13.rst). On the top of
+  commit cc844bf detailed routing left 322 violations after pass 16 and 140 after its 30th pass,
+  230 of 233 after pass 25 in one pocket at the west edge between the history SRAMs 3 and 2
+  (runs/rpu-route-12.rst). With a top wire at every M6 opening
   beside the tile's wires the tile keeps +12.6 ps of setup and +4.8 ps of hold
   (runs/rpu_tile-coupling-1.rst); coupling to the tile's M5 and crosstalk are not analysed.
 - The tile clock change leaves findings T1 to T4 and T6 open in doc/design_review.rst: the
