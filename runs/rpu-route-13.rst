@@ -86,5 +86,18 @@ M1 11 and V5 2 (with V2 3).
 Not run on this route
 ---------------------
 
-The ECO stage, the sign-off and ``make -k checks`` had not finished when this record was written;
-their results go in a record of their own.
+The ECO stage, the top's sign-off and the rest of ``make -k checks`` (flat timing, the IR sum,
+the targets and the Vt share on the final top) have no result in this record.
+
+Scan checks on the final databases
+----------------------------------
+
+After fill and the final stages (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish``), with the
+routed tile of rpu_tile-route-6, ``make check-flush`` (the chain map of both final databases, then
+the flush through every chain of their netlists)::
+
+    chain_map: rpu, 144 chains of 499 to 500 flops, 0 errors
+    SCAN FLUSH PASS: 144 chains, 81360 bits compared over 1066 shift cycles, longest latency 501
+
+The chain map is the same, element for element, as the one from the global route (runs/rpu-cts-34.rst);
+doc/scan_chains.csv and .rst are now its output from the final databases.

@@ -43,7 +43,8 @@ parasitics and the SRAMs' typical-only view):
 
 - Placed: -3.8 ps at SS, TARGETS PASS at 54.0%. The scan chains hold 499 to 500 flops each (144
   chains, counted across both levels by `scripts/check_targets.tcl` and `scripts/chain_map.tcl`),
-  and the scan flush passes through every chain of the globally routed top and the routed tile.
+  and the scan flush passes through every chain of the final netlists of both levels (`make
+  check-flush`, top routed to pass 16).
 - Tree: every core register sits behind a clock gate or a tap buffer, in groups of at most 128
   within one region, and the scan chains follow the same groups (doc/plan.rst, Clock distribution
   and skew budget). In functional mode six of the eight tile clock muxes take clk from the core
@@ -88,13 +89,13 @@ or a failing test.
 | top hold, after the clock tree | closed | after the hold passes (2,332 shift, 4,665 capture, 2,331 func cells) and the last setup pass: func -58.4 ps at SS and -49.7 ps at FF; at the `shift_clk_out` pin `out_data` -35.1 ps (shift) and -59.2 ps (capture) at FF (estimate: placement parasitics) | runs/rpu-cts-34.rst (present RTL and flow) |
 | top setup at SS, after the clock tree | 889 ps | -114.5 ps (TNS -65.8 ns) after repair, worst at `out_data` and the history write data (estimate: placement parasitics) | runs/rpu-cts-34.rst (present RTL and flow) |
 | FF corner, shift and capture timing at the top | closed in every mode | routed top of commit cc844bf (before the scheduler change), sign-off of the timing groups: func setup -0.202 ns (SS), func hold -0.174 ns (FF) and -0.196 ns (SS), shift and capture hold -0.098 ns (FF); 10 of 54 slack items fail; flat: func SS setup -341.7 ps and hold -277.4 ps, FF hold func -182.3 ps, shift -65.7 ps, capture -97.8 ps; the present RTL's top is not routed | runs/signoff-6.rst |
-| scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 81,360 bits over 1,066 shift cycles, on the globally routed top of the present RTL (`5_1_grt.odb`) and the routed tile; `make checks` runs it on both final databases, and the top has none | `tests/scan/run.sh` with the map of doc/scan_chains.csv, runs/rpu-cts-34.rst |
+| scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 81,360 bits over 1,066 shift cycles, on the final netlists of both levels (top of the present RTL routed to pass 16, routed tile) | `make check-flush` (`tests/scan/run.sh` with the map of doc/scan_chains.csv), runs/rpu-route-13.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.0% placed (present RTL and flow, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-cts-34.rst, runs/rpu-route-7.rst |
 | top routing | no violations | present RTL: global route 805 tracks of overflow (rpu-cts-34), detailed route 451 violations after pass 16 of 16 (rpu-route-13); top of commit cc844bf (rpu-cts-32): 608 tracks, detailed route 140 violations after pass 30 of 30, after pass 25 230 of 233 in one pocket at the west edge | runs/rpu-cts-34.rst, runs/rpu-route-13.rst, runs/rpu-route-12.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; top of commit cc844bf over whole runs: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum over whole runs: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); the present top has no power or IR figure over the windows (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-6.rst, `scripts/ir_sum.py` |
-| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 499 to 500 flops counted across both levels, 4 lockup latches each, each at a phase change, 0 rule errors (globally routed top of the present RTL and the routed tile); doc/scan_chains.rst and .csv from the same databases | `scripts/chain_map.tcl`, `scripts/check_targets.tcl`, runs/rpu-cts-34.rst |
+| scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 499 to 500 flops counted across both levels, 4 lockup latches each, each at a phase change, 0 rule errors (final databases of both levels, top of the present RTL routed to pass 16); doc/scan_chains.rst and .csv from the same databases | `make check-chains` (`scripts/chain_map.tcl`), runs/rpu-route-13.rst |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
 | top own size | limit 231,000 synthesized (1.5 x 154,000) | about 111,000 in the flow's synthesis | flow/rpu synthesis |
@@ -126,7 +127,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator 5, Python 3 and the ASAP7 plat
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level and of its shift-workload variant, then the project's own checks (`make -k checks`) |
 | `make -k checks` | the project's own checks on both final databases, each a target of its own (`check-reset`, `check-flat`, `check-vt`, `check-ir`, `check-targets-tile`, `check-targets-top`, `check-chains`, `check-flush` and others), so that all run and any failure fails the make; the chain map and the flush go to `build/checks` |
 | `tests/scan/run.sh` | the scan flush through every chain with the four staggered shift clocks (`--break` shows it failing) |
-| `openroad -no_init -exit scripts/chain_map.tcl` | the chain map of both databases (inputs in `tests/scan/README.rst`); doc/scan_chains.csv and .rst are its output on the globally routed top of runs/rpu-cts-34.rst |
+| `openroad -no_init -exit scripts/chain_map.tcl` | the chain map of both databases (inputs in `tests/scan/README.rst`); doc/scan_chains.csv and .rst are its output on the final databases of runs/rpu-route-13.rst (`make check-chains`) |
 
 CI runs `.ci/run`, which calls `make -j3 ci`. `flow/rpu/eco_net_names.tcl` (`make -C flow/rpu eco_names`) renames a net on the final database of the sixth routing attempt and runs at commit 3b22dec; the present flow names that net itself, so neither the build nor CI calls it. The unit benches of the top's units are in
 `tests/units/` with their own run scripts. The project's own checks cover what the sign-off does
