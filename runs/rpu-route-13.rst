@@ -101,3 +101,9 @@ the flush through every chain of their netlists)::
 
 The chain map is the same, element for element, as the one from the global route (runs/rpu-cts-34.rst);
 doc/scan_chains.csv and .rst are now its output from the final databases.
+
+Final stage
+-----------
+
+The final report's routing and congestion images are committed as doc/images/rpu_routed.png and
+doc/images/rpu_routed_congestion.png (``do-finish`` of this route).
