@@ -107,3 +107,12 @@ Final stage
 
 The final report's routing and congestion images are committed as doc/images/rpu_routed.png and
 doc/images/rpu_routed_congestion.png (``do-finish`` of this route).
+
+Targets and Vt share on the final top
+-------------------------------------
+
+``make check-targets-top`` on the final top and the routed tile: every item passes but
+utilization, 63.5% (25,950 um2 of cells in a free core of 40,864 um2) against 54.0%, so TARGETS
+FAIL (54.0% when placed); scan_chains gives 144 chains of 499 to 500 flops. ``make check-vt``:
+SLVT 2.99% of the tile's cells, 9.77% of the top's, 4.99% of the whole design's 462,357, VT
+SHARE PASS.

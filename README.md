@@ -91,9 +91,9 @@ or a failing test.
 | FF corner, shift and capture timing at the top | closed in every mode | routed top of commit cc844bf (before the scheduler change), sign-off of the timing groups: func setup -0.202 ns (SS), func hold -0.174 ns (FF) and -0.196 ns (SS), shift and capture hold -0.098 ns (FF); 10 of 54 slack items fail; flat: func SS setup -341.7 ps and hold -277.4 ps, FF hold func -182.3 ps, shift -65.7 ps, capture -97.8 ps; the present RTL's top is not routed | runs/signoff-6.rst |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 81,360 bits over 1,066 shift cycles, on the final netlists of both levels (top of the present RTL routed to pass 16, routed tile) | `make check-flush` (`tests/scan/run.sh` with the map of doc/scan_chains.csv), runs/rpu-route-13.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
-| top utilization | 54% (targets: within 3 points when placed) | 54.0% placed (present RTL and flow, `scripts/check_targets.tcl`, TARGETS PASS); 52.1% placed and 58.7% routed in the seventh attempt | runs/rpu-cts-34.rst, runs/rpu-route-7.rst |
+| top utilization | 54% (targets: within 3 points when placed) | 54.0% placed (present RTL and flow, `scripts/check_targets.tcl`, TARGETS PASS); 63.5% routed (25,950 um2 of cells, `make check-targets-top`, TARGETS FAIL on this item alone) | runs/rpu-cts-34.rst, runs/rpu-route-13.rst |
 | top routing | no violations | present RTL: global route 805 tracks of overflow (rpu-cts-34), detailed route 451 violations after pass 16 of 16 (rpu-route-13); top of commit cc844bf (rpu-cts-32): 608 tracks, detailed route 140 violations after pass 30 of 30, after pass 25 230 of 233 in one pocket at the west edge | runs/rpu-cts-34.rst, runs/rpu-route-13.rst, runs/rpu-route-12.rst |
-| SLVT share | at most 35% of cells | tile 2.99%, top 10.10%, whole design 4.96% of 450,466 cells (both routed) | `scripts/vt_share.tcl`, runs/rpu-route-6.rst |
+| SLVT share | at most 35% of cells | tile 2.99%, top 9.77%, whole design 4.99% of 462,357 cells (routed tile, top of the present RTL routed to pass 16; VT SHARE PASS) | `make check-vt` (`scripts/vt_share.tcl`), runs/rpu-route-13.rst |
 | static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; top of commit cc844bf over whole runs: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum over whole runs: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); the present top has no power or IR figure over the windows (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-6.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 499 to 500 flops counted across both levels, 4 lockup latches each, each at a phase change, 0 rule errors (final databases of both levels, top of the present RTL routed to pass 16); doc/scan_chains.rst and .csv from the same databases | `make check-chains` (`scripts/chain_map.tcl`), runs/rpu-route-13.rst |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
