@@ -116,3 +116,19 @@ utilization, 63.5% (25,950 um2 of cells in a free core of 40,864 um2) against 54
 FAIL (54.0% when placed); scan_chains gives 144 chains of 499 to 500 flops. ``make check-vt``:
 SLVT 2.99% of the tile's cells, 9.77% of the top's, 4.99% of the whole design's 462,357, VT
 SHARE PASS.
+
+Power and IR of the final top over the steady window
+----------------------------------------------------
+
+``signoff run signoff/rpu.toml --only power,ir,placement,grid,macros,structure -j 5`` on the final
+top (activity counted from 486 to 5,682 ns of the workload run, each tile at the 16.03 mW of its
+own run; estimate, typical-only SRAM view)::
+
+    PASS  placement, structure, grid, macros, power
+    FAIL  ir  drop/VDD: 3.9986 % (at most 2.1), 28 mV at clkbuf_4_15_0_core_clk_tap_93_clk (10.962, 366.93)
+              drop/VSS: 4.3446 % (at most 2.1), 30.4 mV at hold35743 (0.837, 384.48)
+
+Power is 284.2 mW, 170.5 mW of it in the tiles and SRAMs. The worst drops sit at the west edge, as
+on the top of commit cc844bf (4.09% and 3.99% over whole runs, runs/signoff-6.rst). The shift
+workload's run, the timing groups, the IR sum and flat timing had not finished when this was
+written and have no result here.
