@@ -132,3 +132,14 @@ Power is 284.2 mW, 170.5 mW of it in the tiles and SRAMs. The worst drops sit at
 on the top of commit cc844bf (4.09% and 3.99% over whole runs, runs/signoff-6.rst). The shift
 workload's run, the timing groups, the IR sum and flat timing had not finished when this was
 written and have no result here.
+
+Shift window and IR sum
+-----------------------
+
+``signoff run signoff/rpu_shift.toml --only power,ir -j 3`` (activity from 325 to 4,325 ns): power
+and ir pass, 95.65 mW, drop 2.57% (limit 2.7%). ``make check-ir`` (IR SUM FAIL)::
+
+    func   VDD  tile 0.209  top 3.999  sum 4.207  x1.25  5.259%  over 3.0%
+    func   VSS  tile 0.179  top 4.345  sum 4.524  x1.25  5.655%  over 3.0%
+    shift  VDD  tile 0.022  top 2.567  sum 2.589  x1.00  2.589%  ok
+    shift  VSS  tile 0.020  top 2.149  sum 2.169  x1.00  2.169%  ok

@@ -94,7 +94,7 @@ or a failing test.
 | top utilization | 54% (targets: within 3 points when placed) | 54.0% placed (present RTL and flow, `scripts/check_targets.tcl`, TARGETS PASS); 63.5% routed (25,950 um2 of cells, `make check-targets-top`, TARGETS FAIL on this item alone) | runs/rpu-cts-34.rst, runs/rpu-route-13.rst |
 | top routing | no violations | present RTL: global route 805 tracks of overflow (rpu-cts-34), detailed route 451 violations after pass 16 of 16 (rpu-route-13); top of commit cc844bf (rpu-cts-32): 608 tracks, detailed route 140 violations after pass 30 of 30, after pass 25 230 of 233 in one pocket at the west edge | runs/rpu-cts-34.rst, runs/rpu-route-13.rst, runs/rpu-route-12.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 9.77%, whole design 4.99% of 462,357 cells (routed tile, top of the present RTL routed to pass 16; VT SHARE PASS) | `make check-vt` (`scripts/vt_share.tcl`), runs/rpu-route-13.rst |
-| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; top of commit cc844bf over whole runs: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum over whole runs: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); present top routed to pass 16 over the steady window: 4.00% VDD, 4.34% VSS at 284.2 mW (sign-off ir FAIL), its shift window and the IR sum not yet run (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-6.rst, runs/rpu-route-13.rst, `scripts/ir_sum.py` |
+| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; top of commit cc844bf over whole runs: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum over whole runs: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); present top routed to pass 16 over the steady window: 4.00% VDD, 4.34% VSS at 284.2 mW (sign-off ir FAIL), 2.57% and 2.15% at 95.65 mW over the shift; sum over the windows func at 1.25 x 5.26% and 5.66% (IR SUM FAIL), shift 2.59% and 2.17% (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-6.rst, runs/rpu-route-13.rst, `scripts/ir_sum.py` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 499 to 500 flops counted across both levels, 4 lockup latches each, each at a phase change, 0 rule errors (final databases of both levels, top of the present RTL routed to pass 16); doc/scan_chains.rst and .csv from the same databases | `make check-chains` (`scripts/chain_map.tcl`), runs/rpu-route-13.rst |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
@@ -141,7 +141,7 @@ Each open item stands in signoff/pending with its figure. In short:
 
 - The top of the present RTL is detail-routed to the router's 16th pass with 451 violations left
   (runs/rpu-route-13.rst); over the steady window it drops 4.00% VDD and 4.34% VSS against 2.1%
-  at 284.2 mW, and its timing groups, shift-window IR and the IR sum have not run. After repair it misses func setup at SS by
+  at 284.2 mW, and the IR sum over the windows fails in func (5.66% against 3%); its timing groups have not run. After repair it misses func setup at SS by
   114.5 ps at `out_data` and the history write data, and func hold by 58.4 ps at SS. The fill
   data's window between the 445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of
   clock insertion at SS.
