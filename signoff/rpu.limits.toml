@@ -66,6 +66,34 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 against = "pin"
 
+[[timing.port]]
+name = "fill_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = "rr_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 7976

@@ -6,9 +6,9 @@ gds = "build/rpu/results/asap7/rpu/base/6_final.gds"
 # PORT BUDGETS
 # The locked budgets cover the data ports in func. The ready inputs of the output and re-raster
 # interfaces take the 400 ps of their interface, fill_ready the 445 ps of the fill, and in the test
-# modes every port is held to 40% of the shift period. The SDC times the test-mode data ports at the
-# shift_clk_out pin, but only a locked file may hold a port at its pin, and the locked limits do so for
-# scan_* alone (signoff/pending, test_data_ports_at_pin).
+# modes every port is held to 40% of the shift period. The locked limits hold the test-mode budgets
+# of the scan, fill, output, re-raster and AXI ports at the pin of their forwarded clock,
+# shift_clk_out, where the SDC times them.
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]

@@ -148,8 +148,7 @@ Each open item stands in signoff/pending with its figure. In short:
 - Test-mode outputs: at the `shift_clk_out` pin `out_data` misses hold by up to 59.2 ps at FF, and
   the delay that would mend it comes out of the output's 400 ps in func. `shift_clk_out` leaves the
   core tree at a leaf; taken ahead of the leaves it would give the outputs that hold. Sign-off
-  judges these ports' budgets against the mean arrival, because the locked limits hold only the
-  scan ports at the pin and only a locked file may set that (test_data_ports_at_pin).
+  holds the test-mode budgets of these ports at the `shift_clk_out` pin, as the SDC times them.
 - Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
   Routing). Global routing of the present top overflows by 805 tracks, and 16 passes of detailed
   routing leave 451 violations, in the east strip at y 80 to 100 um and at the west edge; they
