@@ -155,18 +155,80 @@ if {$kind eq "extract"} {
   }
 
   # LEGALIZATION
-  # Only new and resized cells may move, so that the wiring of the rest stays valid.
-  set locked {}
+  # Only new and resized cells may move, so that the wiring of the rest stays valid. Where the
+  # legalizer finds no site for a cell among the locked ones (DPL-0036; on the routed top two hold
+  # buffers of the shift pass), the locked cells within ECO_FREE_RADIUS um of each failed cell are freed
+  # too and the legalizer runs again, the radius doubling each round, up to ECO_FREE_ROUNDS rounds.
+  # A freed cell that moves has its nets routed again (CHANGED NETS below).
+  set locked [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      dict set locked $name $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
+  package require json
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr {[info exists ::env(ECO_FREE_RADIUS)] ? $::env(ECO_FREE_RADIUS) : 5.0}]
+  set rounds [expr {[info exists ::env(ECO_FREE_ROUNDS)] ? $::env(ECO_FREE_ROUNDS) : 4}]
+  set dpl_report [file rootname $::env(ECO_OUTPUT)]_dpl.json
+  for {set round 0} {1} {incr round} {
+    file delete -force $dpl_report
+    if {![catch {detailed_placement -report_file_name $dpl_report} message]} {
+      break
+    }
+    if {![string match *DPL-0036* $message] || ![file exists $dpl_report]} {
+      error "ECO legalization: $message"
+    }
+    if {$round >= $rounds} {
+      error "ECO legalization: cells still without a site after $rounds rounds of freeing neighbours"
+    }
+    set stream [open $dpl_report]
+    set report [json::json2dict [read $stream]]
+    close $stream
+    set failed {}
+    foreach violation [dict get $report DPL category Placement_failures violations] {
+      foreach source [dict get $violation sources] {
+        if {[dict get $source type] eq "inst"} {
+          lappend failed [dict get $source name]
+        }
+      }
+    }
+    if {[llength $failed] == 0} {
+      error "ECO legalization: DPL-0036 with no failed instance in $dpl_report"
+    }
+    set boxes {}
+    foreach name $failed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO legalization: failed instance $name is not in the block"
+      }
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      puts "ECO legalization round $round: no site for $name ([[$inst getMaster] getName]) at\
+        ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) um"
+    }
+    set reach [expr {round($radius * $dbu)}]
+    set freed 0
+    dict for {name inst} $locked {
+      set box [$inst getBBox]
+      foreach b $boxes {
+        lassign $b x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach
+            && [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+          $inst setPlacementStatus PLACED
+          dict unset locked $name
+          incr freed
+          break
+        }
+      }
+    }
+    puts "ECO legalization round $round: [llength $failed] cells without a site, $freed locked cells within $radius um freed"
+    set radius [expr {$radius * 2}]
+  }
+  dict for {name inst} $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
