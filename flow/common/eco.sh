@@ -10,6 +10,9 @@
 #   ECO_RESULTS  the variant's results folder, holding 5_eco_0.odb
 #   ECO_LOGS     the variant's log folder
 #   ECO_PASSES   the repair passes in order
+#   ECO_ROUTE_AFTER  the passes after which the changed nets are routed (default: every pass); the last
+#                pass is always routed. A pass without a route hands its database on as it is, and the
+#                next pass's parasitics then hold no wiring for the nets that it unrouted.
 set -euo pipefail
 : "${ECO_ORFS:?}" "${ECO_RESULTS:?}" "${ECO_LOGS:?}" "${ECO_PASSES:?}"
 tries=${ECO_ROUTE_TRIES:-4}
@@ -39,6 +42,13 @@ route() { # input, output, stem
   return 1
 }
 
+route_after=" ${ECO_ROUTE_AFTER:-$ECO_PASSES} "
+for pass in $route_after; do
+  case " $ECO_PASSES " in
+    *" $pass "*) ;;
+    *) echo "ECO: ECO_ROUTE_AFTER names $pass, which is not in ECO_PASSES" >&2; exit 1 ;;
+  esac
+done
 index=0
 for pass in $ECO_PASSES; do
   in=$ECO_RESULTS/5_eco_$index.odb
@@ -47,7 +57,12 @@ for pass in $ECO_PASSES; do
   out=$ECO_RESULTS/5_eco_$((index + 1)).odb
   run "5_eco_${index}_extract" ECO_PASS=extract ECO_INPUT="$in" ECO_SPEF="$spef"
   run "5_eco_${index}_$pass" ECO_PASS="$pass" ECO_INPUT="$in" ECO_SPEF="$spef" ECO_OUTPUT="$repaired"
-  route "$repaired" "$out" "5_eco_${index}_route"
+  if [ "$index" -eq "$(( $(echo "$ECO_PASSES" | wc -w) - 1 ))" ] || [[ "$route_after" == *" $pass "* ]]; then
+    route "$repaired" "$out" "5_eco_${index}_route"
+  else
+    echo "ECO: no route after $pass; its unrouted nets go on to the next pass"
+    cp "$repaired" "$out"
+  fi
   index=$((index + 1))
 done
 cp "$ECO_RESULTS/5_eco_$index.odb" "$ECO_RESULTS/5_route.odb"

@@ -70,6 +70,7 @@ do-%:
 # stages then run again in the flow variant eco. The pre-ECO final files are kept as
 # 6_final_pre_eco.* and the variant's final files take their place in the base results.
 ECO_PASSES ?= hold-shift hold-capture hold-func setup-func
+ECO_ROUTE_AFTER ?=
 ECO_BASE = $(BUILD)/results/asap7/$(BLOCK)/base
 ECO_RESULTS = $(BUILD)/results/asap7/$(BLOCK)/eco
 ECO_LOGS = $(BUILD)/logs/asap7/$(BLOCK)/eco
@@ -81,7 +82,8 @@ eco:
 	cp $(ECO_BASE)/5_route.odb $(ECO_RESULTS)/5_eco_0.odb
 	cp $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_ORFS='$(ORFS) FLOW_VARIANT=eco' ECO_SCRIPT=$(FLOW_LIBRARY)/common/eco.tcl ECO_RESULTS=$(ECO_RESULTS) \
-	  ECO_LOGS=$(ECO_LOGS) ECO_PASSES="$(ECO_PASSES)" $(FLOW_LIBRARY)/common/eco.sh
+	  ECO_LOGS=$(ECO_LOGS) ECO_PASSES="$(ECO_PASSES)" ECO_ROUTE_AFTER="$(ECO_ROUTE_AFTER)" \
+	  $(FLOW_LIBRARY)/common/eco.sh
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	for file in $(ECO_FINAL); do \
 	  test -f $(ECO_RESULTS)/$$file || exit 1; \
