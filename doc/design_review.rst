@@ -145,14 +145,14 @@ risks or gaps in the checks.
 |     |          | register is still high and takes  |                                   | on its new check.           |
 |     |          | the beat behind the gated port.   |                                   |                             |
 +-----+----------+-----------------------------------+-----------------------------------+-----------------------------+
-| D4  | minor    | Each group of up to 128 ungated   | None yet. Clock power and drop    | Not covered until           |
-|     |          | core registers now hangs from a   | are measured on the next routed   | ``signoff`` power and IR    |
-|     |          | BUFx4f tap with a tree of its own | top.                              | run in ``func`` on the next |
-|     |          | (130 taps on the sixteenth placed |                                   | routed top (``top_ir_func`` |
-|     |          | top), and these buffers switch in |                                   | in ``signoff/pending``).    |
-|     |          | every cycle. The worst static     |                                   |                             |
-|     |          | drop of the seventh routed top    |                                   |                             |
-|     |          | (3.54% VDD, 4.30% VSS against     |                                   |                             |
+| D4  | minor    | Each group of up to 128 ungated   | None yet. Clock power and drop    | Sign-off ir on the routed   |
+|     |          | core registers now hangs from a   | are measured on the next routed   | top of the present RTL      |
+|     |          | BUFx4f tap with a tree of its own | top.                              | (runs/signoff-7.rst): 4.00% |
+|     |          | (130 taps on the sixteenth placed |                                   | VDD at a core tree tap      |
+|     |          | top), and these buffers switch in |                                   | buffer at the west edge     |
+|     |          | every cycle. The worst static     |                                   | against 2.1%; open          |
+|     |          | drop of the seventh routed top    |                                   | (``rpu:ir`` in              |
+|     |          | (3.54% VDD, 4.30% VSS against     |                                   | ``signoff/pending``).       |
 |     |          | 2.1%) sat at the register tree's  |                                   |                             |
 |     |          | buffers in the west strip, where  |                                   |                             |
 |     |          | 1,880 ungated registers now get   |                                   |                             |

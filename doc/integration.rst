@@ -56,18 +56,20 @@ master's clock wire from ``axi_clk_out`` and the tester's from ``shift_clk_out``
 within the input budget. In ``shift`` and ``capture`` every data port is budgeted at the
 ``shift_clk_out`` pin too, since its register is launched on ``shift_clk0``, which leaves
 on that pin. Hold at that pin takes delay on the outputs, which comes out of the 400 ps
-that ``out_data`` has in ``func``. The present top misses that hold by up to 59.2 ps at FF
-in ``capture`` and 35.1 ps in ``shift`` (estimates before routing, runs/rpu-cts-34.rst), so
-an output can change up to that long before the ``shift_clk_out`` edge at which it was
-launched.
+that ``out_data`` has in ``func``. The routed top misses that hold in ``shift`` and
+``capture`` by 103.6 ps at SS and 98.9 ps at FF, 602 of the 698 outputs at FF (sign-off of the
+route before repair, runs/signoff-7.rst; estimate, typical-only SRAM view), so an output can
+change up to that long before the ``shift_clk_out`` edge at which it was launched.
 
 Port budgets
 ------------
 
 The input delay is the time the outside takes after the clock edge, and the output
 delay the time the receiver needs before the next edge. Every minimum is 0, so the
-outside holds its data at least until the edge. The SDC assumes a ``BUFx4`` driver on
-every input and 10 fF on every output.
+outside holds its data at least until the edge, and the block holds its outputs until the
+edge too, except the test-mode outputs above, which the routed top lets change up to
+103.6 ps before the ``shift_clk_out`` edge. The SDC assumes a ``BUFx4`` driver on every
+input and 10 fF on every output.
 
 +------------------+-----------------------------------+----------+---------------------+------------------+
 | interface        | ports                             | mode     | budget              | against          |
@@ -295,19 +297,18 @@ threads, 3 of them for the tile.
 Open items
 ----------
 
-- The top is not signed off. The whole sign-off of the seventh routed top
-  (``runs/signoff-5.rst``) failed slack in every mode (functional setup -1.008 ns and
-  hold -1.046 ns at SS, capture hold -1.161 ns), clocks, electrical, routing, DRC and
-  LVS. The present flow has no routed top yet, and ``signoff/pending`` lists its
-  misses.
+- The top is not signed off. The whole sign-off of the routed top of the present RTL,
+  before the ECO stage (``runs/signoff-7.rst``), fails slack (functional setup -0.253 ns
+  at SS, functional hold -0.090 ns at FF, the test-mode output hold above), clocks,
+  electrical, IR, routing, DRC and LVS, and ``signoff/pending`` lists its misses.
 - The views of the top in ``build/views/rpu`` were written only as a trial, from the
   seventh routed top. Hand-off views must be written again from the signed-off top.
-- The IR sum of both levels at 1.25 times the functional power was 4.68% on VDD and
-  5.60% on VSS in that run, against 3%. Shift summed to 2.40% and 2.17%.
-- Flat timing across both levels of that top missed hold in every mode
-  (``scripts/flat_timing.sh``).
-- The fill inputs have little margin inside the block: the paths from ``fill_valid``
-  read -5.0 ps and -79.1 ps at SS in the sixteenth and seventeenth placed runs against
-  the 445 ps budget (estimates, with ideal clocks and the typical-only SRAM view).
-- The tile is signed off at both workloads (``runs/rpu_tile-route-5.rst``), and its
-  views are final.
+- The IR sum of both levels at 1.25 times the functional power is 5.26% on VDD and
+  5.66% on VSS against 3%; shift sums to 2.59% and 2.17% (doc/results.rst).
+- Flat timing across both levels of that top misses hold in every mode and functional
+  setup at SS (``make check-flat``, doc/results.rst).
+- The fill data have little margin inside the block: they meet the history write data
+  registers directly, and on the routed top ``fill_data[24]`` misses hold into them by
+  0.090 ns at FF (``runs/signoff-7.rst``; estimate, typical-only SRAM view).
+- The tile is signed off at both workloads (``runs/rpu-cts-34.rst``), and its views are
+  final.

@@ -19,71 +19,67 @@ Every figure below names one of these runs. The folders are those of ``build/sig
 +------------------------+--------------------------------------+----------------------------------------------+
 | ``rpu_tile-shift``     | rebuilt routed tile, shift workload  | runs/rpu-cts-34.rst, SIGNOFF PASS            |
 +------------------------+--------------------------------------+----------------------------------------------+
-| ``rpu-full``           | seventh routed top                   | runs/signoff-5.rst, SIGNOFF FAIL             |
+| ``rpu``                | routed top of the present RTL        | runs/signoff-7.rst, SIGNOFF FAIL             |
+|                        | (runs/rpu-route-13.rst)              |                                              |
 +------------------------+--------------------------------------+----------------------------------------------+
-| ``rpu-shift``          | seventh routed top, shift workload   | runs/signoff-4.rst, ``--only lock,power,ir`` |
+| ``rpu_shift``          | the same top, shift workload         | runs/rpu-route-13.rst,                       |
+|                        |                                      | ``--only power,ir``, both pass               |
 +------------------------+--------------------------------------+----------------------------------------------+
-| flat                   | fifth routed tile in the seventh     | runs/signoff-4.rst,                          |
-|                        | routed top                           | ``scripts/flat_timing.sh``, FLAT TIMING FAIL |
+| flat                   | the routed tile in the routed top    | ``make check-flat``                          |
+|                        |                                      | (``scripts/flat_timing.sh``),                |
+|                        |                                      | FLAT TIMING FAIL                             |
 +------------------------+--------------------------------------+----------------------------------------------+
-| IR sum                 | the four sign-off runs above         | ``scripts/ir_sum.py``, IR SUM FAIL           |
+| IR sum                 | the four sign-off runs above         | ``make check-ir`` (``scripts/ir_sum.py``),   |
+|                        |                                      | IR SUM FAIL                                  |
 +------------------------+--------------------------------------+----------------------------------------------+
 
-The tile is signed off. The figures of the top and the flat figures are of the seventh routed top
-(runs/rpu-route-7.rst). It was synthesized from the RTL of commit 52a9365, which has changed
-since, and it is not signed off. The top of commit cc844bf was routed later (runs/rpu-route-12.rst)
-and signed off in part (runs/signoff-6.rst, figures in the README), and the present RTL's top is
-globally routed only (runs/rpu-cts-34.rst). The top's figures rest on the SRAMs' typical-only view
-and are therefore estimates. The tile holds no SRAM, so its figures are not. The tile's power is
-taken over the bench's steady window in the functional workload and over the shift in the shift
-workload, and the top's figures here are over whole runs.
-
-The shift-workload run of the top is named ``rpu-shift`` here. The present configuration names it
-``rpu_shift`` (``signoff/rpu_shift.toml``), which has not run yet. ``rpu-shift`` used the same
-routed database as ``rpu-full``, but its report lists older versions of three RTL files and the
-SDC.
+The tile is signed off. The top is not: it is routed to the router's 16th pass with 451 violations
+left, and the ECO stage has not run on it (runs/rpu-eco-1.rst). The top's figures rest on the SRAMs'
+typical-only view and are therefore estimates. The tile holds no SRAM, so its figures are not. Power
+is taken over the bench's steady window (486 to 5,682 ns at the top) in the functional workload and
+over the shift in the shift workload, at both levels.
 
 Timing
 ------
 
-The slack is the worst over every endpoint of a mode, with extracted parasitics and 5% OCV, in ps.
-The typical corner lies between SS and FF and is left out. The columns ``rpu-full`` and flat are
-estimates.
+The slack is the worst over every endpoint of a mode, outputs included, with extracted parasitics
+and 5% OCV, in ps. The typical corner lies between SS and FF and is left out. The columns ``rpu``
+and flat are estimates. In shift and capture the outputs are timed at the ``shift_clk_out`` pin.
 
 Setup:
 
 +---------+--------+------------------------+-------------------------+------------------------+
-| mode    | corner | ``rpu_tile``           | ``rpu-full``            | flat                   |
+| mode    | corner | ``rpu_tile``           | ``rpu``                 | flat                   |
 +=========+========+========================+=========================+========================+
-| func    | SS     | +12.7                  | -1,008.3                | -1,072.3               |
+| func    | SS     | +12.7                  | -252.9                  | -252.9                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| func    | FF     | +233.7                 | -664.7                  | -698.8                 |
+| func    | FF     | +233.7                 | +79.1                   | +87.7                  |
 +---------+--------+------------------------+-------------------------+------------------------+
-| shift   | SS     | +4,198.2               | +145.2                  | +185.9                 |
+| shift   | SS     | +4,198.2               | +506.9                  | +506.9                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| shift   | FF     | +4,333.6               | +615.9                  | +629.4                 |
+| shift   | FF     | +4,333.6               | +635.0                  | +635.0                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| capture | SS     | +4,127.7               | +145.2                  | +185.9                 |
+| capture | SS     | +4,127.7               | +506.9                  | +506.9                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| capture | FF     | +4,216.5               | +615.9                  | +629.4                 |
+| capture | FF     | +4,216.5               | +635.0                  | +635.0                 |
 +---------+--------+------------------------+-------------------------+------------------------+
 
 Hold:
 
 +---------+--------+------------------------+-------------------------+------------------------+
-| mode    | corner | ``rpu_tile``           | ``rpu-full``            | flat                   |
+| mode    | corner | ``rpu_tile``           | ``rpu``                 | flat                   |
 +=========+========+========================+=========================+========================+
-| func    | SS     | +23.0                  | -1,045.7                | -1,045.7               |
+| func    | SS     | +23.0                  | -68.3                   | -111.3                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| func    | FF     | +4.8                   | -1,028.3                | -1,028.3               |
+| func    | FF     | +4.8                   | -89.8                   | -79.3                  |
 +---------+--------+------------------------+-------------------------+------------------------+
-| shift   | SS     | +23.0                  | -704.4                  | -605.7                 |
+| shift   | SS     | +23.0                  | -103.6                  | -109.6                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| shift   | FF     | +4.8                   | -692.1                  | -644.6                 |
+| shift   | FF     | +4.8                   | -98.9                   | -71.5                  |
 +---------+--------+------------------------+-------------------------+------------------------+
-| capture | SS     | +23.0                  | -1,161.4                | -1,161.7               |
+| capture | SS     | +23.0                  | -103.6                  | -124.8                 |
 +---------+--------+------------------------+-------------------------+------------------------+
-| capture | FF     | +4.8                   | -1,073.5                | -1,073.8               |
+| capture | FF     | +4.8                   | -98.9                   | -98.9                  |
 +---------+--------+------------------------+-------------------------+------------------------+
 
 The worst paths, as the reports name them:
@@ -91,20 +87,21 @@ The worst paths, as the reports name them:
 - ``rpu_tile``: setup in func at SS from the reciprocal's second stage into the depth multiplier. Hold
   at SS from ``cfg_pose[278]`` into the input register, and at FF in the homography's scan path.
   The same paths are worst in every mode, so the hold figures repeat.
-- ``rpu-full``, func setup: pose stage 7 to tile 7's ``cfg_pose[89]``, 6,730 endpoints at SS.
-  Synthesis had merged the eight pose stages into one register, which the RTL now prevents. In
-  shift and capture the worst setup path is also a pose stage into a tile.
-- ``rpu-full``, func hold: the register file's ``shadow`` to ``active`` registers, from the AXI
-  clock to the core clock.
-- ``rpu-full``, shift hold: at SS the worst is at the ``out_data`` outputs, and the worst inside
-  the top is -515.5 ps (a lane FIFO word into a crossbar scan input). At FF it is tile 1's
-  ``res_valid`` into its lane FIFO.
-- ``rpu-full``, capture hold: the scan enable staging flop into the register file's scan enables,
-  46,352 endpoints at SS.
+- ``rpu``, func setup: ``u_xbar.stage_count[1][7]`` to ``u_xbar.stage_first[1][226]``, 2,481
+  endpoints at SS. The launching flop hangs on a tap of the core tree and is clocked 240 ps later
+  than the capturing one. ``out_data`` misses its output budget by 181.6 ps at SS.
+- ``rpu``, func hold: ``fill_data[24]`` into history 0's ``write_data_q[24]``, 1,205 endpoints at
+  FF; ``s_axi_rvalid`` misses by 8.4 ps at FF.
+- ``rpu``, shift and capture hold: ``out_data[429]`` at the ``shift_clk_out`` pin, 602 of 698
+  outputs at FF. Inside the block the worst is -54.7 ps at FF, tile 0's ``res_data[3]`` into result
+  FIFO 0, and -67.6 ps at SS, lane 1's pose flop into the tile's ``cfg_pose[191]``.
 
 The flat run links both routed netlists with the sign-off's SPEF of each level, one session a mode
-and corner. Unlike the top's own run, it times the paths inside the tiles, and it agrees with the
-top's run to within 64 ps in func. TNS and the path reports are in ``build/checks/flat``.
+and corner. Unlike the top's own run, it times the paths inside the tiles. Its func setup at SS is
+the top's own figure. At SS its hold is worse than the top's own run by 43 ps in func, 6 ps in
+shift and 21 ps in capture; at FF it is better by 10.5 ps in func and 27.4 ps in shift and equal
+in capture. The differences were not analysed. TNS and the path reports are in
+``build/checks/flat``.
 
 Static IR drop
 --------------
@@ -118,54 +115,49 @@ power against its share:
 - ``rpu``: 2.1% in the functional workload and 2.7% in shift.
 
 The analysis is static with ideal supplies, fed at the bump points at the top and over the M6 pins
-at the tile. The shares fill the limit exactly, since 1.25 x (0.3 + 2.1) = 3.0 and 0.3 + 2.7 = 3.0. The reports
-judged their runs against the bars in force at the time (0.4% for the tile and 2% for the top), so
-the tables below judge against the present shares.
+at the tile. The shares fill the limit exactly, since 1.25 x (0.3 + 2.1) = 3.0 and 0.3 + 2.7 = 3.0.
 
 Each level:
 
-+--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
-| level        | workload   | run                | power    | VDD               | VSS               | share  | result |
-+==============+============+====================+==========+===================+===================+========+========+
-| ``rpu_tile`` | functional | ``rpu_tile``       | 16.03 mW | 0.209% (1.46 mV)  | 0.179% (1.26 mV)  | 0.3%   | met    |
-+--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
-| ``rpu_tile`` | shift      | ``rpu_tile-shift`` | 3.15 mW  | 0.022% (0.16 mV)  | 0.020% (0.14 mV)  | 0.3%   | met    |
-+--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
-| ``rpu``      | functional | ``rpu-full``,      | 269.9 mW | 3.54% (24.8 mV)   | 4.30% (30.1 mV)   | 2.1%   | missed |
-|              |            | estimate           |          |                   |                   |        |        |
-+--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
-| ``rpu``      | shift      | ``rpu-shift``,     | 96.15 mW | 2.37% (16.6 mV)   | 2.15% (15.0 mV)   | 2.7%   | met    |
-|              |            | estimate           |          |                   |                   |        |        |
-+--------------+------------+--------------------+----------+-------------------+-------------------+--------+--------+
++--------------+------------+--------------------+-----------+-------------------+-------------------+--------+--------+
+| level        | workload   | run                | power     | VDD               | VSS               | share  | result |
++==============+============+====================+===========+===================+===================+========+========+
+| ``rpu_tile`` | functional | ``rpu_tile``       | 16.03 mW  | 0.209% (1.46 mV)  | 0.179% (1.26 mV)  | 0.3%   | met    |
++--------------+------------+--------------------+-----------+-------------------+-------------------+--------+--------+
+| ``rpu_tile`` | shift      | ``rpu_tile-shift`` | 3.15 mW   | 0.022% (0.16 mV)  | 0.020% (0.14 mV)  | 0.3%   | met    |
++--------------+------------+--------------------+-----------+-------------------+-------------------+--------+--------+
+| ``rpu``      | functional | ``rpu``, estimate  | 284.2 mW  | 4.00% (28.0 mV)   | 4.34% (30.4 mV)   | 2.1%   | missed |
++--------------+------------+--------------------+-----------+-------------------+-------------------+--------+--------+
+| ``rpu``      | shift      | ``rpu_shift``,     | 95.65 mW  | 2.57% (18.0 mV)   | 2.15% (15.0 mV)   | 2.7%   | met    |
+|              |            | estimate           |           |                   |                   |        |        |
++--------------+------------+--------------------+-----------+-------------------+-------------------+--------+--------+
 
-The top's power includes the SRAMs and the eight tiles, 167.7 mW of it in the functional workload
-and 68.9 mW in shift. The worst places are:
+The top's power includes the SRAMs and the eight tiles, 170.5 mW of it in the functional workload
+and 67.2 mW in shift. The worst places are:
 
 - ``rpu_tile``: the clock buffer ``clkbuf_4_4_0_clk`` at (18.5, 51.3) on VDD and ``clkload0`` at
   (13.6, 20.3) on VSS, in both workloads.
-- ``rpu``, functional: the register tree's clock buffers in the west strip,
-  ``clkbuf_5_17_0_core_clk_regs`` at (10.9, 532.7) on VDD and ``clkbuf_3_4_1_core_clk_regs`` at
-  (1.5, 548.6) on VSS.
-- ``rpu``, shift: history SRAM 3 at (4.7, 369.8) on VDD and history SRAM 7 at (4.7, 41.5) on VSS.
+- ``rpu``, functional: the core tree's tap buffer ``clkbuf_4_15_0_core_clk_tap_93_clk`` at
+  (10.96, 366.93) on VDD and the hold cell ``hold35743`` at (0.84, 384.48) on VSS, both at the
+  west edge.
+- ``rpu``, shift: history SRAM 3 at (4.72, 369.84) on VDD and history SRAM 7 at (4.72, 41.52) on
+  VSS.
 
-Both levels summed (``python3 scripts/ir_sum.py --workload func 1.25 rpu_tile rpu-full --workload
-shift 1.0 rpu_tile-shift rpu-shift``), IR SUM FAIL:
+Both levels summed (``make check-ir``), IR SUM FAIL:
 
-+------------+------+--------+-------+-------+--------+------------------+--------+
-| workload   | rail | tile   | top   | sum   | scale  | sum at scale     | result |
-+============+======+========+=======+=======+========+==================+========+
-| functional | VDD  | 0.209% | 3.54% | 3.75% | 1.25   | 4.68% (32.8 mV)  | over   |
-+------------+------+--------+-------+-------+--------+------------------+--------+
-| functional | VSS  | 0.179% | 4.30% | 4.48% | 1.25   | 5.60% (39.2 mV)  | over   |
-+------------+------+--------+-------+-------+--------+------------------+--------+
-| shift      | VDD  | 0.027% | 2.37% | 2.40% | 1.0    | 2.40% (16.8 mV)  | met    |
-+------------+------+--------+-------+-------+--------+------------------+--------+
-| shift      | VSS  | 0.021% | 2.15% | 2.17% | 1.0    | 2.17% (15.2 mV)  | met    |
-+------------+------+--------+-------+-------+--------+------------------+--------+
++------------+------+--------+--------+--------+--------+------------------+--------+
+| workload   | rail | tile   | top    | sum    | scale  | sum at scale     | result |
++============+======+========+========+========+========+==================+========+
+| functional | VDD  | 0.209% | 4.00%  | 4.21%  | 1.25   | 5.26%            | over   |
++------------+------+--------+--------+--------+--------+------------------+--------+
+| functional | VSS  | 0.179% | 4.34%  | 4.52%  | 1.25   | 5.66%            | over   |
++------------+------+--------+--------+--------+--------+------------------+--------+
+| shift      | VDD  | 0.022% | 2.57%  | 2.59%  | 1.0    | 2.59%            | met    |
++------------+------+--------+--------+--------+--------+------------------+--------+
+| shift      | VSS  | 0.020% | 2.15%  | 2.17%  | 1.0    | 2.17%            | met    |
++------------+------+--------+--------+--------+--------+------------------+--------+
 
-The sums rest on the top's runs, so they are estimates. They were made with the fifth routed
-tile's runs over whole runs, whose shift drop was 0.027% and 0.021%. The sum in runs/signoff-5.rst took shift at
-1.25 times its power as well (3.00% and 2.71%). The script now takes shift at its own power.
+The sums rest on the top's runs, so they are estimates.
 
 Drop maps
 ---------
@@ -178,8 +170,8 @@ SRAMs. The dot inside each tile is the tile instance's own entry in the top's an
 
 ``scripts/drop_map.py`` draws the pictures from each run's ``ir/VDD.voltage.csv`` and
 ``ir/VSS.voltage.csv``, which hold the voltage at every cell pin as the sign-off's analysis solved
-it, and from the supply in ``ir/NET.log``. The committed pictures were made by ``make drop-maps
-TOP_RUN=rpu-full TOP_SHIFT_RUN=rpu-shift`` on a build holding the runs above. The script stops
+it, and from the supply in ``ir/NET.log``. The committed pictures were made by ``make drop-maps``
+on a build holding the runs above. The script stops
 with an error and writes no picture when a run folder, a voltage file, its log or the limits file
 is missing, or when a line of a voltage file cannot be read. It was seen to stop on a copy of the
 tile's run without ``ir/VSS.voltage.csv`` and on one with a voltage cut from a line.
@@ -190,28 +182,26 @@ tile's run without ``ir/VSS.voltage.csv`` and on one with a voltage cut from a l
 
 .. figure:: images/drop_rpu_tile_shift.png
 
-   ``rpu_tile``, shift workload, run ``rpu_tile-shift``. Scale 0 to 2.1 mV (0.3%), worst 0.19 mV.
+   ``rpu_tile``, shift workload, run ``rpu_tile-shift``. Scale 0 to 2.1 mV (0.3%), worst 0.16 mV.
 
 .. figure:: images/drop_rpu_func.png
 
-   ``rpu``, functional workload, run ``rpu-full`` of the seventh routed top (estimate). Scale 0 to
-   14.7 mV (2.1%), worst 30.1 mV.
+   ``rpu``, functional workload, run ``rpu`` (estimate). Scale 0 to 14.7 mV (2.1%), worst
+   30.4 mV.
 
 .. figure:: images/drop_rpu_shift.png
 
-   ``rpu``, shift workload, run ``rpu-shift`` of the seventh routed top (estimate). Scale 0 to
-   18.9 mV (2.7%), worst 16.6 mV.
+   ``rpu``, shift workload, run ``rpu_shift`` (estimate). Scale 0 to 18.9 mV (2.7%), worst
+   18.0 mV.
 
 The tile's drop follows its clock buffers and stays below 70% of its share. At the top, the
-functional workload exceeds the share almost only in the west strip, where the history SRAMs and
-the register tree's clock buffers stand, and on VSS also in the east strip beside the resolve banks. In shift the top stays below its share,
-and the highest drop is again beside the history SRAMs.
+functional workload exceeds the share on both rails in the west strip, where the history SRAMs
+and the core tree's tap buffers stand, and in the east strip beside the resolve banks. In shift the
+top stays below its share, and the highest drop is beside the history SRAMs.
 
 Not measured
 ------------
 
-- No routed top of the present flow, so no timing or IR figure of the present RTL at the top.
-- No run of ``rpu_shift`` under the present configuration. The shift figures of the top come from
-  ``rpu-shift`` of runs/signoff-4.rst.
-- Flat timing has not run since runs/signoff-4.rst, and never on the present RTL.
+- The ECO stage has not run on the routed top, so every top figure above is of the route before
+  repair on its own wiring (runs/rpu-eco-1.rst).
 - The typical corner is in the reports but not in the tables.

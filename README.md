@@ -29,17 +29,16 @@ gives SIGNOFF PASS at the functional and the shift workload (27 checks each) on 
 from a clean build folder, setup +12.7 ps at SS, hold +4.8 ps at FF, 16.03 mW over the workload's
 steady window and 3.15 mW over the shift (runs/rpu-cts-34.rst). The top is not signed off. The
 present RTL's top is detail-routed to the router's 16th pass with 451 violations left
-(runs/rpu-route-13.rst) and has not been signed off. The last routed top with a sign-off run is of the RTL
-before the scheduler change (commit cc844bf, runs/rpu-route-12.rst, 140 router violations left),
-and its sign-off of the timing, power, IR and placement groups
-(runs/signoff-6.rst) gave func setup -0.202 ns at SS, func hold -0.174 ns at FF, shift and capture
-hold -0.098 ns at FF, 646 slew pins, clock port skew 110.4 ps and IR 4.09% VDD and 3.99% VSS
-against 2.1%; sdc, exceptions and constrained passed. Routing, drc, lvs and the function and logic
-groups were not run on it. The last whole sign-off is of the seventh routed top, older RTL and flow
-(runs/signoff-5.rst: SIGNOFF FAIL).
+(runs/rpu-route-13.rst), and its whole sign-off before the ECO stage (`signoff run
+signoff/rpu.toml`, runs/signoff-7.rst) gives SIGNOFF FAIL: 22 checks pass, among them the
+function and logic groups, sdc, power and placement; slack, clocks, electrical, ir, routing, drc,
+lvs and record fail. Func setup misses by 0.253 ns at SS and func hold by 0.090 ns at FF; the
+test-mode outputs miss hold at the `shift_clk_out` pin by up to 0.104 ns. Timing and IR figures of
+both levels are collected in [doc/results.rst](doc/results.rst).
 
-What the present RTL and flow reach on the top (runs/rpu-cts-34.rst, estimates from placement
-parasitics and the SRAMs' typical-only view):
+What the present RTL and flow reach on the top (runs/rpu-cts-34.rst before routing, estimates
+from placement parasitics; runs/rpu-route-13.rst and runs/signoff-7.rst after; every top figure
+rests on the SRAMs' typical-only view and is an estimate):
 
 - Placed: -3.8 ps at SS, TARGETS PASS at 54.0%. The scan chains hold 499 to 500 flops each (144
   chains, counted across both levels by `scripts/check_targets.tcl` and `scripts/chain_map.tcl`),
@@ -65,13 +64,22 @@ parasitics and the SRAMs' typical-only view):
 - Trials recorded in runs/rpu-place-20.rst and runs/rpu-route-8.rst: a placement density of 0.80
   and the pose flops placed in columns under their tile pins each improve setup after repair and
   make global routing worse, so neither is in the flow.
+- Routed, before the ECO stage (runs/signoff-7.rst): func setup -0.253 ns at SS (2,481
+  endpoints), worst in the crossbar from a flop on a core tree tap clocked 240 ps after the
+  capturing flop, and `out_data` -0.182 ns against its output budget; func hold -0.090 ns at FF at
+  the fill data into the history write registers; shift and capture hold -0.055 ns at FF inside the
+  block and -0.099 ns at the `shift_clk_out` pin at `out_data`; 574 slew pins over 0.32 ns at SS;
+  clock port skew 85.2 ps against 44.45 ps; 54 DRC markers and 30 LVS shorts at the router's
+  two clusters. Flat timing across both levels misses func setup by 252.9 ps at SS and hold by up
+  to 124.8 ps (`make check-flat`).
 - The ECO stage (`make -C flow/BLOCK eco`) repairs a routed database and routes again only the nets
   that each pass changed; on the routed tile with a 25 ps hold margin sign-off slack then gives
-  setup +20.2 ps at SS and func hold +21.1 ps at FF (runs/rpu_tile-eco-2.rst). It has not run on
-  the top, which has no routed database of the present RTL.
+  setup +20.2 ps at SS and func hold +21.1 ps at FF (runs/rpu_tile-eco-2.rst). On the routed top
+  its shift hold pass takes hold at FF from -71.5 to +10.0 ps with 625 cells, and the route of the
+  changed nets holds 40 GB, about what the whole detailed route takes, so the stage runs alone on
+  this machine; its first start was stopped in that route (runs/rpu-eco-1.rst).
 
-The remaining misses, each with its figure, stand in signoff/pending. Hold and IR figures of both
-levels are collected in [doc/results.rst](doc/results.rst).
+The remaining misses, each with its figure, stand in signoff/pending.
 
 **RTL freeze** is declared at commit 6a9b9b6; the changes since, with their reasons, are listed in doc/plan.rst. Later RTL changes need a reason from a report, a review
 or a failing test.
@@ -88,13 +96,13 @@ or a failing test.
 | top setup at SS, placed | 889 ps (within about 5% after placement) | -3.8 ps (0.4%), TARGETS PASS at 54.0% (estimate: ideal clocks, typical-only SRAM view) | runs/rpu-cts-34.rst (present RTL and flow) |
 | top hold, after the clock tree | closed | after the hold passes (2,332 shift, 4,665 capture, 2,331 func cells) and the last setup pass: func -58.4 ps at SS and -49.7 ps at FF; at the `shift_clk_out` pin `out_data` -35.1 ps (shift) and -59.2 ps (capture) at FF (estimate: placement parasitics) | runs/rpu-cts-34.rst (present RTL and flow) |
 | top setup at SS, after the clock tree | 889 ps | -114.5 ps (TNS -65.8 ns) after repair, worst at `out_data` and the history write data (estimate: placement parasitics) | runs/rpu-cts-34.rst (present RTL and flow) |
-| FF corner, shift and capture timing at the top | closed in every mode | routed top of commit cc844bf (before the scheduler change), sign-off of the timing groups: func setup -0.202 ns (SS), func hold -0.174 ns (FF) and -0.196 ns (SS), shift and capture hold -0.098 ns (FF); 10 of 54 slack items fail; flat: func SS setup -341.7 ps and hold -277.4 ps, FF hold func -182.3 ps, shift -65.7 ps, capture -97.8 ps; the present RTL's top is not routed | runs/signoff-6.rst |
+| FF corner, shift and capture timing at the top | closed in every mode | routed top of the present RTL before the ECO stage: func setup -0.253 ns (SS) and +0.079 ns (FF); func hold -0.068 ns (SS) and -0.090 ns (FF); shift and capture hold -0.104 ns (SS) and -0.099 ns (FF) at `out_data` at the `shift_clk_out` pin, -0.055 ns (FF) inside the block; 22 of 54 slack items fail; flat across both levels: func setup -252.9 ps (SS), hold func -111.3 ps, shift -109.6 ps, capture -124.8 ps (SS), hold func -79.3 ps, shift -71.5 ps, capture -98.9 ps (FF) (estimate: typical-only SRAM view) | `signoff run signoff/rpu.toml`, runs/signoff-7.rst; `make check-flat` |
 | scan flush | every chain flushes | SCAN FLUSH PASS, 144 chains, 81,360 bits over 1,066 shift cycles, on the final netlists of both levels (top of the present RTL routed to pass 16, routed tile) | `make check-flush` (`tests/scan/run.sh` with the map of doc/scan_chains.csv), runs/rpu-route-13.rst |
 | tile outline and utilization | 1.5 to 1, 60% | 110.16 x 73.44 um; 65% of the core after routing by the flow's count | runs/rpu_tile-route-2.rst |
 | top utilization | 54% (targets: within 3 points when placed) | 54.0% placed (present RTL and flow, `scripts/check_targets.tcl`, TARGETS PASS); 63.5% routed (25,950 um2 of cells, `make check-targets-top`, TARGETS FAIL on this item alone) | runs/rpu-cts-34.rst, runs/rpu-route-13.rst |
-| top routing | no violations | present RTL: global route 805 tracks of overflow (rpu-cts-34), detailed route 451 violations after pass 16 of 16 (rpu-route-13); top of commit cc844bf (rpu-cts-32): 608 tracks, detailed route 140 violations after pass 30 of 30, after pass 25 230 of 233 in one pocket at the west edge | runs/rpu-cts-34.rst, runs/rpu-route-13.rst, runs/rpu-route-12.rst |
+| top routing | no violations | present RTL: global route 805 tracks of overflow (rpu-cts-34), detailed route 451 violations after pass 16 of 16 (rpu-route-13); sign-off routing 410 rule violations and 87 shorts, no open net, drc 54 markers in six rules, lvs 30 shorts, at the router's two clusters in the east strip and the west pocket | runs/rpu-cts-34.rst, runs/rpu-route-13.rst, runs/signoff-7.rst |
 | SLVT share | at most 35% of cells | tile 2.99%, top 9.77%, whole design 4.99% of 462,357 cells (routed tile, top of the present RTL routed to pass 16; VT SHARE PASS) | `make check-vt` (`scripts/vt_share.tcl`), runs/rpu-route-13.rst |
-| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; top of commit cc844bf over whole runs: 4.09% VDD, 3.99% VSS at 278.8 mW (func), 2.57% and 2.17% at 99.2 mW (shift); sum over whole runs: func at 1.25 x 5.37% and 5.21% (IR SUM FAIL), shift at 1.0 x 2.59% and 2.20% (runs/signoff-6.rst); present top routed to pass 16 over the steady window: 4.00% VDD, 4.34% VSS at 284.2 mW (sign-off ir FAIL), 2.57% and 2.15% at 95.65 mW over the shift; sum over the windows func at 1.25 x 5.26% and 5.66% (IR SUM FAIL), shift 2.59% and 2.17% (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-6.rst, runs/rpu-route-13.rst, `scripts/ir_sum.py` |
+| static IR drop, func and shift | 3% per rail, func at 1.25 x its power, shift at its own power (tile at most 0.3%, top at most 2.1% func and 2.7% shift) | tile over the steady window: 0.209% VDD, 0.179% VSS at 16.03 mW (func), 0.022% and 0.020% at 3.15 mW over the shift; routed top of the present RTL over the steady window: 4.00% VDD, 4.34% VSS at 284.2 mW (sign-off ir FAIL), 2.57% and 2.15% at 95.65 mW over the shift (pass); sum of both levels: func at 1.25 x 5.26% and 5.66% (IR SUM FAIL), shift 2.59% and 2.17% (estimate: typical-only SRAM view) | runs/rpu-cts-34.rst, runs/signoff-7.rst, runs/rpu-route-13.rst, `make check-ir` |
 | scan chains | at most 500 flops, lockup latch at each phase crossing | 144 chains of 499 to 500 flops counted across both levels, 4 lockup latches each, each at a phase change, 0 rule errors (final databases of both levels, top of the present RTL routed to pass 16); doc/scan_chains.rst and .csv from the same databases | `make check-chains` (`scripts/chain_map.tcl`), runs/rpu-route-13.rst |
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
@@ -123,7 +131,7 @@ OpenROAD and Yosys (with `read_slang`), Verilator 5, Python 3 and the ASAP7 plat
 | `make tile-final`, `make tile-views-final` | the tile to GDS; its abstract and its timing views from the routed tile, one corner per session |
 | `make top-final` | the top to GDS on the routed tile's views |
 | `make views` | each level's hand-off views from its final database (`6_final.odb`, rebuilt by `make tile-final` and `make top-final`) in `build/views/rpu_tile` and `build/views/rpu`: GDS, LEF, netlist, SPEF at each corner, SDC and Liberty of each mode at SS and FF (doc/integration.rst) |
-| `make -C flow/rpu eco`, `make -C flow/rpu_tile eco` | the ECO stage on a level's routed database: for each repair pass (`ECO_PASSES`, one mode and corner a session) the parasitics in a session of their own, the repair, and a route of the changed nets that keeps the rest; then the finishing stages, and the results in place of the level's final files (`flow/common/eco.sh`, `flow/common/eco.tcl`) |
+| `make -C flow/rpu eco`, `make -C flow/rpu_tile eco` | the ECO stage on a level's routed database: for each repair pass (`ECO_PASSES`, one mode and corner a session) the parasitics in a session of their own, the repair, and a route of the changed nets that keeps the rest (after the passes that `ECO_ROUTE_AFTER` names, by default every pass, and always after the last); then the finishing stages, and the results in place of the level's final files (`flow/common/eco.sh`, `flow/common/eco.tcl`) |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level and of its shift-workload variant, then the project's own checks (`make -k checks`) |
 | `make -k checks` | the project's own checks on both final databases, each a target of its own (`check-reset`, `check-flat`, `check-vt`, `check-ir`, `check-targets-tile`, `check-targets-top`, `check-chains`, `check-flush` and others), so that all run and any failure fails the make; the chain map and the flush go to `build/checks` |
 | `tests/scan/run.sh` | the scan flush through every chain with the four staggered shift clocks (`--break` shows it failing) |
@@ -139,34 +147,36 @@ levels and both workloads (`scripts/ir_sum.py`) and the floorplan and scan targe
 
 Each open item stands in signoff/pending with its figure. In short:
 
-- The top of the present RTL is detail-routed to the router's 16th pass with 451 violations left
-  (runs/rpu-route-13.rst); over the steady window it drops 4.00% VDD and 4.34% VSS against 2.1%
-  at 284.2 mW, and the IR sum over the windows fails in func (5.66% against 3%); its timing groups have not run. After repair it misses func setup at SS by
-  114.5 ps at `out_data` and the history write data, and func hold by 58.4 ps at SS. The fill
-  data's window between the 445 ps budget and hold is narrowed by 5% derating on about 1,000 ps of
-  clock insertion at SS.
-- Test-mode outputs: at the `shift_clk_out` pin `out_data` misses hold by up to 59.2 ps at FF, and
-  the delay that would mend it comes out of the output's 400 ps in func. `shift_clk_out` leaves the
-  core tree at a leaf; taken ahead of the leaves it would give the outputs that hold. Sign-off
-  holds the test-mode budgets of these ports at the `shift_clk_out` pin, as the SDC times them.
-- Routing: the top routes over the tiles on M6 between the tile's own shapes (doc/plan.rst,
-  Routing). Global routing of the present top overflows by 805 tracks, and 16 passes of detailed
-  routing leave 451 violations, in the east strip at y 80 to 100 um and at the west edge; they
-  took 7 h 2 min at 10 threads with a peak of 44.5 GB (runs/rpu-route-13.rst). On the top of
-  commit cc844bf detailed routing left 322 violations after pass 16 and 140 after its 30th pass,
-  230 of 233 after pass 25 in one pocket at the west edge between the history SRAMs 3 and 2
-  (runs/rpu-route-12.rst). With a top wire at every M6 opening
-  beside the tile's wires the tile keeps +12.6 ps of setup and +4.8 ps of hold
+- The routed top misses slack before the ECO stage (rpu:slack): func setup by 0.253 ns at SS in
+  the crossbar and at `out_data`, func hold by 0.090 ns at FF at the fill data into the history
+  write registers, shift and capture hold by 0.055 ns at FF at the tile boundary. The ECO stage's
+  route holds about 40 GB and has to run alone (runs/rpu-eco-1.rst). Flat timing misses the same
+  (top_flat_timing).
+- Test-mode outputs (rpu:slack:output_hold/*): at the `shift_clk_out` pin `out_data` misses hold by
+  up to 0.104 ns, and the delay that would mend it comes out of the output's 400 ps in func, where
+  it misses setup by 0.182 ns. `shift_clk_out` leaves the core tree at a leaf; taken ahead of the
+  leaves it would give the outputs that hold. Sign-off holds the test-mode budgets of these ports
+  at the `shift_clk_out` pin, as the SDC times them.
+- Clocks and electrical (rpu:clocks, rpu:electrical): port skew 85.2 ps against 44.45 ps, clock
+  slew 210.2 ps at TT against 60 ps, 574 slew pins over 0.32 ns at SS.
+- IR (rpu:ir, ir_sum_func): over the steady window the top drops 4.00% VDD and 4.34% VSS against
+  2.1% at 284.2 mW, at the west edge, and the sum of both levels at 1.25 times the power is 5.66%
+  against 3%. Shift passes.
+- Routing (rpu:routing, rpu:drc, rpu:lvs): the top routes over the tiles on M6 between the tile's
+  own shapes (doc/plan.rst, Routing). Global routing of the present top overflows by 805 tracks,
+  and 16 passes of detailed routing leave 451 violations, in the east strip at y 80 to 100 um and
+  at the west edge; they took 7 h 2 min at 10 threads with a peak of 44.5 GB
+  (runs/rpu-route-13.rst). Sign-off finds 410 rule violations, 87 shorts and 54 DRC markers there,
+  and 30 LVS shorts. With a top wire
+  at every M6 opening beside the tile's wires the tile keeps +12.6 ps of setup and +4.8 ps of hold
   (runs/rpu_tile-coupling-1.rst); coupling to the tile's M5 and crosstalk are not analysed.
+- No `--record` run of the top has been made (rpu:record), since the rest does not pass.
 - The tile clock change leaves findings T1 to T4 and T6 open in doc/design_review.rst: the
   chains are matched at SS only and before legalization, and the test modes and tiles 1 and 7 keep
   their old clock branches.
-- The routed top of commit cc844bf misses hold and setup at the tile boundary (tile outputs into
-  the result FIFOs, pose flops into the tiles) and drops 4.09% on VDD in the functional workload
-  against 2.1% (runs/signoff-6.rst). The IR sum over whole runs fails in the functional workload
-  (5.37% against 3%) and passes in the shift workload (2.59%).
-- The routed tile holds 64.9% of its core against 60% (60.3% placed), so `make check-targets-tile`
-  fails on the final database.
+- The routed tile holds 64.9% of its core against 60% (60.3% placed), and the routed top 63.5% of
+  its free core against 54% (54.0% placed), so `make check-targets-tile` and `make
+  check-targets-top` fail on the final databases.
 - The scan chains fit the 500-flop limit only with shares sized to the tile segments, with 49
   places spare in all.
 - The tile is above its planned 27,000 cells at either legal width (29,004 at W = 8 and
