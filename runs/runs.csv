@@ -81,3 +81,4 @@ rpu-place-31,rpu,place,0.0020,0.000,0.011,,,22111,3a5ea87 + WEST_POCKET_DENSITY 
 rpu-cts-35,rpu,cts,-0.0927,-71.4,-0.0676,1514 tracks (groute),,,3a5ea87 + WEST_POCKET_DENSITY 30
 rpu-route-13,rpu,route,,,,805 tracks (groute),451 (16 passes),,3a5ea87 (rpu-cts-34 global route)
 rpu-eco-1,rpu,eco,,,,,,,62a7985 (stopped in the first route)
+rpu-eco-2,rpu,eco,,,,,,,f88c558 (hold passes with one route; running at the time of the record)
