@@ -54,9 +54,20 @@ Route
 -----
 
 The route after the functional hold pass took 9,326 nets without wiring: the three passes' own,
-and the nets of every cell that legalization moved. Pin access took about 30 minutes. At the time
-of this record the router was at 30% of its first pass after 18 minutes, with 13,396 violations and
-39.3 GB by its own count at six threads.
+and the nets of every cell that legalization moved. Pin access took about 30 minutes. The first
+pass (pass 0) left 46,706 violations after 64 minutes at six threads, with a peak of 41.1 GB by the
+router's own count; the whole top's route left 124,834 after its pass 0 (runs/rpu-route-13.rst).
+At the time of this record pass 1 had run for 17 minutes.
 
 Not run by the time of this record: the rest of the route, the setup pass in func and its route,
 the finishing stages, and any sign-off of an ECO result. The top's own database is unchanged.
+
+What the start tells
+--------------------
+
+- One shared route after the hold passes still starts from about 47,000 violations, since the
+  hold buffers land in the most crowded places (beside result FIFO 0 and at the west edge) and
+  legalization moves up to 3,147 cells around them. At about an hour a pass, the route and the
+  setup pass after it do not fit the rest of a working day.
+- Hold repair in shift and capture costs func setup, so the order and the modes of the hold passes
+  need a look at func setup at SS before any route.
