@@ -1296,12 +1296,30 @@ against its own counts. It is meant to build once for each width, but since
 Since commit 405dbf5 the bench runs with assertions, and the output's overflow check
 fails on a stall threshold one entry late.
 
-The top testbench (``tb/rpu_tb.sv``, built with Verilator) has ten runs in CI:
-``workload``, ``scale``, ``depth_edge``, ``backpressure``, ``edge_blocks``,
-``eye_swap``, ``resets``, ``axi``, ``shift`` and ``eye_end``. An eleventh, ``both_eyes``,
-runs outside CI on vectors that ``python3 -m model.make_cases --out build/cases both_eyes``
-writes under build/, and takes about five minutes with the model. Two of the ten also check
-the tile's line buffer and arithmetic at the ports:
+The top testbench (``tb/rpu_tb.sv``, built with Verilator) has twelve runs in CI, the
+most that the sign-off takes: ``workload``, ``scale``, ``depth_edge``, ``backpressure``,
+``edge_blocks``, ``eye_swap``, ``resets``, ``axi``, ``shift``, ``eye_end``,
+``thresh_max`` and ``thresh_boundary``. A thirteenth, ``both_eyes``, runs outside CI on
+vectors that ``python3 -m model.make_cases --out build/cases both_eyes`` writes under
+build/, and takes about five minutes with the model.
+
+``backpressure`` ends with a pass that checks that a boundary's region reaches the banks'
+roll and the output when the roll comes long after the boundary. In two groups of four
+blocks, a full region that writes every bank entry is followed by an edge block
+(16 x 32, then 32 x 16) that claims only half of those entries, so the other half is
+swept before the edge block's boundary rolls. The pass is sent after the others are done,
+with both outputs ready 10% of the time, so the sweep takes several hundred cycles. The
+third block has zero confidence: its splats are discarded without a bank, so it is taken
+while the roll waits, and the fourth block's record enters the crossbar's free slot
+before the roll. The edge block's records leave after its roll and must name its region,
+and its hole counts must follow its own shape. On the RTL the run passes at W = 8 and
+W = 16. With the region register loading in every cycle except the one after the
+boundary (a one-line fault in ``rpu_xbar``), it fails at both widths in both ways: the
+edge block's records name the fourth block's region, and the scheduler queues re-raster
+entries that the model does not have, since the banks count the edge block's holes for
+the fourth block's shape.
+
+Two of the runs also check the tile's line buffer and arithmetic at the ports:
 
 - ``depth_edge`` pauses the fill for one or two cycles before a chosen beat inside a
   sub-block row, after a pause of 200 cycles that drains the column, so the issue

@@ -569,6 +569,29 @@ def backpressure(width):
     case.extra[0] = 1500  # first stall, out_ready and rr_ready low, cycles
     case.extra[1] = 600   # second stall, out_ready low
     case.extra[2] = 600   # third stall, rr_ready low
+
+    # Boundaries whose roll waits on a long sweep while the next block passes the banks
+    # by. In each group of four blocks the first writes every entry of its full region.
+    # The second, an edge block of half as many entries, claims only those entries of the
+    # first, so the rest must be swept before the second block's boundary rolls. The
+    # testbench sends this pass after the others, with both outputs ready 10% of the
+    # time, which makes that sweep take several hundred cycles. The third block has zero
+    # confidence, so its splats are discarded without a bank and it is taken during the
+    # sweep, and the fourth block's record follows it into the crossbar before the second
+    # block rolls. The second block's records leave after that roll and must still name
+    # its region. The edge column (16 x 32) is in the first group and the edge row
+    # (32 x 16) in the second, so the fourth block's shape differs from the second's.
+    dense = Scene(seed=0x4104, depth=0x3000, noise=0x00FF, conf_base=0x40, conf_mask=0xFF)
+    discarded = Scene(seed=0x4204, depth=0x3000, noise=0x00FF, conf_base=0x00, conf_mask=0x00)
+    origin = shifted(1, 3)
+    entries = [
+        (rx, ry, origin(rx, ry), block_scene, [])
+        for rx, ry, block_scene in [
+            (40, 50, dense), (67, 50, dense), (67, 51, discarded), (41, 50, dense),
+            (40, 52, dense), (40, 67, dense), (41, 67, discarded), (42, 52, dense),
+        ]
+    ]
+    case.extra[3] = case.add_scenes(0, entries, translation(1, 3))  # the pass sent last
     return case
 
 

@@ -1406,10 +1406,13 @@ module rpu_tb;
 
   task automatic run_backpressure();
     int stall_beats;
+    int late;
     initial_reset();
     setup_poses();
     set_ready(READY_LOW, 0, READY_LOW, 0);
-    for (int p = 0; p < pass_count; p++) send_pass(p);
+    // The passes from params[11] on (all of them if it is 0) are sent after the others are done.
+    late = int'(params[11]) > 0 ? int'(params[11]) : pass_count;
+    for (int p = 0; p < late; p++) send_pass(p);
 
     // Both outputs stalled: the fill port must stop once every lane FIFO is full.
     wait_cycles(int'(params[8]) - 500);
@@ -1430,6 +1433,14 @@ module rpu_tb;
     wait_cycles(2000);
     set_ready(READY_RANDOM, 70, READY_RANDOM, 70);
     wait_all_done();
+
+    // Both outputs ready 10% of the time: a sweep ahead of a roll takes several hundred
+    // cycles, and blocks that need no bank are taken meanwhile.
+    if (late < pass_count) begin
+      set_ready(READY_RANDOM, 10, READY_RANDOM, 10);
+      for (int p = late; p < pass_count; p++) send_pass(p);
+      wait_all_done();
+    end
     finish_checks();
   endtask
 
