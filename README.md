@@ -107,7 +107,7 @@ or a failing test.
 | reset, four-state | no control output unknown after reset | passes | `tests/reset/run.sh` |
 | tile size | planned 27,000 cells; limit 81,000 synthesized | 38,249 (flow synthesis, W = 8) | flow/rpu_tile synthesis |
 | top own size | limit 231,000 synthesized (1.5 x 154,000) | about 111,000 in the flow's synthesis | flow/rpu synthesis |
-| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | twelve bench runs pass; 99.8% lines, 99.6% branches, 30 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 3a5ea87 (scheduler change) |
+| bench, coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | twelve bench runs pass; 99.8% lines, 99.6% branches, 30 of 30 and 19 of 20 (the survivor is the `first_row` mutant of `rpu_disocclusion`) | `signoff run --only lock,design,bench,coverage,mutants`, RTL of commit 3a5ea87 (scheduler change, unchanged since) with the testbench and vectors of commit 50a792b, whose `backpressure` run ends with boundaries that roll late |
 
 Figures that rest on the SRAMs' typical-only Liberty view or on the tile views written from a
 placed (not routed) tile are estimates.
